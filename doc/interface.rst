@@ -1,0 +1,379 @@
+.. ===========================================================================
+.. interface.rst  Ports, registers and port behaviour of vrob
+.. ===========================================================================
+
+==========================================
+Grison-VROB interface specification
+==========================================
+
+1. Overview
+===========
+
+Grison-VROB (``vrob``) tracks the element status of every vector uop in
+flight, retires uops in order and turns the lowest faulting element of the
+oldest uop into a restart point. Element e of a uop is held by lane
+``e mod 8`` at lane-local index ``e div 8``. A uop has at most 512 elements.
+
+The block runs on two synchronous clocks. ``vclk`` (1.25 ns) clocks all
+tracking logic. ``cfg_clk`` (2.5 ns) clocks the AXI4-Lite slave and the
+configuration registers. Its rising edges coincide with every second rising
+edge of ``vclk``. Every port is sampled and driven on the rising edge of its
+clock.
+
+In this document a transfer on a valid/ready port happens at the rising
+edge at which both ``valid`` and ``ready`` are high. Cycle ``t`` is the
+clock period that ends with edge ``t``, so a value that a register takes at
+edge ``t`` is visible at the port in cycle ``t + 1``.
+
+The block has these parameters. ``UOP_ENTRIES`` is fixed at build time.
+
+.. table:: Parameters
+
+   ==================  ========  =============================================
+   Name                Value     Meaning
+   ==================  ========  =============================================
+   ``UOP_ENTRIES``     128       uop tags in flight, tags 0 to UOP_ENTRIES - 1
+   Lanes               8         lane L holds elements with e mod 8 = L
+   Elements per lane   64        lane-local index j = e div 8
+   Retire width        4         uops retired per cycle at most
+   Dispatch width      4         uops dispatched per cycle at most
+   ==================  ========  =============================================
+
+2. Ports
+========
+
+2.1 Clocks, resets and test
+---------------------------
+
+The following ports are on the north edge.
+
+.. table:: Clock, reset and scan ports
+
+   ==================  ====  =====  ========================================
+   Port                Dir   Width  Function
+   ==================  ====  =====  ========================================
+   ``vclk``            in    1      vector clock, 800 MHz
+   ``cfg_clk``         in    1      configuration clock, ``vclk`` divided by 2
+   ``vrst_n``          in    1      tracking reset, active low, asynchronous
+                                    assertion
+   ``cfg_rst_n``       in    1      configuration reset, active low,
+                                    asynchronous assertion
+   ``scan_en``         in    1      scan shift enable, 0 in functional mode
+   ``scan_in``         in    36     scan chain inputs
+   ``scan_out``        out   36     scan chain outputs
+   ==================  ====  =====  ========================================
+
+Chains 4L to 4L + 3 run through lane L. Chains 32 to 35 run through the top
+level. In shift mode both clocks run at 10 ns with ``scan_en`` at 1.
+
+2.2 Dispatch
+------------
+
+The dispatch port is on the south edge at the east end and is sampled on
+``vclk``. Slot k occupies bits ``[7k+6:7k]`` of ``disp_tag``,
+``[9k+8:9k]`` of ``disp_vstart`` and ``[10k+9:10k]`` of ``disp_vl``.
+
+.. table:: Dispatch ports
+
+   ==================  ====  =====  ========================================
+   Port                Dir   Width  Function
+   ==================  ====  =====  ========================================
+   ``disp_valid``      in    4      slot k carries a uop
+   ``disp_ready``      out   1      all four slots are accepted
+   ``disp_tag``        in    28     uop tag of each slot
+   ``disp_vstart``     in    36     first active element of each slot
+   ``disp_vl``         in    40     end of the active range, exclusive
+   ==================  ====  =====  ========================================
+
+A uop's active elements are those with ``vstart <= e < vl``. A uop with
+``vl <= vstart`` has no active element and retires without writebacks.
+``vl`` above 512 is treated as 512.
+
+2.3 Writeback
+-------------
+
+Each lane has three writeback ports on the south edge, sampled on ``vclk``.
+The fields of lane L are packed as the L-th field of each vector, for
+example ``wb_load_mask[64L+63:64L]`` and ``wb_load_tag[7L+6:7L]``.
+
+.. table:: Writeback ports (X is arith, load or store)
+
+   ======================  ====  =====  ====================================
+   Port                    Dir   Width  Function
+   ======================  ====  =====  ====================================
+   ``wb_X_valid``          in    8      a writeback for lane L
+   ``wb_X_ready``          out   8      lane L accepts a writeback
+   ``wb_X_tag``            in    56     uop tag
+   ``wb_X_mask``           in    512    bit j: element 8j + L completed
+   ``wb_load_fault``       in    8      the writeback reports a fault
+   ``wb_load_fault_index`` in    48     lane-local index j of the fault
+   ``wb_store_fault``      in    8      as for load
+   ``wb_store_fault_index`` in   48     as for load
+   ======================  ====  =====  ====================================
+
+``wb_X_ready`` is high whenever the lane is out of reset. A mask bit counts
+the element as complete. The faulting element itself is not set in the mask.
+
+2.4 Retire, restart and trim
+----------------------------
+
+Retire and restart are on the south edge at the east end. Each lane's trim
+port lies at the lane's span of the south edge. All are driven on ``vclk``.
+
+.. table:: Retire, restart and trim ports
+
+   ======================  ====  =====  ====================================
+   Port                    Dir   Width  Function
+   ======================  ====  =====  ====================================
+   ``retire_valid``        out   4      thermometer code, slot k retires
+   ``retire_tag``          out   28     tag of slot k in ``[7k+6:7k]``
+   ``restart_valid``       out   1      a precise fault restart
+   ``restart_tag``         out   7      tag of the faulting uop
+   ``restart_element``     out   9      restart point R
+   ``trim_valid``          out   8      lane L trim mask is valid
+   ``trim_mask``           out   512    bit j of lane L: element 8j + L
+                                        keeps its old value
+   ======================  ====  =====  ====================================
+
+2.5 AXI4-Lite
+-------------
+
+The AXI4-Lite slave is on the north edge and is sampled on ``cfg_clk``.
+Addresses are 12 bits and data 32 bits. ``axil_awprot`` and ``axil_arprot``
+are not provided.
+
+.. table:: AXI4-Lite ports
+
+   ==================  ====  =====  ========================================
+   Port                Dir   Width  Function
+   ==================  ====  =====  ========================================
+   ``axil_awvalid``    in    1      write address valid
+   ``axil_awready``    out   1      write address ready
+   ``axil_awaddr``     in    12     write byte address
+   ``axil_wvalid``     in    1      write data valid
+   ``axil_wready``     out   1      write data ready
+   ``axil_wdata``      in    32     write data
+   ``axil_wstrb``      in    4      byte strobes
+   ``axil_bvalid``     out   1      write response valid
+   ``axil_bready``     in    1      write response ready
+   ``axil_bresp``      out   2      OKAY (0) or SLVERR (2)
+   ``axil_arvalid``    in    1      read address valid
+   ``axil_arready``    out   1      read address ready
+   ``axil_araddr``     in    12     read byte address
+   ``axil_rvalid``     out   1      read data valid
+   ``axil_rready``     in    1      read data ready
+   ``axil_rdata``      out   32     read data
+   ``axil_rresp``      out   2      OKAY (0) or SLVERR (2)
+   ==================  ====  =====  ========================================
+
+3. Operation
+============
+
+3.1 Dispatch
+------------
+
+When ``disp_ready`` is high, every slot whose ``disp_valid`` bit is high is
+accepted at that edge. The core allocates tags in increasing order modulo
+``UOP_ENTRIES`` and dispatches them in that order, lower slots first. The
+block does not check the order.
+
+The writebacks of a uop dispatched at edge h may be presented from cycle
+h + 3 onward. That is the first cycle after the dispatch reaches the lane's
+input register, and the block counts such a writeback.
+
+3.2 Completion and retire
+-------------------------
+
+A uop is done in a lane when the number of mask bits written back for it
+in that lane equals its number of active elements in that lane. A uop is
+ready when it is done in every lane and has no fault. Each active element
+must be written back exactly once, by one port. Overlapping masks or bits
+outside the active range are a protocol violation and leave the uop's status
+undefined.
+
+The block retires ready uops in tag order from the head, up to four per
+cycle and up to ``CTRL.RETIRE_LIMIT``. ``retire_valid[k]`` is high only if
+``retire_valid[k-1]`` is high, and ``retire_tag`` slot k carries
+``(head + k) mod UOP_ENTRIES``. A retired tag may be dispatched again from
+the cycle after its ``retire_valid`` is high.
+
+The retire latency is at most 8 cycles. It is counted from the later of the
+edge of the writeback transfer of the uop's last element and the first edge
+at which the uop is among the four oldest valid uops, to the first cycle in
+which ``retire_valid`` names it. A uop with no active element counts from
+the edge of its dispatch.
+
+The retire rate is 4 uops per cycle whenever at least four uops are ready at
+the head and ``RETIRE_LIMIT`` is 4. Each lane port accepts one tag per
+cycle, so uops that have elements in every lane complete at most three per
+cycle.
+
+3.3 Faults and restart
+----------------------
+
+A load or store writeback with ``wb_X_fault`` high reports that lane-local
+element j = ``wb_X_fault_index`` of the uop faulted. Each lane keeps the
+lowest j reported for each uop. The restart point R of a uop is the lowest
+faulting element position ``8j + L`` over all lanes.
+
+The block restarts when the head uop has a fault in some lane and every
+active element below R is complete. The restart latency is at most 13
+cycles. It is counted from the latest of the edge of the fault report that
+sets R, the edge of the writeback of the last active element below R, and
+the first edge at which the uop is the head, to the cycle of
+``restart_valid``.
+
+In the cycle t in which ``restart_valid`` is high:
+
+* ``restart_tag`` is the head tag and ``restart_element`` is R.
+* ``trim_valid`` is high in every lane, and trim bit j of lane L is set
+  exactly when 8j + L >= R.
+* ``disp_ready`` is low in cycles t - 1 and t. Every uop dispatched before
+  cycle t, including the faulting uop, is removed.
+
+The head stays at the faulting uop's tag, and dispatch resumes there. The
+core sends no writeback for a removed uop after it dispatches that tag
+again. Writebacks for a removed uop that arrive before that are dropped
+without an error.
+
+3.4 Requests that meet
+----------------------
+
+The following table gives the outcome wherever two requests meet on one
+entry, register or port.
+
+.. table:: Outcome of meeting requests
+
+   ===================================================  ===================
+   Case                                                 Outcome
+   ===================================================  ===================
+   Two writeback ports of a lane name one tag in a      both counted, the
+   cycle                                                counts add
+   Load and store report a fault for one tag in one     the lower index is
+   lane in a cycle                                      kept
+   A fault index above the uop's current first fault    ignored
+   Two dispatch slots name one tag in a cycle           DISPATCH_ERROR set,
+                                                        the lowest slot is
+                                                        used
+   A dispatch names a tag that is still valid           DISPATCH_ERROR set,
+                                                        the entry is
+                                                        re-initialised
+   A writeback names a tag that is not valid and was    dropped,
+   not removed by a restart                             WRITEBACK_ERROR set
+   A tag at or above UOP_ENTRIES on any port            dropped,
+                                                        TAG_ERROR set
+   A writeback names a tag removed by a restart         dropped, no error
+   A retired tag is dispatched again                    the old status is
+                                                        not seen
+   AXI4-Lite write and read of one register at one      the read returns the
+   edge                                                 old value
+   A clearing write and a new event on one status bit   the event wins
+   ===================================================  ===================
+
+3.5 Resets
+----------
+
+``vrst_n`` and ``cfg_rst_n`` are asserted asynchronously and released
+through a synchroniser in their own domain. Edge 0 of a release is the first
+rising edge of the domain's clock at which the reset input is high.
+
+A reset of ``vrst_n`` alone removes every uop, drives ``disp_ready`` and
+every ``wb_X_ready`` low from the second ``vclk`` edge after assertion, and
+drives ``retire_valid``, ``restart_valid`` and ``trim_valid`` low. The
+configuration registers keep their values. After release the ready outputs
+rise in cycle 4, so the first dispatch or writeback is accepted at edge 4.
+
+A reset of ``cfg_rst_n`` alone returns the configuration registers to their
+reset values, holds ``axil_awready``, ``axil_wready``, ``axil_arready``,
+``axil_bvalid`` and ``axil_rvalid`` low, and drops any transfer in
+progress. Tracking continues with the reset configuration. After release the
+ready outputs rise in cycle 2 of ``cfg_clk``, so the first address is
+accepted at ``cfg_clk`` edge 2.
+
+A reset of either domain never creates or repeats a counter clear, and
+never sets an ERROR_STATUS bit by itself. Event counters lose no event while
+only ``cfg_rst_n`` is asserted.
+
+4. Registers
+============
+
+4.1 Access
+----------
+
+The slave holds one write and one read in progress. ``axil_awready`` and
+``axil_wready`` are high while no write is held and no write response waits.
+An address and its data may arrive in either order. The write takes effect
+at the edge after the slave holds both, and ``axil_bvalid`` rises in the
+same cycle. ``axil_arready`` is high while no read response waits.
+``axil_rvalid`` rises in the cycle after the address transfer, with data
+from the registers as they stood at that edge. Byte strobes are honoured on
+read-write registers. An address that is not in the register map reads 0
+and returns SLVERR. A write to it has no effect and returns SLVERR.
+
+4.2 Register map
+----------------
+
+The register map is as follows. Offsets are byte addresses.
+
+.. table:: Register map
+
+   ======  ==================  ======  =====================================
+   Offset  Name                Access  Function
+   ======  ==================  ======  =====================================
+   0x000   ID                  RO      identification
+   0x004   CTRL                RW      retire limit
+   0x008   STATUS              RO      reset and occupancy status
+   0x00C   ERROR_STATUS        W1C     sticky protocol errors
+   0x010   COUNTER_CLEAR       WO      clears the event counters
+   0x014   RETIRE_COUNT        RO      uops retired
+   0x018   RESTART_COUNT       RO      restarts
+   0x01C   FAULT_STATUS        RO      last restart point
+   ======  ==================  ======  =====================================
+
+4.3 Fields
+----------
+
+Every bit not listed reads 0. The fields are as follows.
+
+.. table:: Register fields
+
+   ==================  ======  ================  ===========  ==============
+   Register            Bits    Field             Reset        Function
+   ==================  ======  ================  ===========  ==============
+   ID                  31:16   IDENT             0x5652       "VR"
+   ID                  15:8    VERSION           0x01         block version
+   ID                  7:0     ENTRIES           UOP_ENTRIES  tags tracked
+   CTRL                2:0     RETIRE_LIMIT      4            most uops
+                                                              retired per
+                                                              cycle, 0 holds
+                                                              retire, values
+                                                              above 4 act as 4
+   STATUS              0       TRACK_RESET       -            ``vrst_n``
+                                                              reset active
+   STATUS              1       EMPTY             -            no valid uop
+   ERROR_STATUS        0       DISPATCH_ERROR    0            duplicate or
+                                                              valid tag
+                                                              dispatched
+   ERROR_STATUS        1       TAG_ERROR         0            tag at or above
+                                                              UOP_ENTRIES
+   ERROR_STATUS        2       WRITEBACK_ERROR   0            writeback to a
+                                                              tag that is not
+                                                              valid
+   COUNTER_CLEAR       0       CLEAR             -            1 clears
+                                                              RETIRE_COUNT
+                                                              and
+                                                              RESTART_COUNT
+   RETIRE_COUNT        31:0    COUNT             0            wraps at 2^32
+   RESTART_COUNT       31:0    COUNT             0            wraps at 2^32
+   FAULT_STATUS        31      VALID             0            a restart has
+                                                              happened
+   FAULT_STATUS        22:16   TAG               0            its tag
+   FAULT_STATUS        8:0     ELEMENT           0            its R
+   ==================  ======  ================  ===========  ==============
+
+RETIRE_COUNT, RESTART_COUNT and FAULT_STATUS are kept in the ``vclk``
+domain and are cleared by ``vrst_n`` and by COUNTER_CLEAR, which also clears
+FAULT_STATUS.VALID. An ERROR_STATUS bit is set in the second ``cfg_clk``
+cycle after the event at the latest, and a read in a later cycle sees it.
+A counter read returns the count of events at least two ``vclk`` cycles
+old.
