@@ -5,6 +5,7 @@
     "rtl/lib/vrob_clock_gate.sv",
     "rtl/lib/vrob_reset_sync.sv",
     "rtl/lib/vrob_status_ram.sv",
+    "rtl/lane/vrob_lane_below.sv",
     "rtl/lane/vrob_lane_dispatch.sv",
     "rtl/lane/vrob_lane_writeback.sv",
     "rtl/lane/vrob_lane_entries.sv",
@@ -15,6 +16,7 @@
     "rtl/top/vrob_spine_segment.sv",
     "rtl/top/vrob_commit.sv",
     "rtl/top/vrob_restart.sv",
+    "rtl/top/vrob_counters.sv",
     "rtl/top/vrob_config.sv",
     "rtl/top/vrob.sv"
   ],

@@ -4,6 +4,7 @@
     "rtl/vrob_pkg.sv",
     "rtl/lib/vrob_clock_gate.sv",
     "rtl/lib/vrob_status_ram.sv",
+    "rtl/lane/vrob_lane_below.sv",
     "rtl/lane/vrob_lane_dispatch.sv",
     "rtl/lane/vrob_lane_writeback.sv",
     "rtl/lane/vrob_lane_entries.sv",

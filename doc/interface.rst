@@ -174,8 +174,10 @@ are not provided.
 
 When ``disp_ready`` is high, every slot whose ``disp_valid`` bit is high is
 accepted at that edge. The core allocates tags in increasing order modulo
-``UOP_ENTRIES`` and dispatches them in that order, lower slots first. The
-block does not check the order.
+``UOP_ENTRIES`` and dispatches them in that order, lower slots first, so the
+valid slots of one cycle carry consecutive tags. The block does not check
+the order. After a reset of ``vrst_n`` the head is the tag of the first uop
+dispatched.
 
 The writebacks of a uop dispatched at edge h may be presented from cycle
 h + 3 onward. That is the first cycle after the dispatch reaches the lane's
@@ -198,9 +200,11 @@ cycle and up to ``CTRL.RETIRE_LIMIT``. ``retire_valid[k]`` is high only if
 the cycle after its ``retire_valid`` is high.
 
 The retire latency is at most 8 cycles. It is counted from the later of the
-edge of the writeback transfer of the uop's last element and the first edge
-at which the uop is among the four oldest valid uops, to the first cycle in
-which ``retire_valid`` names it. A uop with no active element counts from
+edge of the writeback transfer of the uop's last element and the edge at
+which the uop becomes one of the four oldest valid uops, to the first cycle
+in which ``retire_valid`` names it. A uop becomes one of the four oldest at
+its dispatch edge, or at the edge that ends the cycle in which
+``retire_valid`` names the uop that was fourth ahead of it. A uop with no active element counts from
 the edge of its dispatch.
 
 The retire rate is 4 uops per cycle whenever at least four uops are ready at
@@ -212,16 +216,19 @@ cycle.
 ----------------------
 
 A load or store writeback with ``wb_X_fault`` high reports that lane-local
-element j = ``wb_X_fault_index`` of the uop faulted. Each lane keeps the
-lowest j reported for each uop. The restart point R of a uop is the lowest
+element j = ``wb_X_fault_index`` of the uop faulted. The faulting element
+must be an active element of the uop, or the uop may never restart. Each lane
+keeps the lowest j reported for each uop. The restart point R of a uop is the lowest
 faulting element position ``8j + L`` over all lanes.
 
 The block restarts when the head uop has a fault in some lane and every
 active element below R is complete. The restart latency is at most 13
 cycles. It is counted from the latest of the edge of the fault report that
 sets R, the edge of the writeback of the last active element below R, and
-the first edge at which the uop is the head, to the cycle of
-``restart_valid``.
+the edge at which the uop becomes the head, to the cycle of
+``restart_valid``. A uop becomes the head at the edge that ends the cycle in
+which ``retire_valid`` names the last older uop, or at its dispatch edge if
+no older uop is valid.
 
 In the cycle t in which ``restart_valid`` is high:
 
@@ -306,9 +313,11 @@ An address and its data may arrive in either order. The write takes effect
 at the edge after the slave holds both, and ``axil_bvalid`` rises in the
 same cycle. ``axil_arready`` is high while no read response waits.
 ``axil_rvalid`` rises in the cycle after the address transfer, with data
-from the registers as they stood at that edge. Byte strobes are honoured on
-read-write registers. An address that is not in the register map reads 0
-and returns SLVERR. A write to it has no effect and returns SLVERR.
+from the registers as they stood at that edge. Address bits 1 and 0 are
+ignored. Every writable field lies in the lowest byte, so only
+``axil_wstrb[0]`` acts. An address that is not in the register map reads 0
+and returns SLVERR. A write to it has no effect and returns SLVERR. A write
+to a read-only register has no effect and returns OKAY.
 
 4.2 Register map
 ----------------

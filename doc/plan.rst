@@ -80,7 +80,9 @@ figures.
    Input presented in cycle c                  Effect
    ==========================================  ==============================
    ``lane_reset`` high                         lane in reset from edge c,
-                                               ready outputs low in c + 1
+                                               ready, error and trim outputs
+                                               low from c + 1, status outputs
+                                               low from c + 2
    dispatch slot                               entry initialised at edge
                                                c + 1, seen in ``done_vec`` and
                                                ``fault_vec`` from cycle c + 3
@@ -100,10 +102,14 @@ figures.
                                                transferred at edge c - 1 or
                                                earlier
    ``trim_in_*``                               ``trim_*`` in cycle c + 1
+   writeback dropped at edge c                 ``wb_error`` or ``tag_error``
+                                               high in cycle c + 2
    ==========================================  ==============================
 
-A dispatch at edge c + 1 takes effect before a writeback increment or a
-flush at the same edge. A dispatch of a tag wins over the retire of the same
-tag at the same edge. A writeback whose entry is neither valid nor flushed
+Requests that meet at one edge act in the order retire, dispatch,
+writeback, flush. A tag can therefore be retired and dispatched again at one
+edge, a writeback adds to a dispatch at the same edge, and a flush removes a
+dispatch at the same edge. An entry that is retired and flushed at one edge
+is left invalid and not flushed. A writeback whose entry is neither valid nor flushed
 raises ``wb_error`` for one cycle. A flushed entry drops writebacks without
 an error until it is dispatched again.
