@@ -28,3 +28,17 @@ test:
 
 ci:
 	bash .ci/run
+
+# ---------------------------------------------------------------------------
+# Reset, scan and floorplan checks
+# ---------------------------------------------------------------------------
+.PHONY: four-state scan-shift check-floorplan
+
+four-state:
+	scripts/four_state.sh
+
+scan-shift:
+	scripts/scan_shift.sh lane top
+
+check-floorplan:
+	openroad -python -exit -no_splash scripts/check_floorplan.py --odb $(LANE_RESULTS)/3_3_place_gp.odb

@@ -29,12 +29,12 @@
   "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "vrob_tb",
-    "files": ["tb/vrob_tb.sv"],
+    "files": ["tb/vrob_tb_pkg.sv", "tb/vrob_tb.sv"],
     "inc": [],
-    "data": [],
-    "seconds": 40,
+    "data": ["tests/cases"],
+    "seconds": 25,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=smoke"]
+    "plusargs": ["+test=workload", "+test=faults", "+test=smoke", "+test=cases", "+test=contracts", "+test=resets", "+test=axi", "+test=backlog", "+test=reuse", "+test=entries", "+test=random +seed=1", "+test=random +seed=2"]
   },
   "spec": "doc/interface.rst",
   "model": "model/vrob_model.py",

@@ -1,0 +1,5 @@
+# ===========================================================================
+# pre_global_route.tcl  Set-up ahead of global routing
+# ===========================================================================
+source [file join [file dirname [info script]] yield_rules.tcl]
+source [file join [file dirname [info script]] fastroute.tcl]

@@ -1,0 +1,187 @@
+# ===========================================================================
+# scan_stitch.tcl  Stitch scan chains by location
+# ===========================================================================
+# Runs after global placement. Chains never mix clock domains. SDFH has only
+# QN, so every stage inverts the shifted data.
+
+set block [ord::get_db_block]
+set chain_count $::env(SCAN_CHAINS)
+set first_chain 0
+if {[info exists ::env(SCAN_FIRST_CHAIN)]} {
+  set first_chain $::env(SCAN_FIRST_CHAIN)
+}
+
+# Clock port behind a clock pin, through buffers and clock gates
+proc clock_root {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set upstream [$inst findITerm CLK]
+    if {$upstream eq "NULL"} {
+      set upstream [$inst findITerm A]
+    }
+    if {$upstream eq "NULL"} {
+      return ""
+    }
+    set net [$upstream getNet]
+  }
+  return ""
+}
+
+proc has_loads {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Net that a chain starts from, past the port's input buffer
+proc port_side_net {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set buffered [[$inst findITerm Y] getNet]
+      if {$buffered ne "NULL"} {
+        return $buffered
+      }
+    }
+  }
+  return $net
+}
+
+# Scan flops by domain
+set domains {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] eq "NULL" || [$inst findITerm SE] eq "NULL"} {
+    continue
+  }
+  set root [clock_root [[$inst findITerm CLK] getNet]]
+  if {$root eq ""} {
+    utl::error FLW 903 "No clock port found behind [$inst getName]"
+  }
+  lassign [$inst getLocation] x y
+  dict lappend domains $root [list $inst $x $y]
+}
+set flop_count 0
+dict for {root flops} $domains {
+  incr flop_count [llength $flops]
+}
+if {[dict size $domains] > $chain_count} {
+  utl::error FLW 904 "[dict size $domains] clock domains for $chain_count chains"
+}
+
+# Chains per domain
+# Each domain gets a share in proportion to its flops, and at least one.
+set shares {}
+set spare $chain_count
+foreach root [lsort [dict keys $domains]] {
+  set share [expr {max(1, $chain_count * [llength [dict get $domains $root]] / $flop_count)}]
+  dict set shares $root $share
+  incr spare -$share
+}
+while {$spare > 0} {
+  set largest ""
+  dict for {root share} $shares {
+    set per_chain [expr {double([llength [dict get $domains $root]]) / $share}]
+    if {$largest eq "" || $per_chain > $best} {
+      set largest $root
+      set best $per_chain
+    }
+  }
+  dict incr shares $largest
+  incr spare -1
+}
+
+# Order and connect
+# A domain is cut into horizontal stripes of equal flop count, one a chain,
+# and each stripe is walked in rows of about 5 um, alternating direction.
+set row_pitch [expr {int(5.0 * [$block getDbUnitsPerMicron])}]
+set scan_en [[$block findBTerm scan_en] getNet]
+set chain $first_chain
+foreach root [lsort [dict keys $domains]] {
+  set flops [lsort -integer -index 2 [dict get $domains $root]]
+  set share [dict get $shares $root]
+  set per_chain [expr {int(ceil(double([llength $flops]) / $share))}]
+  for {set part 0} {$part < $share} {incr part} {
+    set stripe [lrange $flops [expr {$part * $per_chain}] [expr {($part + 1) * $per_chain - 1}]]
+    set rows {}
+    foreach flop $stripe {
+      dict lappend rows [expr {[lindex $flop 2] / $row_pitch}] $flop
+    }
+    set ordered {}
+    set forward 1
+    foreach row [lsort -integer [dict keys $rows]] {
+      set along [lsort -integer -index 1 [dict get $rows $row]]
+      if {!$forward} {
+        set along [lreverse $along]
+      }
+      lappend ordered {*}$along
+      set forward [expr {!$forward}]
+    }
+
+    set input [$block findBTerm "scan_in\[$chain\]"]
+    set output [$block findBTerm "scan_out\[$chain\]"]
+    if {$input eq "NULL" || $output eq "NULL"} {
+      utl::error FLW 905 "Chain $chain has no scan_in or scan_out port"
+    }
+    set previous [port_side_net [$input getNet]]
+    foreach flop $ordered {
+      set inst [lindex $flop 0]
+      set shift_in [$inst findITerm SI]
+      if {[$shift_in getNet] ne "NULL"} {
+        $shift_in disconnect
+      }
+      $shift_in connect $previous
+      set shift_out [$inst findITerm QN]
+      if {[$shift_out getNet] eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_[$inst getName]"]
+        $shift_out connect $net
+      }
+      set previous [$shift_out getNet]
+      if {[[$inst findITerm SE] getNet] ne $scan_en} {
+        [$inst findITerm SE] connect $scan_en
+      }
+    }
+
+    # Chain end
+    # The RTL ties scan_out off. Its port buffer, if any, is kept and fed
+    # from the chain, and the tie cell goes once nothing reads it.
+    set end_net [$output getNet]
+    set driver [$end_net getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set sink [[$driver getInst] findITerm A]
+      set tied [$sink getNet]
+      $sink disconnect
+      $sink connect $previous
+    } else {
+      set tied $end_net
+      $output disconnect
+      $output connect $previous
+    }
+    if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && ![has_loads $tied]} {
+      set tie [$tied getFirstOutput]
+      if {$tie ne "NULL" && [string match TIE* [[[$tie getInst] getMaster] getName]]} {
+        odb::dbInst_destroy [$tie getInst]
+      }
+      odb::dbNet_destroy $tied
+    }
+    puts "Scan chain $chain: [llength $ordered] flops of $root"
+    incr chain
+  }
+}

@@ -1,0 +1,24 @@
+.. ===========================================================================
+.. runs.rst  Table of implementation runs
+.. ===========================================================================
+
+====
+Runs
+====
+
+1. Lane partition
+=================
+
+Each row is one run of the lane flow. Slacks are at the slow corner for
+setup and over both corners for hold, with the parasitics of the stage
+reached. Overflow is the global router's total, and area is the design
+area with the three memories. The records beside this file give the cause
+and fix of each run.
+
+===  =================  ======  ======  ======  ========  =====  =========  ==============================
+Run  Stage reached      WNS ps  TNS ps  Hold    Overflow  DRC    Area um2   Record
+===  =================  ======  ======  ======  ========  =====  =========  ==============================
+01   detailed place     -974    -1.3e6  n/a     n/a       n/a    5,388      ``lane_r01_first_place.rst``
+02   global route       -8.3    -47     +14.8   16,875    n/a    5,713      ``lane_r02_clock_trunks.rst``
+03   global route       +21.6   0       +14.8   1,733     n/a    5,396      ``lane_r02_clock_trunks.rst``
+===  =================  ======  ======  ======  ========  =====  =========  ==============================

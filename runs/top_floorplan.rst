@@ -1,0 +1,110 @@
+.. ===========================================================================
+.. top_floorplan.rst  Top-level outline, regions and grids
+.. ===========================================================================
+
+===========================
+Top-level floorplan sizes
+===========================
+
+1. Outline
+==========
+
+The top level measures 517.968 x 235.440 um (2.200:1). The figures follow
+from the lane's abstract and are computed by ``flow/top/floorplan.py`` at
+build time, so that a change of the lane outline moves the whole floorplan.
+The plan's first estimate of 444 x 202 um rested on a 46 x 163 um lane. The
+lane as built measures 55.08 x 190.08 um.
+
+The outline is the larger of two needs: the width of the lane row with the
+east column, and the height of the lane row with the north strip, at 2.2:1.
+The width binds. The following table gives the figures.
+
+===================================  ==========  =============================
+Figure                               Value       Rule
+===================================  ==========  =============================
+Lane                                 55.08 x     lane abstract
+                                     190.08 um
+Lane pitch                           59.184 um   lane + 4 um, on a 0.432 um
+                                                 grid (site, M3 and M5 tracks)
+Channel between lanes                4.104 um    at most 10 um, plain
+Lane row, lanes 0 to 7               472.6 um    8 lanes, 7 channels
+East column                          44.06 um    at least 44 um
+Core margin                          1.08 um     four rows
+Port buffer strip                    2.70 um     ten rows under the lane row
+Row halo at the lanes                2.16 x      rows cut beside and above
+                                     0.54 um     the lanes
+North strip                          39.42 um    at least 35 um (bus tracks)
+Die                                  517.968 x   2.2:1
+                                     235.440 um
+===================================  ==========  =============================
+
+2. Regions
+==========
+
+The eight lanes stand in one row on the south edge, lane 0 at the west end,
+all R0. Their south pins face the block's south pins across the port buffer
+strip. Every block port needs a buffer of its own, so the strip holds the
+2,724 buffers of the writeback, trim and scan ports, each below the pins that
+it joins. The channels carry hard placement blockages and get no rows.
+
+The north strip above the lane row holds the spine segments, the
+configuration slave and the reset synchronisers, and takes both clocks from
+the middle of the north edge. The east column, beside lane 7, holds the
+dispatch input, commit and restart units and the retire outputs, next to
+their pins at the east end of the south edge.
+
+3. Pins
+=======
+
+Block pins are placed by query in ``flow/top/footprint.tcl``. The pins are
+as follows.
+
+=================  =======  ================================================
+Pins               Layer    Place
+=================  =======  ================================================
+Writeback, trim    M5       south edge, each bit at the x of the lane pin
+                            that its net reaches, so the lane's element order
+                            holds and the stubs run straight
+Dispatch, retire,  M5       south edge under the east column, in that order
+restart
+vclk, cfg_clk      M7       north edge, free tracks nearest the middle
+Scan chains        M5       north edge, chains 4L to 4L + 3 over lane L,
+                            chains 32 to 35 and scan_en over the column
+AXI4-Lite, resets  M5       north edge, east of the clock pins
+=================  =======  ================================================
+
+4. M7 reservation
+=================
+
+M7 tracks (pitch 64 nm, first at 16 nm) are counted from the die's west
+edge in groups of 64. Tracks 48 to 63 of each group belong to the SoC's
+cluster buses: 126 bands over the die. ``flow/top/m7_reserve.tcl`` draws a
+routing obstruction over each band as the extent of a minimum-width wire on
+its tracks, so that the router's spacing rule keeps its own wires, vias and
+landings clear of them. Tracks 0 to 47 remain for the block.
+
+5. Supply grid
+==============
+
+The grid is built by ``flow/top/pdn.tcl``. The following table gives its
+layers.
+
+======  =========  =======  ==========================================
+Layer   Width      Pitch    Use
+======  =========  =======  ==========================================
+M1, M2  18 nm      0.54 um  cell rails
+M5      0.12 um    5.4 um   straps in the strips, cut at the lanes
+M6      0.288 um   5.4 um   straps in the strips, cut at the lanes
+M7      0.544 um   8.192 um one VSS and one VDD strap in every second
+                            group, centred on tracks 34 and 10, clear
+                            of the reserved tracks; they meet the lanes'
+                            M6 supply pins
+M8      1.6 um     10 um    supply, VDD and VSS 5 um apart
+M9      1.6 um     10 um    supply, VDD and VSS 5 um apart
+======  =========  =======  ==========================================
+
+Cuts between M6 and M7 stand 78 nm apart and those between M8 and M9 114 nm
+apart, as the kit's deck needs. Each rail's bumps stand on a 50 um grid with
+16 um pads, VDD at (25 + 50i, 25 + 50j) um and VSS offset by 25 um in both
+directions. ``flow/top/bumps.py`` writes the feed points on the M9 straps
+under each pad into ``signoff/vrob_power.toml``.

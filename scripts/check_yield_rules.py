@@ -1,0 +1,245 @@
+# ===========================================================================
+# check_yield_rules.py  Yield rule checks on a final database
+# ===========================================================================
+"""Measures the yield program's three rules on a routed database.
+
+    openroad -python -exit scripts/check_yield_rules.py -- ODB [options]
+
+  --clocks vclk,cfg_clk      clock ports whose trees are traced
+  --trunk-layers M6,M7       layers that clock trunk wires may use
+  --partitions vrob_lane     masters whose clock pins end a trunk
+  --reserve-m7               no shape on the SoC's M7 tracks (top level)
+
+A clock trunk net is a net of a clock tree that reaches no register or
+memory clock pin. Its wires must lie on the trunk layers, except pin escapes
+(at most ESCAPE_UM long, within ESCAPE_UM of a pin of the net). A pin-dense
+instance (a scan flop, or four or more signal inputs) must have no cell with
+signal pins within one site on either side in its row. Reserved M7 tracks are
+the last 16 of every 64, counted from the die's west edge; no wire, via
+landing, pin or supply shape may overlap a minimum-width wire on one.
+Prints one CHECK line a rule and exits 1 if any rule fails.
+"""
+
+import argparse
+import sys
+
+import odb
+import openroad
+
+ESCAPE_UM = 1.0
+M7_GROUP = 64
+M7_RESERVED = 16
+PHYSICAL_ONLY = ("FILLER", "DECAP", "TAPCELL")
+TREE_CELLS = ("BUF", "INV", "HB", "CKINV")
+
+
+def parse():
+    arguments = sys.argv[sys.argv.index("--") + 1:] if "--" in sys.argv else sys.argv[1:]
+    parser = argparse.ArgumentParser()
+    parser.add_argument("odb")
+    parser.add_argument("--clocks", default="vclk")
+    parser.add_argument("--trunk-layers", default="M6,M7")
+    parser.add_argument("--partitions", default="")
+    parser.add_argument("--reserve-m7", action="store_true")
+    return parser.parse_args(arguments)
+
+
+def wire_shapes(net):
+    """(layer name, box) of every segment and via box of a net's wire."""
+    wire = net.getWire()
+    if wire is None:
+        return
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        shape = odb.dbWirePathShape()
+        while paths.getNextShape(shape):
+            item = shape.shape
+            if item.isVia():
+                for box in item.getViaBoxes([]):
+                    yield box.getTechLayer().getName(), box.getBox(), True
+            else:
+                yield item.getTechLayer().getName(), item.getBox(), False
+
+
+def is_register_clock(iterm, partitions):
+    master = iterm.getInst().getMaster()
+    if master.isBlock():
+        return master.getName() not in partitions
+    if master.getName().startswith("ICG"):
+        return False
+    return master.isSequential()
+
+
+def trunk_nets(block, clocks, partitions):
+    """Nets of the clock trees that reach no register or memory clock pin."""
+    trunks, leaves, seen = [], 0, set()
+    pending = []
+    for name in clocks:
+        bterm = block.findBTerm(name)
+        if bterm is None or bterm.getNet() is None:
+            raise SystemExit(f"clock port {name} not found")
+        pending.append(bterm.getNet())
+    while pending:
+        net = pending.pop()
+        if net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        register = False
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal() and iterm.getSigType() != "CLOCK":
+                continue
+            if iterm.isOutputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster().getName()
+            if is_register_clock(iterm, partitions):
+                register = True
+            elif master.startswith(TREE_CELLS) or master.startswith("ICG"):
+                for out in inst.getITerms():
+                    if out.isOutputSignal() and out.getNet() is not None:
+                        pending.append(out.getNet())
+        if register:
+            leaves += 1
+        else:
+            trunks.append(net)
+    return trunks, leaves
+
+
+def check_trunks(block, tech, args):
+    allowed = set(args.trunk_layers.split(","))
+    dbu = block.getDbUnitsPerMicron()
+    escape = ESCAPE_UM * dbu
+    trunks, leaves = trunk_nets(block, args.clocks.split(","), set(filter(None, args.partitions.split(","))))
+    problems, unrouted, wire_um = [], [], 0.0
+    for net in trunks:
+        pins = [iterm.getBBox() for iterm in net.getITerms()] + [b.getBBox() for b in net.getBTerms()]
+        shapes = list(wire_shapes(net))
+        if not shapes:
+            unrouted.append(net.getName())
+            continue
+        for layer, box, via in shapes:
+            if via or layer in allowed:
+                if not via:
+                    wire_um += max(box.getDX(), box.getDY()) / dbu
+                continue
+            length = max(box.getDX(), box.getDY())
+            near = any(box.xMin() - escape <= pin.xMax() and pin.xMin() <= box.xMax() + escape and
+                       box.yMin() - escape <= pin.yMax() and pin.yMin() <= box.yMax() + escape for pin in pins)
+            if length > escape or not near:
+                problems.append(f"{net.getName()} {layer} {length / dbu:.2f} um at "
+                                f"({box.xMin() / dbu:.2f}, {box.yMin() / dbu:.2f})")
+    passed = not problems and not unrouted and trunks
+    print(f"CHECK {'PASS' if passed else 'FAIL'} trunk_layers: {len(trunks)} trunk nets ({leaves} leaf nets), "
+          f"{wire_um:.0f} um on {args.trunk_layers}, {len(problems)} wires elsewhere, {len(unrouted)} unrouted")
+    for line in (problems + [f"{name} unrouted" for name in unrouted])[:20]:
+        print(f"  {line}")
+    return passed
+
+
+def check_padding(block, args):
+    dbu = block.getDbUnitsPerMicron()
+    site = None
+    for row in block.getRows():
+        site = row.getSite().getWidth()
+        break
+    rows = {}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if not master.isCore() or not inst.isPlaced():
+            continue
+        rows.setdefault(inst.getBBox().yMin(), []).append(inst)
+    dense_count, problems = 0, []
+    for members in rows.values():
+        members.sort(key=lambda inst: inst.getBBox().xMin())
+        for index, inst in enumerate(members):
+            master = inst.getMaster()
+            names = [m.getName() for m in master.getMTerms() if m.getSigType() not in ("POWER", "GROUND")]
+            inputs = [m for m in master.getMTerms() if m.getIoType() == "INPUT" and m.getSigType() not in ("POWER", "GROUND")]
+            if len(inputs) < 4 and not ("SE" in names and "SI" in names):
+                continue
+            dense_count += 1
+            box = inst.getBBox()
+            for neighbour in (members[index - 1] if index else None, members[index + 1] if index + 1 < len(members) else None):
+                if neighbour is None or neighbour.getMaster().getName().startswith(PHYSICAL_ONLY):
+                    continue
+                other = neighbour.getBBox()
+                gap = max(other.xMin() - box.xMax(), box.xMin() - other.xMax())
+                if gap < site:
+                    problems.append(f"{inst.getName()} ({master.getName()}) and {neighbour.getName()} "
+                                    f"{gap / dbu:.3f} um apart")
+    passed = not problems and dense_count > 0
+    print(f"CHECK {'PASS' if passed else 'FAIL'} padding: {dense_count} pin-dense instances, "
+          f"{len(problems)} with a neighbour closer than one site")
+    for line in problems[:20]:
+        print(f"  {line}")
+    return passed
+
+
+def check_reserved(block, tech):
+    dbu = block.getDbUnitsPerMicron()
+    layer = tech.findLayer("M7")
+    grid = block.findTrackGrid(layer)
+    die = block.getDieArea()
+    tracks = sorted(x for x in grid.getGridX() if x >= die.xMin())
+    half = layer.getWidth() // 2
+    bands = []
+    for first in range(M7_GROUP - M7_RESERVED, len(tracks), M7_GROUP):
+        last = min(first + M7_RESERVED, len(tracks)) - 1
+        bands.append((tracks[first] - half, tracks[last] + half))
+
+    def on_band(box):
+        return [band for band in bands if box.xMin() < band[1] and band[0] < box.xMax()]
+
+    hits, shapes = [], 0
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                boxes = [(via.getTechLayer(), via.getBox()) for via in box.getViaBoxes([])] if box.isVia() else [(box.getTechLayer(), box)]
+                for layer, item in boxes:
+                    if layer is not None and layer.getName() == "M7":
+                        shapes += 1
+                        if on_band(item):
+                            hits.append(f"{net.getName()} supply shape at x {item.xMin() / dbu:.3f}-{item.xMax() / dbu:.3f}")
+        for name, box, via in wire_shapes(net):
+            if name == "M7":
+                shapes += 1
+                if on_band(box):
+                    hits.append(f"{net.getName()} {'via landing' if via else 'wire'} at "
+                                f"x {box.xMin() / dbu:.3f}-{box.xMax() / dbu:.3f}, y {box.yMin() / dbu:.3f}")
+    for bterm in block.getBTerms():
+        for pin in bterm.getBPins():
+            for box in pin.getBoxes():
+                if box.getTechLayer().getName() == "M7":
+                    shapes += 1
+                    if on_band(box):
+                        hits.append(f"pin {bterm.getName()} at x {box.xMin() / dbu:.3f}")
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if not master.isBlock():
+            continue
+        for obstruction in master.getObstructions():
+            if obstruction.getTechLayer() is not None and obstruction.getTechLayer().getName() == "M7":
+                hits.append(f"{inst.getName()} has M7 obstructions")
+    passed = not hits and bands
+    print(f"CHECK {'PASS' if passed else 'FAIL'} reserved_m7: {len(bands)} bands of {M7_RESERVED} tracks, "
+          f"{shapes} M7 shapes, {len(hits)} on reserved tracks")
+    for line in hits[:20]:
+        print(f"  {line}")
+    return passed
+
+
+def main():
+    args = parse()
+    database = openroad.Design.createDetachedDb() if hasattr(openroad.Design, "createDetachedDb") else odb.dbDatabase.create()
+    database = odb.read_db(database, args.odb)
+    block = database.getChip().getBlock()
+    tech = database.getTech()
+    results = [check_trunks(block, tech, args), check_padding(block, args)]
+    if args.reserve_m7:
+        results.append(check_reserved(block, tech))
+    sys.exit(0 if all(results) else 1)
+
+
+main()

@@ -1,0 +1,117 @@
+# ===========================================================================
+# flat_timing.tcl  Flat timing, skew and insertion over both levels
+# ===========================================================================
+# sta -exit scripts/flat_timing.tcl, from the repository's root, with
+#   FLAT_CORNER     SS, TT or FF (the kit's corner, one a session)
+#   FLAT_TOP        sign-off output folder of the top (layout/final.v, parasitics/)
+#   FLAT_LANE       sign-off output folder of the lane
+#   FLAT_SDC        the top's mode constraints, in order
+#   FLAT_SKEW_PS    100
+#   FLAT_INSERTION  vclk 600 cfg_clk 710 (ps)
+# The lanes are read as their final netlists with their own parasitics, so
+# every register of both levels is timed and counted as a clock sink. Prints
+# CHECK lines and exits 1 on a miss.
+
+set corner $::env(FLAT_CORNER)
+set platform $::env(PLATFORM_DIR)
+set flavours {L R SL}
+
+# ---------------------------------------------------------------------------
+# Libraries of the corner
+# ---------------------------------------------------------------------------
+set tag [dict get {SS SS TT TT FF FF} $corner]
+foreach flavour $flavours {
+  set vt [dict get {L LVT R RVT SL SLVT} $flavour]
+  foreach group {AO INVBUF OA SIMPLE} {
+    foreach file [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*] {
+      read_liberty $file
+    }
+  }
+  foreach file [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_*.lib] {
+    read_liberty $file
+  }
+}
+read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+
+# ---------------------------------------------------------------------------
+# Netlists and parasitics
+# ---------------------------------------------------------------------------
+read_verilog $::env(FLAT_LANE)/layout/final.v
+read_verilog $::env(FLAT_TOP)/layout/final.v
+link_design vrob
+
+proc corner_spef {folder corner} {
+  set found [glob -nocomplain $folder/parasitics/*${corner}*.spef]
+  if {[llength $found] != 1} {
+    error "no single parasitics file for $corner in $folder/parasitics: $found"
+  }
+  return [lindex $found 0]
+}
+read_spef [corner_spef $::env(FLAT_TOP) $corner]
+set lanes [get_cells -filter "ref_name == vrob_lane" *]
+if {[llength $lanes] != 8} {
+  error "expected 8 lane instances, found [llength $lanes]"
+}
+foreach lane $lanes {
+  read_spef -path [get_full_name $lane] [corner_spef $::env(FLAT_LANE) $corner]
+}
+
+# ---------------------------------------------------------------------------
+# Constraints
+# ---------------------------------------------------------------------------
+set ::clock_tree_built 1
+foreach file $::env(FLAT_SDC) {
+  read_sdc $file
+}
+# The status memories inside the lanes have a typical view only
+set_timing_derate -cell_delay -cell_check -early 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_delay -cell_check -late  1.10 [get_lib_cells */fakeregfile_128x64]
+set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------------------
+# Slack
+# ---------------------------------------------------------------------------
+set failed 0
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+foreach {name value} [list setup $setup hold $hold] {
+  set ok [expr {$value >= 0}]
+  if {!$ok} { set failed 1 }
+  puts [format "CHECK %s flat_%s/%s: worst slack %.1f ps" [expr {$ok ? "PASS" : "FAIL"}] $name $corner [expr {$value * 1e12}]]
+}
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+report_checks -path_delay max
+report_checks -path_delay min
+
+# ---------------------------------------------------------------------------
+# Skew and insertion at every register of both levels
+# ---------------------------------------------------------------------------
+# The status memories are clock-gated macros, not registers
+set skew_limit $::env(FLAT_SKEW_PS)
+set insertion_limits $::env(FLAT_INSERTION)
+set arrivals [::clock_arrival::latencies {fakeregfile_128x64}]
+dict for {clock limit} $insertion_limits {
+  set pins [expr {[dict exists $arrivals $clock] ? [dict get $arrivals $clock] : {}}]
+  set latencies {}
+  dict for {pin corners} $pins {
+    dict for {label seconds} $corners { lappend latencies [expr {$seconds * 1e12}] }
+  }
+  if {![llength $latencies]} {
+    puts "CHECK FAIL flat_clock/$corner/$clock: no register found"
+    set failed 1
+    continue
+  }
+  set earliest [tcl::mathfunc::min {*}$latencies]
+  set latest [tcl::mathfunc::max {*}$latencies]
+  set skew [expr {$latest - $earliest}]
+  set ok [expr {$skew <= $skew_limit}]
+  if {!$ok} { set failed 1 }
+  puts [format "CHECK %s flat_skew/%s/%s: %.1f ps over %d registers (at most %s)" \
+    [expr {$ok ? "PASS" : "FAIL"}] $corner $clock $skew [llength $latencies] $skew_limit]
+  set ok [expr {$latest <= $limit}]
+  if {!$ok} { set failed 1 }
+  puts [format "CHECK %s flat_insertion/%s/%s: %.1f ps, earliest %.1f ps (at most %s)" \
+    [expr {$ok ? "PASS" : "FAIL"}] $corner $clock $latest $earliest $limit]
+}
+exit $failed
