@@ -199,10 +199,10 @@ cycle and up to ``CTRL.RETIRE_LIMIT``. ``retire_valid[k]`` is high only if
 ``(head + k) mod UOP_ENTRIES``. A retired tag may be dispatched again from
 the cycle after its ``retire_valid`` is high.
 
-The retire latency is at most 8 cycles. It is counted from the later of the
-edge of the writeback transfer of the uop's last element and the edge at
-which the uop becomes one of the four oldest valid uops, to the first cycle
-in which ``retire_valid`` names it. A uop becomes one of the four oldest at
+The retire latency is at most 8 cycles. It is counted from the latest of
+the edge of the writeback transfer of the last element of the uop or of any
+older uop, and the edge at which the uop becomes one of the four oldest
+valid uops, to the first cycle in which ``retire_valid`` names it. A uop becomes one of the four oldest at
 its dispatch edge, or at the edge that ends the cycle in which
 ``retire_valid`` names the uop that was fourth ahead of it. A uop with no active element counts from
 the edge of its dispatch.

@@ -18,18 +18,19 @@ run longer than 300 s.
 
 .. table:: Models
 
-   ==============================  =========================================
-   File                            Content
-   ==============================  =========================================
-   ``model/murphi/vrob_messages.m``  dispatch, writeback, retire, restart,
-                                   flush, replay and late writebacks as
-                                   messages, at two lanes, three tags and
-                                   two elements a lane
-   ``model/murphi/vrob_pipeline.m``  the lane-to-commit pipeline, one rule
-                                   per ``vclk`` cycle, with every register
-                                   stage of the plan
-   ``model/model.mk``              the ``model`` target
-   ==============================  =========================================
+   ==================================  =====================================
+   File                                Content
+   ==================================  =====================================
+   ``model/murphi/vrob_messages.m``    dispatch, writeback, retire,
+                                       restart, flush, replay and late
+                                       writebacks as messages, at two
+                                       lanes, three tags and two elements
+                                       a lane
+   ``model/murphi/vrob_pipeline.m``    the lane-to-commit pipeline, one
+                                       rule per ``vclk`` cycle, with every
+                                       register stage of the plan
+   ``model/model.mk``                  the ``model`` target
+   ==================================  =====================================
 
 Both models keep a reference copy of every uop on the core side (its range,
 and for each element whether it is pending, complete or faulted). Every
@@ -51,7 +52,7 @@ check compares the block's state with that copy.
                  the oldest uop
    Progress      message model: no deadlock. Pipeline model: the retire bound of
                  8 cycles and the restart bound of 13 cycles (section 3.3)
-   Errors       a message or writeback that the entry's state does not expect
+   Errors        a message or writeback that the entry's state does not expect
                  (a writeback to an entry neither valid nor flushed, a retire or
                  dispatch that finds the wrong state, a count above the active
                  count) is an error
@@ -131,38 +132,37 @@ model uses them unchanged.
 
 .. table:: Register stages in the model
 
-   ====================================  =====  ================================
-   Event at edge 0                       Edge   Register
-   ====================================  =====  ================================
-   dispatch accepted                     0      top dispatch input register
-                                         1      spine register, top entry valid
-                                         2      lane input register
-                                         3      lane entry initialised
-                                         5      top entry eligible (first scan
-                                                in cycle 6)
-   writeback transfer                    0      lane writeback register
-                                         1      row written, first fault,
-                                                increment
-                                         2      completion count
-                                         3      ``done_vec``, ``fault_vec``,
-                                                head report
-                                         4      reduced vectors, head reports
-                                                at the top
-                                         5      retire registered (visible in
-                                                cycle 6), or R registered
-                                         6      R in the lane
-                                         7      status read at the head tag
-                                         8      window report
-                                         9      window AND at the top
-                                         10     restart decision registered
-   restart decision                      0      restart register
-                                         1      top entries cleared, flush and
-                                                trim in the lane,
-                                                ``restart_valid`` register
-                                         2      lane entries flushed,
-                                                ``restart_valid`` and
-                                                ``trim_valid`` visible
-   ====================================  =====  ================================
+   ======================  =====  ==============================================
+   Event at edge 0         Edge   Register
+   ======================  =====  ==============================================
+   dispatch accepted       0      top dispatch input register
+                           1      spine register, top entry valid
+                           2      lane input register
+                           3      lane entry initialised
+                           5      top entry eligible, first scanned in cycle 6
+   completion writeback    0      lane writeback register
+                           1      row written, increment registered
+                           2      completion count
+                           3      ``done_vec``
+                           4      reduced done vector at the top
+                           5      retire registered, ``retire_valid`` in
+                                  cycle 6
+   fault writeback         0      lane writeback register
+                           1      row written, first fault updated
+                           2      ``fault_vec`` and head report
+                           3      head reports at the top
+                           4      R
+                           5      R and head vstart in the lane
+                           6      status read at the head tag
+                           7      window report
+                           8      window AND at the top
+                           9      restart decision
+   restart decision        0      restart register
+                           1      top entries cleared, flush and trim in the
+                                  lanes, ``restart_valid`` register
+                           2      lane entries flushed, ``restart_valid`` and
+                                  ``trim_valid`` high in cycle 2
+   ======================  =====  ==============================================
 
 With these stages a retire takes 6 cycles from the last completion, and a
 restart 11 cycles from the fault report or 7 from a late lower completion,
@@ -194,6 +194,9 @@ and the specification should state them.
   cycle, and the commit scan retires nothing in the cycle after a decision.
 * The row-written bit that zeroes read data is the value before the read
   edge (R7).
+* A writeback is checked against the entry twice: at the row write, where
+  a flushed entry drops it, and at the count edge, where an increment for
+  an entry that a flush removed in between is dropped.
 * A dispatch that the flush catches in the top's dispatch input register
   still goes to the lanes, marked killed, and the lane sets that entry to
   flushed. This is the fix for finding F1 (section 5).
@@ -227,16 +230,16 @@ modelled.
 4. Results
 ==========
 
-The following table gives the runs of ``make model`` on the final models
-(4 threads on a shared machine).
+The following table gives the run of ``make model`` on the final models
+(4 threads on a shared machine, 4 min 35 s in all with compilation).
 
 .. table:: Runs
 
    ==================  ===========  ============  ========  ==========
    Model               States       Rules fired   Time      Result
    ==================  ===========  ============  ========  ==========
-   ``vrob_messages``   4,422,750    60,612,414    80 s      no error
-   ``vrob_pipeline``   3,669,219    15,837,657    146 s     no error
+   ``vrob_messages``   4,422,750    60,612,414    78 s      no error
+   ``vrob_pipeline``   3,669,219    15,837,657    156 s     no error
    ==================  ===========  ============  ========  ==========
 
 Every cover point was reached. They include a late writeback before and
@@ -270,8 +273,9 @@ edges, is as follows.
    6      lane 0 load writeback, tag 0, fault at index 1 (element 2)
    10     lane 1 arith writeback, tag 0, index 0 (element 1), R = 2
    15     restart decided, uop B dispatched at tag 1 in the same cycle
-   16     B killed in the dispatch register, never reaches the lanes
-   17     ``restart_valid`` with tag 0 and element 2, A and B removed
+   16     B killed in the dispatch register, never reaches the lanes.
+          ``restart_valid`` registered with tag 0 and element 2
+   17     ``restart_valid`` high, the core removes A and B
    18     lane 0 arith writeback for tag 1 (three cycles after B's dispatch)
    19     lane 0 entry 1 is neither valid nor flushed: WRITEBACK_ERROR
    =====  ==================================================================
@@ -313,22 +317,65 @@ rule is kept as the plan states it, and it adds no latency.
 -----------------
 
 Each check was seen to fail on a scratch copy in ``build/model/`` with one
-rule of the plan removed. The table gives each run.
+rule of the plan removed or changed. The following table gives each run
+and the test that covers the case in the testbench. Cycle numbers are
+edges, with the first dispatch at edge 1.
 
 .. table:: Seeded errors
 
-   ==================================  =====================================
-   Change                              Result
-   ==================================  =====================================
-   pipeline: read data zeroed with     "restart point is not the lowest
-   the written bit after the read      fault" (471,625 states, 12 s). Lane 1
-   edge (R7)                           reports a load fault at index 0 as
-                                       its first load writeback on the edge
-                                       of the head read, its stale row
-                                       shows element 1 complete, and a
-                                       restart with R = 2 is decided
-   pipeline: killed dispatch dropped   F1 above
-   in the top (plan as written)
-   ==================================  =====================================
+   ==========================  ==========================  =========================
+   Change                      Result                      Test
+   ==========================  ==========================  =========================
+   message model: a flush      "writeback to an entry      late writebacks of every
+   leaves entries invalid      that is not valid" after    removed uop, before and
+   instead of flushed          1,286 states                after the flush reaches
+                                                           the lanes, with no
+                                                           ERROR_STATUS bit
+   pipeline: no eligibility    "retire with an element     dispatch a tag two cycles
+   delay                       pending" (494,210 states,   after its
+                               14 s). Tag 0 retires at     ``retire_valid`` and hold
+                               edge 13, is dispatched      its writebacks back: no
+                               again at 15 and retires at  retire until they arrive
+                               17 on the old uop's done
+                               vector
+   pipeline: eligibility       no error (3,192,368         the same test
+   delay 1                     states, 121 s), so 1 is
+                               the least safe delay
+   pipeline: read data zeroed  "restart point is not the   tag whose old load row in
+   with the written bit after  lowest fault" (471,625      lane 1 is all ones. Load
+   the read edge (R7)          states, 12 s). Lane 0       fault at lane 0 index 1
+                               faults at index 1 (edge     at edge h + 3, arith
+                               4), R = 2 at edge 8. Lane   completion of element 0
+                               1's first load writeback,   at h + 7, load fault at
+                               a fault at index 0, is      lane 1 index 0 swept over
+                               written on the read edge    h + 5 to h + 12. Expect
+                               (10), its stale row shows   ``restart_element`` 1
+                               element 1 complete, and a
+                               restart with R = 2 is
+                               decided at edge 13
+   pipeline: neither a         "restart_valid for a        one ``restart_valid``
+   registered restart nor the  removed uop" (515,028       pulse for each fault, and
+   discard counter stops a     states, 18 s): a second     none for the replay
+   second decision (R2)        decision in the next cycle  until it faults again
+                               gives ``restart_valid`` in
+                               two cycles
+   pipeline: ``disp_ready``    "completion count           dispatch offered in every
+   falls one cycle after the   overflow" (535,189 states,  cycle around a restart:
+   decision (R4)               16 s). A dispatch at edge   ``disp_ready`` low in t -
+                               15, one cycle before        1 and t, and every uop
+                               ``restart_valid``, stays    dispatched before t gone
+                               valid in the block after
+                               the core removed it
+   pipeline: killed dispatch   F1 above                    F1 above
+   dropped in the top
+   pipeline: out-of-order      "retire bound exceeded"     F2 above
+   completion, retire bound    (3,915 states)
+   as the interface words it
+   ==========================  ==========================  =========================
 
-.. Results of the remaining seeded runs are added below.
+Two changes did not fail, and both are redundant in this design. Removing
+the fault term from the message model's retire condition is harmless,
+because a faulting element is never set in a mask, so a faulting uop is
+never done in the lane that faulted. Removing only the registered-restart
+term of the restart condition is caught by the discard counter, which is
+loaded at the decision.

@@ -100,7 +100,8 @@ figures.
    ``restart_point`` with head                 ``window_done`` for them from
                                                cycle c + 3, over writebacks
                                                transferred at edge c - 1 or
-                                               earlier
+                                               earlier, and 0 from c + 3 when
+                                               ``restart_point_valid`` is low
    ``trim_in_*``                               ``trim_*`` in cycle c + 1
    writeback dropped at edge c                 ``wb_error`` or ``tag_error``
                                                high in cycle c + 2

@@ -18,6 +18,7 @@ module vrob_spine_segment
   input  logic [ELEMENT_BITS-1:0]                   head_vstart_in,
   input  logic [2:0]                                retire_count_in,
   input  logic                                      flush_in,
+  input  logic                                      trim_request_in,
   input  logic                                      point_valid_in,
   input  logic [ELEMENT_BITS-1:0]                   point_in,
 
@@ -61,23 +62,27 @@ module vrob_spine_segment
   logic [ELEMENT_BITS-1:0]                head_vstart_q;
   logic [2:0]                             retire_count_q;
   logic                                   flush_q;
+  logic                                   trim_request_q;
   logic                                   point_valid_q;
   logic [ELEMENT_BITS-1:0]                point_q;
 
   // Broadcast register
-  // A dispatch that arrives while the flush is at the lane's pins is dropped
-  // here, because the lane applies the flush before it sees that dispatch.
+  // Dispatches accepted up to the restart go on to the lane, where the
+  // two-cycle flush marks them flushed, so that their late writebacks are
+  // dropped without an error.
   always_ff @(posedge vclk) begin
     reset_q <= reset_in;
     if (reset_in) begin
       disp_valid_q   <= '0;
       retire_count_q <= '0;
       flush_q        <= 1'b0;
+      trim_request_q <= 1'b0;
       point_valid_q  <= 1'b0;
     end else begin
-      disp_valid_q   <= disp_valid_in & ~{DISPATCH_WIDTH{flush_q}};
+      disp_valid_q   <= disp_valid_in;
       retire_count_q <= retire_count_in;
       flush_q        <= flush_in;
+      trim_request_q <= trim_request_in;
       point_valid_q  <= point_valid_in;
     end
     disp_tag_q    <= disp_tag_in;
@@ -107,7 +112,7 @@ module vrob_spine_segment
     end
   end
 
-  assign trim_in_valid = flush_q;
+  assign trim_in_valid = trim_request_q;
 
   // Done and fault reduction
   assign done_out  = done_in & done_vec;
