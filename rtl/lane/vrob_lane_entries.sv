@@ -131,20 +131,27 @@ module vrob_lane_entries
     logic                      retired;
     logic                      change;
 
+    for (genvar k = 0; k < DISPATCH_WIDTH; k++) begin : g_slot_hit
+      assign dispatch_hit[k] = dispatch_select[k][t];
+    end
+
+    for (genvar p = 0; p < 3; p++) begin : g_port_hit
+      assign write_hit[p] = request_select[p][t] && valid_q;
+      assign count_hit[p] = count_select[p][t];
+    end
+
+    for (genvar p = 0; p < 2; p++) begin : g_fault_hit
+      assign fault_hit[p] = fault_select[p][t];
+    end
+
     always_comb begin
       dispatch_count = '0;
       for (int k = 0; k < DISPATCH_WIDTH; k++) begin
-        dispatch_hit[k] = dispatch_select[k][t];
-        dispatch_count  = dispatch_count | (dispatch_hit[k] ? slot_count[k] : '0);
+        dispatch_count = dispatch_count | (dispatch_hit[k] ? slot_count[k] : '0);
       end
       increment = '0;
       for (int p = 0; p < 3; p++) begin
-        write_hit[p] = request_select[p][t] && valid_q;
-        count_hit[p] = count_select[p][t];
-        increment    = increment | (count_hit[p] ? count_increment[p] : '0);
-      end
-      for (int p = 0; p < 2; p++) begin
-        fault_hit[p] = fault_select[p][t];
+        increment = increment | (count_hit[p] ? count_increment[p] : '0);
       end
     end
 

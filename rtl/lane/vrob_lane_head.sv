@@ -56,13 +56,20 @@ module vrob_lane_head
     head_valid   = 1'b0;
     head_faulted = 1'b0;
     head_index   = '0;
-    head_written = '0;
     for (int t = 0; t < UOP_ENTRIES; t++) begin
       if (head_tag_q == TAG_BITS'(t)) begin
         head_valid   = entry_valid[t];
         head_faulted = entry_fault_valid[t];
         head_index   = entry_fault_index[t];
-        for (int p = 0; p < 3; p++) begin
+      end
+    end
+  end
+
+  for (genvar p = 0; p < 3; p++) begin : g_head_written
+    always_comb begin
+      head_written[p] = 1'b0;
+      for (int t = 0; t < UOP_ENTRIES; t++) begin
+        if (head_tag_q == TAG_BITS'(t)) begin
           head_written[p] = row_written[p][t];
         end
       end
