@@ -43,6 +43,8 @@ module vrob_reset_control (
 
   // The configuration domain samples every second vclk edge, so its view of
   // the tracking reset is stretched by one cycle to contain a cfg_clk edge.
-  assign track_reset_seen = track_reset_q | track_reset_late_q;
+  // It also starts with the early stage, because the event counts that the
+  // configuration side compares are cleared from that stage.
+  assign track_reset_seen = track_reset_early_q | track_reset_q | track_reset_late_q;
 
 endmodule
