@@ -290,7 +290,10 @@ HAND_CASES = [
 
 def case_faults_valid(vstart, vl, faults):
     elements = set(active_range(vstart, vl))
-    return all(element_at(j, lane) in elements for _, _, lane, j in faults)
+    if not all(element_at(j, lane) in elements for _, _, lane, j in faults):
+        return False
+    sent = [(port, group, lane) for port, group, lane, _ in faults]
+    return len(set(sent)) == len(sent)
 
 
 def random_case(rng, number):
@@ -362,11 +365,24 @@ def case_word(number, vstart, vl, faults):
     return word
 
 
-def element_cases(seed=7, random_count=40):
+def near_tie_case(rng, number):
+    """Faults in four lanes at indices within one of each other."""
+    while True:
+        base = rng.randrange(1, 62)
+        lanes = rng.sample(range(LANES), 4)
+        faults = [(rng.randrange(2), rng.randrange(2), lane, base + rng.choice((-1, 0, 0, 1)))
+                  for lane in lanes]
+        if case_faults_valid(0, 512, faults):
+            return ("near tie %d" % number, 0, 512, faults)
+
+
+def element_cases(seed=7, random_count=40, tie_count=40):
     rng = random.Random(seed)
     cases = list(HAND_CASES)
     for number in range(random_count):
         cases.append(random_case(rng, number))
+    for number in range(tie_count):
+        cases.append(near_tie_case(rng, number))
     for name, vstart, vl, faults in cases:
         assert case_faults_valid(vstart, vl, faults), name
         assert len(faults) <= 4, name

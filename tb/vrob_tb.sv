@@ -215,7 +215,7 @@ module vrob_tb;
   int              item_tail [QUEUES];
 
   bit dispatch_on     = 1'b1;
-  bit replay_short    = 1'b0;
+  bit replay_none     = 1'b0;
   bit traffic_on      = 1'b0;
   bit poll_on         = 1'b0;
   int pause_until     = 0;
@@ -833,6 +833,22 @@ module vrob_tb;
       push_item(lane * PORTS + port, item);
     end
 
+    // Elements below late_until go last, in one writeback a lane
+    if (request.late_until != '0) begin
+      for (int l = 0; l < LANES; l++) begin
+        rest = uop_active[tag][l] & ~fault_bits[l] & ~lane_trim(int'(request.late_until), l);
+        if (rest != '0) begin
+          item          = '0;
+          item.uop      = uop_number[tag];
+          item.tag      = 7'(tag);
+          item.mask     = rest;
+          item.earliest = mask_start + int'(request.delay_span) + 10;
+          push_item(l * PORTS + random_below(PORTS), item);
+          fault_bits[l] = fault_bits[l] | rest;
+        end
+      end
+    end
+
     // Element completions
     for (int l = 0; l < LANES; l++) begin
       rest = uop_active[tag][l] & ~fault_bits[l];
@@ -1325,9 +1341,6 @@ module vrob_tb;
     replay.delay_min    = 8'(profile.delay_min);
     replay.delay_span   = 8'(profile.delay_span);
     replay.chunk_max    = 2'(minimum(profile.chunk_max, 3));
-    if (replay_short) begin
-      replay.vl = 10'(point + 1);
-    end
     if (last > point && chance(profile.replay_fault_percent)) begin
       element                 = point + random_below(last - point);
       store                   = chance(50);
@@ -1343,7 +1356,9 @@ module vrob_tb;
     empty_change_edge   = t;
     older_complete_edge = t;
     drain_remaining     = 0;
-    dispatch_queue.push_front(replay);
+    if (!replay_none) begin
+      dispatch_queue.push_front(replay);
+    end
     pause_until = t + 1 + random_below(profile.pause_max + 1);
 
     // Late writebacks of removed uops, sent until the tag is dispatched again
@@ -2239,9 +2254,25 @@ module vrob_tb;
     end
     force_dispatch(1'b0, 4'b1101, {7'd1, 7'd0, 7'd0, 7'd0}, eight, empty, empty, eight);
     wait_idle();
+
+    // The repeated slot's vstart must not reach the restart window
+    for (int first = 0; first < 3; first++) begin
+      for (int second = first + 1; second < 4; second++) begin
+        for (int k = 0; k < 4; k++) begin
+          slot_request[k] = empty;
+        end
+        slot_request[first]             = fault_request(8, 64, 40, 1'b0);
+        slot_request[first].late_until  = 9'd24;
+        slot_request[first].faults_first = 1'b1;
+        slot_request[second]            = blank_request(16, 64);
+        force_dispatch(1'b0, 4'((1 << first) | (1 << second)), '0,
+                       slot_request[0], slot_request[1], slot_request[2], slot_request[3]);
+        wait_idle();
+      end
+    end
     cycles(12);
     axi_read(REG_ERROR_STATUS);
-    expect_true(error_events[DISPATCH_ERROR] == mark + 13, "duplicate slots were not dispatched");
+    expect_true(error_events[DISPATCH_ERROR] == mark + 19, "duplicate slots were not dispatched");
     clear_errors();
     cycles(12);
     axi_read(REG_ERROR_STATUS);
@@ -2357,7 +2388,7 @@ module vrob_tb;
     expect_true(same_edge_reads >= 3, $sformatf("only %0d reads met a write at one edge", same_edge_reads));
   endtask
 
-  // Edge at which an error event reaches ERROR_STATUS, found by reading
+  // Error event at one edge
   task automatic cause_error(input int bit_index, input int at_edge);
     uop_request_t empty;
     empty = blank_request(0, 0);
@@ -2376,6 +2407,8 @@ module vrob_tb;
     end
   endtask
 
+  // The edge at which an event reaches ERROR_STATUS cannot be seen at the
+  // ports, so it is found by reading, and the clear is then placed around it.
   task automatic event_against_clear(input int bit_index);
     int event_edge;
     int landing [2];
@@ -2858,7 +2891,8 @@ module vrob_tb;
     int           low;
     int           high;
     int           lane;
-    cycle_limit = 8000;
+    bit           store;
+    cycle_limit = 24000;
     profile.delay_span = 1;
 
     // Entries retired at every slot position under every retire count
@@ -2885,27 +2919,38 @@ module vrob_tb;
     end
     set_limit(4);
 
-    // Fault of one lane at the head, a higher one after it, for every tag
-    replay_short = 1'b1;
-    for (int i = 0; i < ENTRIES; i++) begin
-      lane    = (i * 3 + i / 16) % LANES;
-      low     = random_below(62);
-      high    = low + 1 + random_below(63 - low);
-      request = fault_request(8 * low + lane, 8 * high + lane + 1, 8 * low + lane, chance(50));
-      request.fault_count      = 3'd2;
-      request.fault_element[1] = 9'(8 * high + lane);
-      request.fault_store[1]   = chance(50);
-      request.fault_group[1]   = 2'd1;
-      request.faults_first     = 1'b1;
-      request.case_number      = 16'(i + 1);
-      push_uop(request);
-      while (case_resolved != i + 1) begin
-        @(posedge vclk);
+    // Faults of one lane at the head tag, every lane of every tag. A single
+    // fault at index 63 is mixed with a fault followed by a higher one.
+    replay_none = 1'b1;
+    for (int t = 0; t < ENTRIES; t++) begin
+      for (int k = 0; k < LANES; k++) begin
+        lane  = (k + t) % LANES;
+        store = chance(50);
+        if (chance(50)) begin
+          low     = 63;
+          request = fault_request(8 * low + lane, 8 * low + lane + 1, 8 * low + lane, store);
+        end else begin
+          low     = random_below(62);
+          high    = low + 1 + random_below(63 - low);
+          request = fault_request(8 * low + lane, 8 * high + lane + 1, 8 * low + lane, store);
+          request.fault_count      = 3'd2;
+          request.fault_element[1] = 9'(8 * high + lane);
+          request.fault_store[1]   = !store;
+          request.fault_group[1]   = 2'd1;
+        end
+        request.faults_first = 1'b1;
+        request.delay_span   = 8'd0;
+        request.case_number  = 16'(LANES * t + k + 1);
+        push_uop(request);
+        while (case_resolved != LANES * t + k + 1) begin
+          @(posedge vclk);
+        end
+        expect_true(case_point == 8 * low + lane, $sformatf("fault sweep at lane %0d resolved with R %0d", lane, case_point));
       end
-      expect_true(case_point == 8 * low + lane, $sformatf("tag fault sweep %0d resolved with R %0d", i, case_point));
+      push_uop(blank_request(0, 0));
     end
     wait_idle();
-    replay_short = 1'b0;
+    replay_none = 1'b0;
 
     // Retired entries of every tag in two lanes each
     tags.delete();

@@ -93,6 +93,7 @@ package vrob_tb_pkg;
     logic            together;
     logic            late;
     logic [2:0]      late_lane;
+    logic [8:0]      late_until;
     logic            slow;
     logic [15:0]     case_number;
   } uop_request_t;

@@ -40,7 +40,7 @@ type
   Message: record
     kind:       MessageKind;
     tag:        Tag;
-    current:    boolean;
+    current:    boolean;   -- ghost: sent for the core's newest uop of the tag
     active:     Count;
   end;
 
@@ -49,7 +49,7 @@ type
 
   LaneEntry: record
     state:       EntryState;
-    current:     boolean;
+    current:     boolean;   -- ghost: initialised by the core's newest uop of the tag
     active:      Count;
     completed:   Count;
     row:         array [Index] of boolean;
