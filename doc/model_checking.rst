@@ -175,14 +175,16 @@ The plan leaves the following points open. The model fixes them as below,
 and the specification should state them.
 
 * Top-to-lane signals other than dispatch (head tag, head vstart, R,
-  retire count, flush, trim) go from a top register straight to the lane's
+  retire count, flush) go from a top register straight to the lane's
   input register. Only dispatch has the extra spine register, which gives
-  the three-cycle writeback rule of the interface.
+  the three-cycle writeback rule of the interface. The RTL differs here
+  (section 3.5).
 * The eligibility delay is 4 cycles after the top entry becomes valid, so a
   uop dispatched at edge h is first scanned in cycle h + 6. This is the
   round trip of the plan. The model shows that the valid gating of
   ``done_vec`` makes a delay of 1 enough (section 5), so the plan's figure
-  has a margin of 3 cycles.
+  has a margin of 3 cycles in the model. In the RTL the least safe delay is
+  2 and the margin 2 (section 3.5).
 * The window report is low in every cycle that does not follow a status
   read with a valid R. It must not hold its last value while ``rclk`` is
   gated.
@@ -199,15 +201,16 @@ and the specification should state them.
   an entry that a flush removed in between is dropped.
 * A dispatch that the flush catches in the top's dispatch input register
   still goes to the lanes, marked killed, and the lane sets that entry to
-  flushed. This is the fix for finding F1 (section 5).
+  flushed. This is the model's fix for finding F1 (section 5). The RTL
+  reaches the same state without a killed flag (section 5.1).
 
 3.3 Bounds
 ----------
 
 The retire bound is checked from the edge at which the uop and every older
-uop are complete, to the cycle in which ``retire_valid`` names it. The
-interface counts from the uop's own last completion, which cannot hold when
-an older uop completes later (finding F2). The restart bound is checked from
+uop are complete, to the cycle in which ``retire_valid`` names it. This is
+the definition in interface section 3.2, which counts from the last
+writeback of the uop or of any older uop (finding F2). The restart bound is checked from
 the latest of the fault report that sets R, the last completion below R,
 and the edge at which the uop became the head, to the cycle of
 ``restart_valid``.
@@ -226,6 +229,87 @@ tag in one cycle are not exercised. Completions use port 0 and faults port
 name any element. The trim masks, the third port, dispatch and retire
 widths above one and two, ``RETIRE_LIMIT``, resets and AXI4-Lite are not
 modelled.
+
+3.5 Differences from the RTL
+----------------------------
+
+The model was written from the plan before the commit and restart RTL. The
+RTL puts one spine register on every signal from the top to the lanes, not
+only on dispatch, and moves two other stages. The following table compares
+the edge at which each register takes its value, counted from the event.
+
+.. table:: Register stages in the model and in the RTL
+
+   ===========================  ==============================  =====  =====
+   Event at edge 0              Register                        Model  RTL
+   ===========================  ==============================  =====  =====
+   fault report                 head report at the lane pins    2      2
+                                head reports at the top         3      none
+                                R at the top                    4      3
+                                R in the spine                  none   4
+                                R in the lane                   5      5
+                                ``window_done``                 7      7
+                                window AND at the top           8      none
+                                restart decision                9      8
+                                restart stage                   none   9
+                                trim request in the spine       none   9
+                                ``restart_valid``               10     10
+                                lane trim registers             none   10
+   retire scan                  head and count in the commit    0      0
+                                broadcast                       none   1
+                                head and count in the spine     none   1
+                                head tag and count in the lane  1      2
+                                lane entries retired            2      3
+   head move (retire scan)      head tag in the lane            1      3
+                                head report at the lane pins    2      4
+                                ``restart_valid``               10     12
+   restart decision at edge d   top entries cleared             d + 1  d + 2
+                                lane flush input register       d + 1  d + 2,
+                                                                       d + 3
+                                lane entries flushed            d + 2  d + 3,
+                                                                       d + 4
+   ===========================  ==============================  =====  =====
+
+In the model the head tag goes from the top's head register straight to
+the lane, and head vstart, R, retire count and flush likewise from their
+top registers. In the RTL each passes the spine segment's register, and head
+tag, head vstart and retire count also pass the commit unit's broadcast
+register. The RTL gains back the cycle on R by finding R from the lanes'
+registered reports without a top register for them, and on the decision by
+taking it straight from the window chain. Both models' latencies from a
+fault report (11 cycles), from a late lower completion (7) and from the last
+completion to retire (6) are therefore the same in the RTL, and so is the
+dispatch path, which already had its spine register.
+
+The difference matters in four places:
+
+* The restart latency from a head move is 12 cycles in the RTL, counted as
+  the interface counts it, against 10 in the model. The bound of 13 holds,
+  but the model's bound check does not cover this path. The testbench's
+  ``faults`` run measures it (a uop that faults long before it becomes the
+  head).
+* The lane retires an entry one edge later (edge 3 after the scan). A tag
+  dispatched again at the earliest edge (2) is initialised in the lane at
+  edge 5, so the lane still retires before it initialises, with two edges to
+  spare instead of three. The order argument of the model holds.
+* The least safe eligibility delay rises from 1 to 2, because the retired
+  entry's ``done_vec`` bit reaches the commit unit one edge later. The RTL
+  uses 4, so the margin is 2.
+* The discard counter of the RTL is its own. It is loaded with 4 in the
+  cycle after a head move, because the head has one register more than R,
+  and with 3 on a change of R or a decision, and a decision also waits out
+  the cycle in which R changed. The counter reaches 0 exactly when the
+  first current report arrives, as in the model, but this counting is not
+  model-checked. The testbench covers it in the ``faults``, ``contracts``
+  and ``reuse`` runs.
+
+The ownership, data and order properties rest on three orderings: a lane
+retires before a reused tag is initialised, every dispatch accepted before
+``restart_valid`` ends flushed in every lane, and a decision sees only
+reports of the current head and R. Each holds in the RTL by the counts
+above, with the margins given, so the model's conclusions carry over. The
+model itself was not changed to the RTL's stages, and a run of it does not
+check them.
 
 4. Results
 ==========
@@ -281,9 +365,13 @@ edges, is as follows.
    =====  ==================================================================
 
 The fix in the model marks the killed dispatch and lets it flush the lane
-entry (section 3.2). The plan's lane port list needs a killed flag with the
-dispatch slots, and its contract needs the rule that a killed dispatch sets
-the entry flushed.
+entry (section 3.2). The RTL fixes it without a killed flag. The spine
+passes every accepted dispatch on to the lanes, and the lane flush lasts two
+cycles. The top drops a dispatch accepted in cycle t - 2 from its own
+entries, and the lanes initialise it at the edge of the second flush cycle,
+at which the lane applies dispatch before flush, so the entry ends flushed
+and drops the removed uop's writebacks without an error. The lane's port
+list is unchanged.
 
 Test: restart a faulting head uop and dispatch a new tag in the last cycle
 in which ``disp_ready`` is high (cycle t - 2, where t is the cycle of
@@ -300,8 +388,9 @@ uops. A younger uop that completes before an older one waits for the older
 one, so its latency grows without limit. The check in a scratch copy that
 lets uops complete out of order found it at once. The bound should count
 from the later of the last writeback of the uop and of every older uop, and
-the first edge at which the uop is among the four oldest. The testbench
-measures ``FIGURE retire_latency`` with that definition.
+the first edge at which the uop is among the four oldest. Interface section
+3.2 now gives the bound in this form, and the testbench measures
+``FIGURE retire_latency`` with it.
 
 5.3 F3: the discard rule is needed only at a restart
 -----------------------------------------------------
