@@ -21,10 +21,41 @@ include model/model.mk
 all: views
 
 # ---------------------------------------------------------------------------
+# Hand-off views of both levels
+# ---------------------------------------------------------------------------
+HANDOFF := $(BUILD)/handoff
+
+views: lane lane-views top
+	mkdir -p $(HANDOFF)/vrob_lane $(HANDOFF)/vrob
+	cp $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.v $(HANDOFF)/vrob_lane/
+	cp $(LANE_RESULTS)/6_final.spef $(HANDOFF)/vrob_lane/
+	cp $(LANE_VIEWS)/vrob_lane.lef $(LANE_VIEWS)/vrob_lane_*.lib $(HANDOFF)/vrob_lane/
+	cp flow/lane/constraint.sdc $(HANDOFF)/vrob_lane/vrob_lane_func.sdc
+	cp flow/lane/shift.sdc $(HANDOFF)/vrob_lane/vrob_lane_shift.sdc
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(HANDOFF)/vrob/
+	cat flow/top/func.sdc flow/top/constraint.sdc > $(HANDOFF)/vrob/vrob_func.sdc
+	cp flow/top/shift.sdc $(HANDOFF)/vrob/vrob_shift.sdc
+	$(MAKE) top-views TOP_VIEW_DIR=$(abspath $(HANDOFF)/vrob)
+
+# ---------------------------------------------------------------------------
+# Sign-off of every level, from a clean checkout
+# ---------------------------------------------------------------------------
+signoff: views
+	signoff run signoff/vrob_lane.toml -j $(SIGNOFF_JOBS)
+	openroad -python -exit scripts/check_yield_rules.py -- $(LANE_RESULTS)/6_final.odb \
+	  --clocks vclk --trunk-layers M5,M6
+	openroad -python -exit scripts/check_cells.py -- $(LANE_RESULTS)/6_final.odb
+	scripts/scan_shift.sh --final lane
+	signoff run signoff/vrob.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) top-checks
+	scripts/scan_shift.sh --final top
+	scripts/four_state.sh
+
+# ---------------------------------------------------------------------------
 # Function checks run on every landing
 # ---------------------------------------------------------------------------
 test:
-	signoff run signoff/vrob.toml --only lock,design,bench,mutants --out $(BUILD)/ci/vrob-function -j $(SIGNOFF_JOBS)
+	signoff run signoff/vrob.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/vrob-function -j $(SIGNOFF_JOBS)
 
 ci:
 	bash .ci/run

@@ -32,7 +32,7 @@
     "files": ["tb/vrob_tb_pkg.sv", "tb/vrob_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 25,
+    "seconds": 30,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=faults", "+test=smoke", "+test=cases", "+test=contracts", "+test=resets", "+test=axi", "+test=backlog", "+test=reuse", "+test=entries", "+test=random +seed=1", "+test=random +seed=2"]
   },

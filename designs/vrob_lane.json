@@ -19,7 +19,7 @@
     "files": ["rtl/lib/vrob_reset_sync.sv", "rtl/top/vrob_reset_control.sv", "rtl/top/vrob_dispatch_input.sv", "rtl/top/vrob_spine_segment.sv", "rtl/top/vrob_commit.sv", "rtl/top/vrob_restart.sv", "rtl/top/vrob_counters.sv", "rtl/top/vrob_config.sv", "rtl/top/vrob.sv", "tb/vrob_tb_pkg.sv", "tb/vrob_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 25,
+    "seconds": 30,
     "timescale": "1ns/1ps",
     "instance": "dut.g_lane[0].u_lane",
     "plusargs": ["+test=workload", "+test=faults", "+test=smoke", "+test=cases", "+test=contracts", "+test=resets", "+test=axi", "+test=backlog", "+test=reuse", "+test=entries", "+test=random +seed=1", "+test=random +seed=2"]

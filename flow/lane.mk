@@ -4,7 +4,6 @@
 include flow/common/cells.mk
 
 LANE_WORK    := $(abspath build/lane)
-LANE_RESULTS := $(LANE_WORK)/results/asap7/vrob_lane/base
 LANE_VIEWS   := $(LANE_WORK)/views
 LANE_FLOW     = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/lane/config.mk) \
                 WORK_HOME=$(LANE_WORK) NUM_CORES=6
@@ -37,3 +36,13 @@ lane-views:
 	  $(LANE_PR) run RUN_SCRIPT=$(abspath flow/lane/views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
 	    VIEW_CORNER=$$corner VIEW_SOURCE=$(LANE_VIEW_SOURCE) VIEW_DIR=$(LANE_VIEWS) LANE_VIEWS=1 || exit 1; \
 	done
+
+# Timing ECO on the routed lane, with the parasitics that sign-off
+# extracted. Its database and GDS go to the variant 'eco'.
+LANE_ECO_SPEF ?= build/lane/signoff-layout/parasitics
+
+.PHONY: lane-eco
+lane-eco:
+	$(LANE_PR) run RUN_SCRIPT=$(abspath flow/lane/eco.tcl) RUN_LOG_NAME_STEM=6_eco \
+	  ECO_SPEF_DIR=$(abspath $(LANE_ECO_SPEF)) ECO_RESULTS_DIR=$(LANE_WORK)/results/asap7/vrob_lane/eco
+	$(LANE_PR) FLOW_VARIANT=eco do-6_report do-gds

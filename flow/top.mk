@@ -41,3 +41,43 @@ top: top-place
 	$(TOP_PR) cts
 	$(TOP_PR) route
 	$(TOP_PR) finish
+
+# ---------------------------------------------------------------------------
+# Own checks on the final top
+# ---------------------------------------------------------------------------
+# Flat timing reads both levels' sign-off output folders.
+TOP_SIGNOFF  ?= build/top/signoff-layout
+LANE_SIGNOFF ?= build/lane/signoff-layout
+
+.PHONY: top-checks top-bumps
+
+top-bumps: $(TOP_RESULTS)/6_final.odb
+	openroad -python -exit flow/top/bumps.py -- $< signoff/vrob_power.toml
+
+top-checks: $(TOP_RESULTS)/6_final.odb
+	openroad -python -exit scripts/check_yield_rules.py -- $< \
+	  --clocks vclk,cfg_clk --trunk-layers M6,M7 --partitions vrob_lane --reserve-m7
+	openroad -python -exit scripts/check_cells.py -- $<
+	for corner in SS TT FF; do \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLAT_CORNER=$$corner \
+	  FLAT_TOP=$(TOP_SIGNOFF) FLAT_LANE=$(LANE_SIGNOFF) \
+	  FLAT_SDC="flow/top/func.sdc flow/top/constraint.sdc" \
+	  FLAT_SKEW_PS=100 FLAT_INSERTION="vclk 600 cfg_clk 710" \
+	  sta -exit scripts/flat_timing.tcl || exit 1; \
+	done
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# One session a corner: with several corners loaded, every view would get
+# the slow corner's clock-to-output.
+TOP_VIEW_DIR ?= $(TOP_WORK)/views
+
+.PHONY: top-views
+
+top-views:
+	mkdir -p $(TOP_VIEW_DIR)
+	for corner in slow typical fast; do \
+	  $(TOP_PR) run RUN_SCRIPT=$(abspath flow/top/views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEW_DIR) TOP_VIEWS=1 || exit 1; \
+	done

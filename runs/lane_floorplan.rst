@@ -19,18 +19,22 @@ the synthesised netlist after the floorplan's buffer removal and the scan
 swap (SDFHx1 is five sites wider than DFFHQNx1). The following table gives
 the figures.
 
-==================================  ===============  ======================
+==================================  ===============  ==========================
 Figure                              Value            Source
-==================================  ===============  ======================
-Cells after synthesis               29,278           ``synth_stat.txt``
-Cell area after synthesis           4,848 um2        with three macros
+==================================  ===============  ==========================
+Cells after synthesis               29,235           ``synth_stat.txt``
+Cell area after synthesis           4,809 um2        with three macros
 Macro area                          826 um2          3 x 8.36 x 33.6 um
-Area at floorplan, after scan swap  5,168 um2        with three macros
+Area at floorplan, after scan swap  5,128 um2        with three macros
 Starting utilisation                52%              the specification's
-Core area needed                    9,938 um2        5,168 / 0.52
+Core area needed                    9,862 um2        5,128 / 0.52
 Core area chosen                    9,945 um2        52.92 x 187.92 um
-Utilisation with tap cells          52.5%            ``2_3_floorplan_tapcell``
-==================================  ===============  ======================
+Utilisation at floorplan            51.6%            after the scan swap
+Utilisation with tap cells          52.1%            ``2_3_floorplan_tapcell``
+==================================  ===============  ==========================
+
+The core was sized on an earlier netlist of the same RTL (5,168 um2 at the
+floorplan, 52.0%), and it was kept when the RTL shrank by 40 um2.
 
 2. Aspect
 =========

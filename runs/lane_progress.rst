@@ -11,19 +11,21 @@ Lane partition progress
 
 Early views of the lane stand in ``build/lane/views`` (``vrob_lane.lef``,
 ``vrob_lane_slow.lib``, ``vrob_lane_typical.lib``, ``vrob_lane_fast.lib``).
-They were written from the database after the clock tree (``4_cts``), one
-corner a session and without a port driver, so they carry the lane's own
-clock latency (about 355 ps clock to output at the slow corner). Figures
-that rest on them are estimates.
+They were written from the database after the clock tree (``4_cts``) of
+run 06, one corner a session and without a port driver, so they carry the
+lane's own clock latency. Figures that rest on them are estimates until the
+routed views replace them.
 
-The outline is final (55.08 x 190.08 um). In these early views ``vclk``
-still sits at the north-east corner; from the next build it is an M6 pin at
-the middle of the north edge (x 27.34 to 27.74 um).
+The outline is final (55.08 x 190.08 um). ``vclk`` is an M6 pin at the
+middle of the north edge (x 27.34 to 27.74 um).
 
 2. State
 ========
 
-The lane is placed and its tree is built with setup and hold met on
-placement parasitics. Global routing is being brought to convergence; the
-records ``lane_r01_first_place.rst`` and ``lane_r02_clock_trunks.rst`` give
-the steps so far.
+Run 06 (RTL of 01:31) passed the placement gate and ``signoff --early``
+(SIGNOFF PARTIAL, every early check passed). After the tree, setup slack
+was +37.7 ps and hold slack +14.8 ps on placement parasitics. Global routing
+converged with no overflow (M3 66%, M5 54% used), with setup slack
++11.2 ps and no hold violation after repair. Detailed routing is running
+(5,900 violations after its third pass, about 15 minutes a pass). The
+routed views, the routed sign-off runs and the ECO stage follow it.

@@ -57,18 +57,18 @@ those layers have little pin access to protect.
 
 The table compares the runs after the tree, before global routing.
 
-=======================  =============  ===========  ================
-Figure                   Run 02         Run 03       Note
-=======================  =============  ===========  ================
-Clock trunk nets         981            130          held to M5, M6
-Mixed clock nets         312            0
-Delay buffers            89             1
-Register latency (slow)  462 ps         368 ps       worst register
-Memory clock slew (slow) 457 ps         in limit
-Setup WNS after repair   -8.3 ps        +21.6 ps     placement RC
-Hold WNS after repair    +14.8 ps       +14.8 ps     15 ps margin
-Utilisation              57%            54%
-GRT overflow             16,875         1,733        iteration 5
-=======================  =============  ===========  ================
+========================  =============  ===========  ================
+Figure                    Run 02         Run 03       Note
+========================  =============  ===========  ================
+Clock trunk nets          981            130          held to M5, M6
+Mixed clock nets          312            0
+Delay buffers             89             1
+Register latency (slow)   462 ps         368 ps       worst register
+Memory clock slew (slow)  457 ps         in limit
+Setup WNS after repair    -8.3 ps        +21.6 ps     placement RC
+Hold WNS after repair     +14.8 ps       +14.8 ps     15 ps margin
+Utilisation               57%            54%
+GRT overflow              16,875         1,733        iteration 5
+========================  =============  ===========  ================
 
 Neither run reached detailed routing.

@@ -21,4 +21,10 @@ Run  Stage reached      WNS ps  TNS ps  Hold    Overflow  DRC    Area um2   Reco
 01   detailed place     -974    -1.3e6  n/a     n/a       n/a    5,388      ``lane_r01_first_place.rst``
 02   global route       -8.3    -47     +14.8   16,875    n/a    5,713      ``lane_r02_clock_trunks.rst``
 03   global route       +21.6   0       +14.8   1,733     n/a    5,396      ``lane_r02_clock_trunks.rst``
+04   clock tree         +21.6   0       +14.8   n/a       n/a    5,396      stopped, RTL and SDC changed
+05   placement gate     n/a     n/a     n/a     n/a       n/a    5,345      ``lane_r05_placed_check.rst``
+06   detailed route     +11.2   0       0 viol  0         1,815  5,706      ``lane_r06_full_flow.rst``
 ===  =================  ======  ======  ======  ========  =====  =========  ==============================
+
+Run 06's slacks and area are from global route, and its DRC count is the
+detailed router's at its ninth pass, where it had stalled.

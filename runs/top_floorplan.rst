@@ -9,7 +9,7 @@ Top-level floorplan sizes
 1. Outline
 ==========
 
-The top level measures 517.968 x 235.440 um (2.200:1). The figures follow
+The top level measures 532.656 x 242.190 um (2.199:1). The figures follow
 from the lane's abstract and are computed by ``flow/top/floorplan.py`` at
 build time, so that a change of the lane outline moves the whole floorplan.
 The plan's first estimate of 444 x 202 um rested on a 46 x 163 um lane. The
@@ -24,25 +24,31 @@ Figure                               Value       Rule
 ===================================  ==========  =============================
 Lane                                 55.08 x     lane abstract
                                      190.08 um
-Lane pitch                           59.184 um   lane + 4 um, on a 0.432 um
-                                                 grid (site, M3 and M5 tracks)
-Channel between lanes                4.104 um    at most 10 um, plain
-Lane row, lanes 0 to 7               472.6 um    8 lanes, 7 channels
-East column                          44.06 um    at least 44 um
+Lane position                        0.432 um    grid of the site, M3 and M5
+                                     steps       tracks
+Channel between lanes                4.536 to    at least 4 um, clock pin
+                                     7.560 um    clear on M7, at most 10 um
+Lane row, lanes 0 to 7               481.0 um    8 lanes, 7 channels
+East column                          44.12 um    at least 44 um
 Core margin                          1.08 um     four rows
 Port buffer strip                    2.70 um     ten rows under the lane row
-Row halo at the lanes                2.16 x      rows cut beside and above
-                                     0.54 um     the lanes
-North strip                          39.42 um    at least 35 um (bus tracks)
-Die                                  517.968 x   2.2:1
-                                     235.440 um
+Row halo at the lanes                3.834 x     rows cut beside and above
+                                     0.54 um     the lanes, half the widest
+                                                 channel, so channels get none
+North strip                          46.17 um    at least 35 um (bus tracks)
+Die                                  532.656 x   2.2:1
+                                     242.190 um
 ===================================  ==========  =============================
 
 2. Regions
 ==========
 
 The eight lanes stand in one row on the south edge, lane 0 at the west end,
-all R0. Their south pins face the block's south pins across the port buffer
+all R0. The lane's clock pin is an M6 bar at the middle of its north edge,
+which the top reaches only from an M7 track above it, so each lane is
+stepped east from 4 um past its neighbour until that pin lies 0.25 um clear
+of every reserved M7 band and M7 strap. The lanes stand at x = 2.592,
+63.072, 122.688, 182.736, 243.216, 305.424, 365.904 and 428.544 um. Their south pins face the block's south pins across the port buffer
 strip. Every block port needs a buffer of its own, so the strip holds the
 2,724 buffers of the writeback, trim and scan ports, each below the pins that
 it joins. The channels carry hard placement blockages and get no rows.
@@ -78,7 +84,7 @@ AXI4-Lite, resets  M5       north edge, east of the clock pins
 
 M7 tracks (pitch 64 nm, first at 16 nm) are counted from the die's west
 edge in groups of 64. Tracks 48 to 63 of each group belong to the SoC's
-cluster buses: 126 bands over the die. ``flow/top/m7_reserve.tcl`` draws a
+cluster buses: 130 bands over the die. ``flow/top/m7_reserve.tcl`` draws a
 routing obstruction over each band as the extent of a minimum-width wire on
 its tracks, so that the router's spacing rule keeps its own wires, vias and
 landings clear of them. Tracks 0 to 47 remain for the block.

@@ -44,8 +44,41 @@ def parse():
     return parser.parse_args(arguments)
 
 
+class Rect:
+    """A box in database units."""
+
+    def __init__(self, x0, y0, x1, y1):
+        self.x0, self.y0, self.x1, self.y1 = x0, y0, x1, y1
+
+    def xMin(self):
+        return self.x0
+
+    def yMin(self):
+        return self.y0
+
+    def xMax(self):
+        return self.x1
+
+    def yMax(self):
+        return self.y1
+
+    def getDX(self):
+        return self.x1 - self.x0
+
+    def getDY(self):
+        return self.y1 - self.y0
+
+
+def via_boxes(via, x, y):
+    """(layer, Rect) of each box of a via placed at x, y."""
+    for box in via.getBoxes():
+        layer = box.getTechLayer()
+        if layer is not None:
+            yield layer, Rect(box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y)
+
+
 def wire_shapes(net):
-    """(layer name, box) of every segment and via box of a net's wire."""
+    """(layer name, box, is a via) of every segment and via box of a net's wire."""
     wire = net.getWire()
     if wire is None:
         return
@@ -57,10 +90,13 @@ def wire_shapes(net):
         while paths.getNextShape(shape):
             item = shape.shape
             if item.isVia():
-                for box in item.getViaBoxes([]):
-                    yield box.getTechLayer().getName(), box.getBox(), True
+                via = item.getTechVia() or item.getVia()
+                x, y = item.getViaXY()
+                for layer, box in via_boxes(via, x, y):
+                    yield layer.getName(), box, True
             else:
-                yield item.getTechLayer().getName(), item.getBox(), False
+                box = item.getBox()
+                yield item.getTechLayer().getName(), Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax()), False
 
 
 def is_register_clock(iterm, partitions):
@@ -196,7 +232,12 @@ def check_reserved(block, tech):
     for net in block.getNets():
         for swire in net.getSWires():
             for box in swire.getWires():
-                boxes = [(via.getTechLayer(), via.getBox()) for via in box.getViaBoxes([])] if box.isVia() else [(box.getTechLayer(), box)]
+                if box.isVia():
+                    via = box.getTechVia() or box.getBlockVia()
+                    x, y = box.getViaXY()
+                    boxes = list(via_boxes(via, x, y))
+                else:
+                    boxes = [(box.getTechLayer(), box)]
                 for layer, item in boxes:
                     if layer is not None and layer.getName() == "M7":
                         shapes += 1

@@ -50,9 +50,10 @@ export LAYER_PARASITICS_FILE = $(COMMON_DIR)/layer_rc.tcl
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-export PRE_DETAIL_PLACE_TCL = $(COMMON_DIR)/yield_rules.tcl
-export PRE_CTS_TCL          = $(COMMON_DIR)/pre_cts.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/pre_global_route.tcl
+export PRE_DETAIL_PLACE_TCL  = $(COMMON_DIR)/yield_rules.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/post_detail_place.tcl
+export PRE_CTS_TCL           = $(COMMON_DIR)/pre_cts.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(COMMON_DIR)/pre_global_route.tcl
 
 # ---------------------------------------------------------------------------
 # Scan
@@ -84,8 +85,8 @@ export MIN_ROUTING_LAYER = M2
 export FASTROUTE_TCL     = $(COMMON_DIR)/fastroute.tcl
 
 # ---------------------------------------------------------------------------
-# Run
+# Reports
 # ---------------------------------------------------------------------------
-export SKIP_REPORT_METRICS ?= 0
-export WRITE_ODB_AND_SDC_EACH_STAGE = 1
-export POST_FINAL_REPORT_TCL = $(COMMON_DIR)/final_corners.tcl
+export SKIP_REPORT_METRICS          ?= 0
+export WRITE_ODB_AND_SDC_EACH_STAGE  = 1
+export POST_FINAL_REPORT_TCL         = $(COMMON_DIR)/final_corners.tcl

@@ -21,7 +21,7 @@ export FUNC_SDC      = $(LANE_DIR)/constraint.sdc
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
-# Outline and margins are derived in runs/lane_floorplan.rst.
+# Outline, with a four-row core margin
 export DIE_AREA  = 0 0 55.08 190.08
 export CORE_AREA = 1.08 1.08 54.0 189.0
 

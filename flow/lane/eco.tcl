@@ -11,8 +11,9 @@ load_design 6_final.odb 6_final.sdc
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+# Sign-off names its corners as the kit's Liberty files end
+foreach {corner kit_corner} {slow SS fast FF} {
+  read_spef -corner $corner $::env(ECO_SPEF_DIR)/$kit_corner.spef
 }
 report_worst_slack -max
 report_worst_slack -min

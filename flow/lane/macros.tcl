@@ -1,9 +1,9 @@
 # ===========================================================================
 # macros.tcl  Status memory column and hold buffer band
 # ===========================================================================
-# The three status memories stand in one column against the east edge of
-# the core, R0, so that their pins face the logic to the west. The column
-# is centred on the core height and ordered by port from south to north
+# The three status memories stand in one column at the east edge of the
+# core, R0, so that their pins face the logic to the west. The column is
+# centred on the core height and ordered by port from south to north
 # (arith, load, store).
 
 set block [ord::get_db_block]
@@ -21,15 +21,33 @@ foreach inst [$block getInsts] {
 }
 set macros [lmap entry [lsort -dictionary -index 0 $macros] {lindex $entry 1}]
 
-# Column on the east edge, on the site and row grid
-set gap [expr {8 * $row_height}]
-set column_height [expr {-$gap}]
-foreach inst $macros {
-  incr column_height [expr {[[$inst getMaster] getHeight] + $gap}]
+# Placement grid
+# The memory pins are 24 nm squares on a 48 nm grid of the macro's own.
+# With the origin off the M4 and M5 tracks, every wire end overlapped its
+# pin by a few nanometres and broke the rectangle and spacing rules (1,815
+# markers left at the pins), so the origin is kept on the tracks of both
+# layers as well as on the sites and rows.
+proc lcm {a b} {
+  set x $a
+  set y $b
+  while {$y} {
+    set t $y
+    set y [expr {$x % $y}]
+    set x $t
+  }
+  return [expr {$a / $x * $b}]
 }
+set tech [ord::get_db_tech]
+set grid_x [lcm $site_width [[$tech findLayer M5] getPitch]]
+set grid_y [lcm $row_height [[$tech findLayer M4] getPitch]]
+
+# Column on the east edge, centred, at least eight rows apart
 set macro_width [[[lindex $macros 0] getMaster] getWidth]
-set x [expr {[$core xMin] + ([$core xMax] - $macro_width - [$core xMin]) / $site_width * $site_width}]
-set y [expr {[$core yMin] + ([$core dy] - $column_height) / 2 / $row_height * $row_height}]
+set macro_height [[[lindex $macros 0] getMaster] getHeight]
+set step [expr {(($macro_height + 8 * $row_height + $grid_y - 1) / $grid_y) * $grid_y}]
+set column_height [expr {$step * ([llength $macros] - 1) + $macro_height}]
+set x [expr {([$core xMax] - $macro_width) / $grid_x * $grid_x}]
+set y [expr {([$core yMin] + ([$core dy] - $column_height) / 2) / $grid_y * $grid_y}]
 set column_bottom $y
 
 foreach inst $macros {
@@ -37,9 +55,9 @@ foreach inst $macros {
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
   puts "Placed [$inst getName] at [expr {double($x) / $units}] [expr {double($y) / $units}] R0"
-  incr y [expr {[[$inst getMaster] getHeight] + $gap}]
+  incr y $step
 }
-set column_top [expr {$y - $gap}]
+set column_top [expr {$y - $step + $macro_height}]
 
 # Hold buffer band
 # The macro inputs need about 50 ps of hold at every corner. A soft

@@ -6,18 +6,38 @@
 # of the east column came 110 ps after the commit registers. Every leaf net
 # of a tree is a group, whose arrival is the mean of its registers' arrivals
 # at the slow corner, a lane counting its clock pin's arrival plus its own
-# latency (LANE_LATENCY_PS). In rounds, a buffer is added at the head of
+# latency from its slow timing view. In rounds, a buffer is added at the head of
 # each group that lies more than half a buffer before the latest group.
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set delay_cell BUFx4_ASAP7_75t_L
 set step 22e-12
-set lane_latency [expr {$::env(LANE_LATENCY_PS) * 1e-12}]
+
+# The lane's latency is the middle of its clock tree paths at the slow corner
+set view [lsearch -inline -glob $::env(SLOW_LIB_FILES) *vrob_lane_slow.lib]
+set stream [open $view]
+set text [read $stream]
+close $stream
+set unit 1e-9
+if {[regexp {time_unit\s*:\s*"1([munp])s"} $text -> prefix]} {
+  set unit [dict get {m 1e-3 u 1e-6 n 1e-9 p 1e-12} $prefix]
+}
+set paths {}
+foreach kind {min max} {
+  set at [string first ${kind}_clock_tree_path $text]
+  if {$at < 0 || ![regexp -start $at {values\s*\(\s*"([0-9.]+)} $text -> value]} {
+    utl::error FLW 927 "$view gives no ${kind}_clock_tree_path for the lane's clock"
+  }
+  lappend paths $value
+}
+set lane_latency [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0 * $unit}]
+utl::info FLW 928 [format "lane latency %.1f ps (clock tree paths %s)" [expr {$lane_latency * 1e12}] $paths]
 
 # {net_id {net seconds...}} of every leaf net of both trees
 proc leaf_arrivals {lane_latency} {
   set groups {}
+  sta::worst_slack_cmd max
   set sinks [sta::all_registers -clock_pins]
   foreach cell [get_cells -filter "ref_name == vrob_lane" *] {
     lappend sinks [get_pins -of_objects $cell -filter "name == vclk"]
@@ -48,23 +68,34 @@ proc leaf_arrivals {lane_latency} {
 set added 0
 for {set round 0} {$round < 12} {incr round} {
   set arrivals [leaf_arrivals $lane_latency]
-  set latest [lindex $arrivals end 0]
   utl::info FLW 925 [format "round %d: %d leaf groups from %.1f to %.1f ps" $round [llength $arrivals] \
-    [expr {[lindex $arrivals 0 0] * 1e12}] [expr {$latest * 1e12}]]
+    [expr {[lindex $arrivals 0 0] * 1e12}] [expr {[lindex $arrivals end 0] * 1e12}]]
+
+  # The target stays at the first round's latest group, because a group that
+  # a buffer carries past it would otherwise pull every other group along
+  if {$round == 0} {
+    set latest [lindex $arrivals end 0]
+  }
 
   set count 0
   foreach entry $arrivals {
     lassign $entry time net
     if {$time >= $latest - $step / 2} break
-    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [[$driver getInst] getLocation] x y
     insert_buffer -buffer_cell $delay_cell -net [$net getName] \
       -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
       -buffer_name clock_balance -net_name clock_balance
-    set buffer [[lindex [$net getITerms] 0] getInst]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} { set buffer [$iterm getInst] }
+    foreach candidate [list [[[$driver getInst] findITerm Y] getNet] $net] {
+      foreach iterm [$candidate getITerms] {
+        if {[string match clock_balance* [[$iterm getInst] getName]]} {
+          foreach pin [[$iterm getInst] getITerms] {
+            if {[$pin getNet] ne "NULL" && [$pin getSigType] eq "SIGNAL"} { [$pin getNet] setSigType CLOCK }
+          }
+        }
+      }
     }
-    [[$buffer findITerm Y] getNet] setSigType CLOCK
     incr count
   }
   if {!$count} break

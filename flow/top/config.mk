@@ -31,7 +31,7 @@ TOP_SOURCES := $(shell python3 -c 'import json; print(" ".join(f for f in json.l
 
 export VERILOG_FILES = $(addprefix $(REPO_DIR)/,$(TOP_SOURCES))
 export SDC_FILE      = $(TOP_DIR)/constraint.sdc
-export FUNC_SDC      = $(TOP_DIR)/constraint.sdc
+export FUNC_SDC      = $(TOP_DIR)/flow.sdc
 
 # ---------------------------------------------------------------------------
 # Floorplan
@@ -68,6 +68,7 @@ export SKIP_REPORT_METRICS = 1
 # ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
+export TOP_DIR
 export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 
 # ---------------------------------------------------------------------------
@@ -75,4 +76,5 @@ export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 # ---------------------------------------------------------------------------
 export MAX_ROUTING_LAYER    = M7
 export CLOCK_TRUNK_LAYERS   = M6-M7
+export PRE_DETAIL_ROUTE_TCL = $(TOP_DIR)/trunk_guides.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_rc.tcl

@@ -22,7 +22,11 @@ proc vrob_ports {pattern direction} {
 # ---------------------------------------------------------------------------
 # Drive and load
 # ---------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The timing views are written without the driver, because
+# write_timing_model would count it into every arc.
+if {![info exists ::env(TOP_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 2.0 [all_outputs]
 
 # ---------------------------------------------------------------------------

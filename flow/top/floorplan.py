@@ -50,6 +50,33 @@ M7_STRAP_WIDTH = 0.544
 M7_STRAP_TRACKS = {"VDD": 10, "VSS": 34}
 
 
+CLOCK_CLEARANCE = 0.25  # from the clock pin's centre to a band or strap
+
+
+def strap_centres(net, width):
+    """Centres of the M7 straps of a net, up to a given x."""
+    group_width = M7_GROUP * M7_PITCH
+    centre = M7_OFFSET + M7_STRAP_TRACKS[net] * M7_PITCH
+    while centre - M7_STRAP_WIDTH / 2 < CORE_MARGIN:
+        centre += group_width
+    found = []
+    while centre < width:
+        found.append(centre)
+        centre += 2 * group_width
+    return found
+
+
+def m7_blocked(width):
+    """x ranges of M7 that the block's own clock wires must avoid."""
+    ranges = []
+    for first in range(M7_GROUP - M7_RESERVED, int(width / M7_PITCH), M7_GROUP):
+        last = first + M7_RESERVED - 1
+        ranges.append((M7_OFFSET + first * M7_PITCH - M7_WIDTH / 2, M7_OFFSET + last * M7_PITCH + M7_WIDTH / 2))
+    for net in M7_STRAP_TRACKS:
+        ranges += [(c - M7_STRAP_WIDTH / 2, c + M7_STRAP_WIDTH / 2) for c in strap_centres(net, width)]
+    return ranges
+
+
 def up(value, grid):
     return math.ceil(round(value / grid, 6)) * grid
 
@@ -83,25 +110,41 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
 
     # Lane row
-    lane_pitch = up(lane_width + CHANNEL_MIN, X_GRID)
-    channel = lane_pitch - lane_width
-    if channel > CHANNEL_MAX:
-        sys.exit(f"channel {channel:.3f} um is wider than {CHANNEL_MAX} um")
-    lane_x0 = up(CORE_MARGIN + ROW_HALO_X, X_GRID) - ROW_HALO_X
-    lane_x0 = up(lane_x0, X_GRID)
+    # The lane's clock pin is an M6 bar at its north edge, reached from an M7
+    # track, so each lane steps east on the site grid until its clock pin lies
+    # clear of the reserved bands and the M7 straps.
+    clock = [s for s in pins.get("vclk", []) if s[0] == "M6"]
+    if not clock:
+        sys.exit("the lane abstract has no M6 clock pin")
+    clock_x = (clock[0][1] + clock[0][3]) / 2
+    blocked = m7_blocked(lane_width * LANES * 2)
+    lane_x = []
+    x = up(CORE_MARGIN, X_GRID)
+    for lane in range(LANES):
+        x = up(x if lane == 0 else lane_x[-1] + lane_width + CHANNEL_MIN, X_GRID)
+        while any(a - CLOCK_CLEARANCE < x + clock_x < b + CLOCK_CLEARANCE for a, b in blocked):
+            x += X_GRID
+        lane_x.append(x)
+    channels = [lane_x[i + 1] - lane_x[i] - lane_width for i in range(LANES - 1)]
+    if max(channels) > CHANNEL_MAX:
+        sys.exit(f"channel {max(channels):.3f} um is wider than {CHANNEL_MAX} um")
+
+    # The row halo beside the lanes covers half the widest channel, so that no
+    # row piece is left in a channel
+    row_halo_x = max(ROW_HALO_X, up(max(channels) / 2 + SITE_WIDTH, SITE_WIDTH))
     lane_y0 = up(CORE_MARGIN + PORT_STRIP + ROW_HALO_Y, Y_GRID)
-    row_end = lane_x0 + (LANES - 1) * lane_pitch + lane_width
+    row_end = lane_x[-1] + lane_width
     lane_top = lane_y0 + lane_height
 
     # Outline: the wider of the column's and the strip's needs, at 2.2:1
-    width_for_column = row_end + ROW_HALO_X + COLUMN_MIN + CORE_MARGIN
+    width_for_column = row_end + row_halo_x + COLUMN_MIN + CORE_MARGIN
     height_for_strip = lane_top + ROW_HALO_Y + STRIP_MIN + CORE_MARGIN
     die_width = up(max(width_for_column, height_for_strip * ASPECT), X_GRID)
     die_height = up(die_width / ASPECT, ROW_HEIGHT)
     core = (CORE_MARGIN, CORE_MARGIN,
             down(die_width - CORE_MARGIN - CORE_MARGIN, SITE_WIDTH) + CORE_MARGIN,
             down(die_height - CORE_MARGIN - CORE_MARGIN, ROW_HEIGHT) + CORE_MARGIN)
-    column_x0 = row_end + ROW_HALO_X
+    column_x0 = row_end + row_halo_x
     strip_y0 = lane_top + ROW_HALO_Y
 
     # M7 bands, as the extent of a minimum-width wire on each reserved track, so
@@ -114,12 +157,8 @@ def main():
 
     # M7 straps, offsets from the core's west edge as pdngen counts them
     group_width = M7_GROUP * M7_PITCH
-    strap_offsets = {}
-    for net, track in M7_STRAP_TRACKS.items():
-        centre = M7_OFFSET + track * M7_PITCH
-        while centre - M7_STRAP_WIDTH / 2 < core[0]:
-            centre += group_width
-        strap_offsets[net] = centre - M7_STRAP_WIDTH / 2 - core[0]
+    strap_offsets = {net: strap_centres(net, die_width)[0] - M7_STRAP_WIDTH / 2 - core[0]
+                     for net in M7_STRAP_TRACKS}
 
     # Clock entry: free M7 tracks nearest the middle of the north edge, clear of the straps
     middle = int((die_width / 2 - M7_OFFSET) / M7_PITCH)
@@ -138,10 +177,9 @@ def main():
         "die_width": die_width, "die_height": die_height,
         "core_x0": core[0], "core_y0": core[1], "core_x1": core[2], "core_y1": core[3],
         "lane_width": lane_width, "lane_height": lane_height,
-        "lane_pitch": lane_pitch, "channel": channel,
-        "lane_x0": lane_x0, "lane_y0": lane_y0,
+        "lane_y0": lane_y0,
         "column_x0": column_x0, "strip_y0": strip_y0,
-        "row_halo_x": ROW_HALO_X, "row_halo_y": ROW_HALO_Y,
+        "row_halo_x": row_halo_x, "row_halo_y": ROW_HALO_Y,
         "m7_pitch": M7_PITCH, "m7_offset": M7_OFFSET,
         "m7_strap_width": M7_STRAP_WIDTH, "m7_group_width": group_width,
         "m7_vdd_offset": strap_offsets["VDD"], "m7_vss_offset": strap_offsets["VSS"],
@@ -150,6 +188,7 @@ def main():
     }
 
     # Tcl values
+    figures.update({f"lane_x{lane}": x for lane, x in enumerate(lane_x)})
     lines = ["# Generated by flow/top/floorplan.py from the lane abstract; do not edit."]
     for key, value in figures.items():
         lines.append(f"set ::floorplan({key}) {value:.4f}")
@@ -161,13 +200,14 @@ def main():
         "# Generated by flow/top/floorplan.py from the lane abstract; do not edit.\n"
         f"export DIE_AREA  = 0 0 {die_width:.3f} {die_height:.3f}\n"
         f"export CORE_AREA = {core[0]:.3f} {core[1]:.3f} {core[2]:.3f} {core[3]:.3f}\n"
-        f"export MACRO_ROWS_HALO_X = {ROW_HALO_X}\n"
+        f"export MACRO_ROWS_HALO_X = {row_halo_x:.3f}\n"
         f"export MACRO_ROWS_HALO_Y = {ROW_HALO_Y}\n")
 
     # Summary
     print(f"lane {lane_width:.3f} x {lane_height:.3f} um, {len(pins)} pins, {len(south)} on the south edge")
     print(f"die {die_width:.3f} x {die_height:.3f} um ({die_width / die_height:.3f}:1)")
-    print(f"lane pitch {lane_pitch:.3f} um, channel {channel:.3f} um")
+    print("lanes at x " + ", ".join(f"{x:.3f}" for x in lane_x) + " um")
+    print("channels " + ", ".join(f"{c:.3f}" for c in channels) + " um")
     print(f"north strip {core[3] - strip_y0:.2f} um, east column {core[2] - column_x0:.2f} um")
     print(f"M7: {tracks} tracks, {len(bands)} reserved bands")
 

@@ -29,7 +29,7 @@ set lanes [lsort -integer -index 0 $lanes]
 
 foreach entry $lanes {
   lassign $entry index inst
-  set x [expr {$::floorplan(lane_x0) + $index * $::floorplan(lane_pitch)}]
+  set x $::floorplan(lane_x$index)
   $inst setOrient R0
   $inst setLocation [to_dbu $x] [to_dbu $::floorplan(lane_y0)]
   $inst setPlacementStatus FIRM
@@ -40,8 +40,8 @@ foreach entry $lanes {
 # ---------------------------------------------------------------------------
 set lane_top [expr {$::floorplan(lane_y0) + $::floorplan(lane_height)}]
 for {set index 0} {$index < 7} {incr index} {
-  set x0 [expr {$::floorplan(lane_x0) + $index * $::floorplan(lane_pitch) + $::floorplan(lane_width)}]
-  set x1 [expr {$x0 + $::floorplan(channel)}]
+  set x0 [expr {$::floorplan(lane_x$index) + $::floorplan(lane_width)}]
+  set x1 $::floorplan(lane_x[expr {$index + 1}])
   odb::dbBlockage_create $block [to_dbu $x0] [to_dbu $::floorplan(lane_y0)] [to_dbu $x1] [to_dbu $lane_top]
 }
 
@@ -125,7 +125,7 @@ foreach entry $lanes {
   for {set chain [expr {4 * $index}]} {$chain < 4 * $index + 4} {incr chain} {
     lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
   }
-  set x0 [expr {$::floorplan(lane_x0) + $index * $::floorplan(lane_pitch)}]
+  set x0 $::floorplan(lane_x$index)
   spread $names M5 [expr {$x0 + 2.0}] [expr {$x0 + 10.0}] north
 }
 set names {}

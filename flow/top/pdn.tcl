@@ -14,7 +14,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ---------------------------------------------------------------------------
 # Core grid
 # ---------------------------------------------------------------------------
-define_pdn_grid -name top -voltage_domains CORE
+define_pdn_grid -name top -voltage_domains CORE -pins M9
 
 # Cell rails
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins

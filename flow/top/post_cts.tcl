@@ -56,6 +56,12 @@ foreach inst [$block getInsts] {
 }
 
 # ---------------------------------------------------------------------------
+# Leaf groups to one arrival
+# ---------------------------------------------------------------------------
+estimate_parasitics -placement
+source $::env(TOP_DIR)/clock_balance.tcl
+
+# ---------------------------------------------------------------------------
 # Repair against the tree
 # ---------------------------------------------------------------------------
 # The port budgets count from the tree's mean register arrival, so the SDC
@@ -67,6 +73,7 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+global_connect
 estimate_parasitics -placement
 
 report_worst_slack -max

@@ -68,9 +68,9 @@ for inst in block.getInsts():
             break
 if trunk is None:
     raise SystemExit("no clock trunk net found")
-box = trunk.getWire().getBBox()
+x, y = inst.getLocation()
 layer = tech.findLayer(trunk_layer)
-add_segment(trunk, layer, box.xMin(), box.yMin(), box.xMin() + 10 * block.getDbUnitsPerMicron(), box.yMin())
+add_segment(trunk, layer, x, y + 20000, x + 10 * block.getDbUnitsPerMicron(), y + 20000)
 odb.write_db(database, f"{folder}/trunk.odb")
 print(f"trunk: {trunk.getName()} gets 10 um of {trunk_layer}")
 

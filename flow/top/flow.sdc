@@ -1,0 +1,19 @@
+# ===========================================================================
+# flow.sdc  Implementation constraints of vrob after the clock tree
+# ===========================================================================
+# The functional constraints, with scan_en left free so that the flow
+# repairs hold on the shift paths as well. Sign-off holds scan_en in each
+# mode instead.
+source [file join [file dirname [info script]] constraint.sdc]
+
+# scan_en changes only between shift and capture, while the tester's clocks
+# run at 10 ns, so its paths get eight vclk cycles.
+set_input_delay {*}$vclk_outside -max 500 [get_ports scan_en]
+set_input_delay {*}$vclk_outside -min 0   [get_ports scan_en]
+set_multicycle_path -setup 8 -from [get_ports scan_en]
+set_multicycle_path -hold  7 -from [get_ports scan_en]
+
+# The resets are bounded by their maximum delay alone. A zero input delay
+# only keeps the flow's set-up check from listing them as unconstrained.
+set_input_delay 0 -clock vclk    [get_ports vrst_n]
+set_input_delay 0 -clock cfg_clk [get_ports cfg_rst_n]
