@@ -24,7 +24,7 @@
     "instance": "dut.g_lane[0].u_lane",
     "plusargs": ["+test=workload", "+test=faults", "+test=smoke", "+test=cases", "+test=contracts", "+test=resets", "+test=axi", "+test=backlog", "+test=reuse", "+test=entries", "+test=random +seed=1", "+test=random +seed=2"]
   },
-  "spec": "doc/plan.rst",
+  "spec": "doc/specification.rst",
   "model": "model/vrob_model.py",
   "macros": ["fakeregfile_128x64"],
   "platform": "asap7",

@@ -220,7 +220,7 @@ not.
    timing, layout, IR drop, DRC, LVS
    yield rule, cell and flat timing      not run, no final database
    scripts
-   power and macro power                 not run, figures in ``plan.rst`` section 5
+   power and macro power                 not run, figures in ``specification.rst`` section 5
                                          are estimates
    ====================================  ===========================================
 
@@ -255,7 +255,7 @@ and the rate in uops per cycle.
 The workload run retires 4.00 uops per cycle while four are ready at the
 head, and 3.00 per cycle for uops with elements in every lane, the port
 limit of interface section 3.2. The worst restart latency of 12 is the
-head-move path of ``plan.rst`` section 4.4.
+head-move path of ``specification.rst`` section 4.4.
 
 ``test=resets`` reads ERROR_STATUS as 0x1 (DISPATCH_ERROR) where the
 testbench expects 0, at cycles 254, 256 and 386, in the part that checks

@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. lane_floorplan.rst  Lane outline derived from the first synthesis
+.. lane_floorspecification.rst  Lane outline derived from the first synthesis
 .. ===========================================================================
 
 ==============================

@@ -20,7 +20,7 @@ The run stopped after detailed placement, as planned.
 Synthesis gave 35,854 cells and 5,311 um2 with the three macros, against the
 specification's estimate of 24,000 cells. The lane therefore does not fit the
 plan's 46 x 163 um at 52%, and the outline was re-derived (see
-``lane_floorplan.rst``).
+``lane_floorspecification.rst``).
 
 Placement met every register path with ideal clocks (worst 0.85 ps into
 ``wmask_in`` of the store port's memory), but the worst slack was set by

@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. top_floorplan.rst  Top-level outline, regions and grids
+.. top_floorspecification.rst  Top-level outline, regions and grids
 .. ===========================================================================
 
 ===========================

@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. plan.rst  Grison-VROB design specification and physical plan
+.. specification.rst  Grison-VROB design specification and physical plan
 .. ===========================================================================
 
 =======================================
