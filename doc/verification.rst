@@ -184,7 +184,7 @@ slew, capacitance and fanout, placement and routing, the power grid and
 static IR drop, DRC and LVS. The locked limits add the retire rate of at
 least 4, the retire latency of at most 8 and the restart latency of at most
 13, read from the testbench's figures. Continuous integration runs
-``signoff run signoff/vrob.toml --only lock,design,bench,mutants``
+``signoff run signoff/vrob.toml --only lock,design,bench,coverage,mutants``
 (``make test``), ``signoff run --early`` on the lane's placed database and
 on the top's synthesised netlist, the four-state script and the floorplan
 check.
@@ -203,19 +203,19 @@ not.
    reference model self-test and cases   run, 65 checks pass, committed cases match
    ``make model``                        run on the final models, no error, every
                                          cover point reached (``model_checking.rst``)
-   testbench, 12 runs on RTL             run, 11 pass, ``test=resets`` fails
-                                         (section 7.1)
+   testbench, 12 runs on RTL             run, all 12 pass (section 7.1)
    four-state script                     run, 43 control bits, 5,645 samples, PASS
    scan shift                            run on the lane's placed netlist (four
                                          chains of 1,037 and 1,038 flops, PASS) and
                                          on a top netlist built on a scratch lane
                                          abstract. Not run on final netlists
    floorplan check                       runs in CI on the lane's global placement
-   coverage and mutants                  tried on an earlier revision of the RTL
-                                         only, no result recorded for the current one
-   ``signoff --early``                   lane: fails on the status memory's early
-                                         cell-check derate in ``constraint.sdc``.
-                                         Top: run on a scratch lane abstract only
+   coverage and mutants                  run, 100% of 524 lines and 157 branches,
+                                         26 of 30 and 15 of 20 mutants caught,
+                                         nine survivors open (section 7.2)
+   ``signoff --early``                   lane: passes on its placed database
+                                         (lane run 06). Top: passes on its
+                                         synthesised netlist with early lane views
    netlist simulation, equivalence,      not run, no routed database of either level
    timing, layout, IR drop, DRC, LVS
    yield rule, cell and flat timing      not run, no final database
@@ -228,8 +228,7 @@ not.
 ---------------------
 
 The twelve runs were made on the current RTL with
-``signoff run signoff/vrob.toml --only lock,design,bench``. Eleven pass and
-``test=resets`` fails. The figures are the worst over each run, in cycles,
+``signoff run signoff/vrob.toml --only lock,design,bench``, and all pass. The figures are the worst over each run, in cycles,
 and the rate in uops per cycle.
 
 .. table:: Testbench results on RTL
@@ -243,7 +242,7 @@ and the rate in uops per cycle.
    ``test=faults``           PASS     6         4.00      12
    ``test=cases``            PASS     7                   12
    ``test=contracts``        PASS     7                   11
-   ``test=resets``           FAIL     7
+   ``test=resets``           PASS     7
    ``test=axi``              PASS     7
    ``test=backlog``          PASS     6         4.00
    ``test=reuse``            PASS     6         4.00      12
@@ -257,7 +256,46 @@ head, and 3.00 per cycle for uops with elements in every lane, the port
 limit of interface section 3.2. The worst restart latency of 12 is the
 head-move path of ``specification.rst`` section 4.4.
 
-``test=resets`` reads ERROR_STATUS as 0x1 (DISPATCH_ERROR) where the
-testbench expects 0, at cycles 254, 256 and 386, in the part that checks
-that a tracking reset sets no error bit. The same failure stood before the
-restart flush was changed. It is open.
+``test=resets`` failed on an earlier revision, reading ERROR_STATUS as 0x1
+where a tracking reset must set no error bit. The configuration side's
+masked view of the tracking reset began one edge after the event counts
+were cleared, so the clearing itself looked like an event. The mask now
+starts with the first reset stage, and the run passes.
+
+A run with ``+test=random +seed=3``, which is not in the list, fails the
+retire bound. Its trace shows the testbench's driver holding one cycle's
+dispatch and writeback values for two edges, which the block takes as two
+transfers and counts twice in lane 3. This is a testbench defect and is
+open.
+
+7.2 Surviving mutants
+---------------------
+
+The mutant check passes both bars, but these mutants survive and still need
+a better test. Each is in the lane's entry arrays or head select.
+
+.. table:: Surviving mutants
+
+   ====  ===============================  =====================================
+   No.   Place                            Change
+   ====  ===============================  =====================================
+   0     ``vrob_lane_entries.sv`` 177     ``fault_valid_base`` stuck at 1 in the
+                                          first-fault compare, entry 81, lane 2
+   21    ``vrob_lane_entries.sv`` 99      bit 1 of the retire-count constant
+                                          inverted, lane 6
+   26    ``vrob_lane_entries.sv`` 181     row-written bit 1 stuck at 1 after a
+                                          dispatch, entry 67, lane 6
+   29    ``vrob_lane_head.sv`` 60         entry 25 valid stuck at 1 in the head
+                                          select, lane 4
+   90    ``vrob_lane_entries.sv`` 99      bit 0 of the retire-count constant
+                                          inverted, lane 5
+   94    ``vrob_lane_entries.sv`` 182     retire ignored for entry 113, lane 3
+   98    ``vrob_lane_entries.sv`` 199     entry 38 valid stuck at 1, lane 6
+   104   ``vrob_lane_entries.sv`` 177     ``fault_valid_base`` stuck at 0 in the
+                                          first-fault compare, entry 68, lane 6
+   107   ``vrob_lane_entries.sv`` 184     flush ignored for entry 48, lane 2
+   ====  ===============================  =====================================
+
+Most need a test that sends a writeback to a retired or flushed tag in each
+lane and entry and checks WRITEBACK_ERROR, and a retire of two or three uops
+at once whose tags are then written back.
