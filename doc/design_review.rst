@@ -21,53 +21,85 @@ the plan now carries its fix. Each finding is covered by a testbench run
 
 The findings are listed below with the failing case that showed each one.
 
-.. table:: Review findings
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 6 34 8 32 20
 
-   ====  ===========================================  ========  =================================  ==============================
-   No.   Failing case                                 Severity  Fix                                Covered by
-   ====  ===========================================  ========  =================================  ==============================
-   R1    A dispatch accepted in the first cycle after  high      The top's tracking logic and       ``resets``
-         reset reaches a lane that is still in reset,            ``disp_ready`` take the reset
-         so its writebacks are dropped and the head              through the same two stages as
-         hangs                                                   the lanes
-   R2    One fault raises ``restart_valid`` for        high      A restart counts as a head change  ``faults``, ``contracts``,
-         several cycles while the lanes flush                    for the discard rule, and a        pipeline model
-                                                                 restart needs a valid, eligible
-                                                                 head
-   R3    A stale fault of a flushed entry restarts     high      ``fault_vec`` and the head report  ``faults``, pipeline model
-         its own replay without end                              are gated by entry valid
-   R4    Dispatches accepted just before               high      ``disp_ready`` is low from the     ``faults``, ``contracts``,
-         ``restart_valid`` survive the flush                     decision to ``restart_valid``,     message model
-                                                                 and the flush clears dispatches
-                                                                 in flight
-   R5    Resetting the receiving side of a crossing    high      Receiving copies load the          ``resets``
-         repeats a counter clear                                 sender's value during either
-                                                                 reset
-   R6    Late writebacks of flushed uops set the       medium    Flushed entries drop writebacks    ``contracts``, ``faults``
-         error bit, and tags at or above                         silently, out-of-range tags are
-         ``UOP_ENTRIES`` index out of range                      dropped with TAG_ERROR, and the
-                                                                 lane has error outputs
-   R7    A stale status row passes the window check    high      Read data is zeroed by the         ``reuse``, pipeline model
-         when the first write and the head read meet             row-written bit as it stood at
-                                                                 the read edge
-   R8    A uop that faults before it becomes head      high      The bound counts from the cycle    ``faults``
-         exceeds the restart bound                               the uop becomes head
-   R9    A backlog behind a slow head exceeds the      medium    The bound counts from the first    ``backlog``
-         retire bound                                            cycle among the four oldest
-   R10   A stream of full uops cannot retire four      medium    The rate is the drain rate with    ``workload``
-         per cycle, because each lane port takes one             four ready uops at the head, and
-         tag per cycle                                           the workload spreads short uops
-   R11   Ungated macro clocks draw 4.3 mW per macro    high      ``wclk`` runs only on a write and  power in the sign-off run
-                                                                 ``rclk`` only with a pending
-                                                                 restart
-   R12   The top tree balances to the lanes' clock     high      The lane's latency is in its       flat timing script, top run
-         pins and leaves 200 ps of skew into the                 timing view and the top tree
-         lanes                                                   balances the lanes' registers
-   R13   A lane clock pin on M5 breaks the trunk       medium    The lane clock pin is on M6 and    clock trunk layer check
-         layer rule at the top                                   the block clocks on M7
-   R14   The north strip is too thin for the 540       medium    A strip of about 35 um, with the   top global route
-         bus wires that cross it                                 spine's chained reductions
-   ====  ===========================================  ========  =================================  ==============================
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A dispatch accepted in the first cycle after reset reaches a lane that is still in reset, so its writebacks are dropped and the head hangs
+     - high
+     - The top's tracking logic and ``disp_ready`` take the reset through the same two stages as the lanes
+     - ``resets``
+   * - R2
+     - One fault raises ``restart_valid`` for several cycles while the lanes flush
+     - high
+     - A restart counts as a head change for the discard rule, and a restart needs a valid, eligible head
+     - ``faults``, ``contracts``, pipeline model
+   * - R3
+     - A stale fault of a flushed entry restarts its own replay without end
+     - high
+     - ``fault_vec`` and the head report are gated by entry valid
+     - ``faults``, pipeline model
+   * - R4
+     - Dispatches accepted just before ``restart_valid`` survive the flush
+     - high
+     - ``disp_ready`` is low from the decision to ``restart_valid``, and the flush reaches every dispatch in flight, which the lanes mark flushed
+     - ``faults``, ``contracts``, message and pipeline models
+   * - R5
+     - Resetting the receiving side of a crossing repeats a counter clear
+     - high
+     - Receiving copies load the sender's value during either reset, and no event is detected
+     - ``resets``
+   * - R6
+     - Late writebacks of flushed uops set the error bit, and tags at or above ``UOP_ENTRIES`` index out of range
+     - medium
+     - Flushed entries drop writebacks silently, out-of-range tags are dropped with TAG_ERROR, and the lane has error outputs
+     - ``contracts``, ``faults``
+   * - R7
+     - A stale status row passes the window check when the first write and the head read meet
+     - high
+     - Read data is zeroed by the row-written bit as it stood at the read edge
+     - ``reuse``, pipeline model
+   * - R8
+     - A uop that faults before it becomes head exceeds the restart bound
+     - high
+     - The bound counts from the edge at which the uop becomes head
+     - ``faults``
+   * - R9
+     - A backlog behind a slow head exceeds the retire bound
+     - medium
+     - The bound counts from the later of the last writeback of the uop or any older uop and the edge at which it becomes one of the four oldest
+     - ``backlog``
+   * - R10
+     - A stream of full uops cannot retire four per cycle, because each lane port takes one tag per cycle
+     - medium
+     - The rate is the drain rate with four ready uops at the head, and the workload spreads short uops
+     - ``workload``
+   * - R11
+     - Ungated macro clocks draw 4.3 mW per macro
+     - high
+     - ``wclk`` runs only on a write and ``rclk`` only with a pending restart
+     - power in the sign-off run (not yet run)
+   * - R12
+     - The top tree balances to the lanes' clock pins and leaves 200 ps of skew into the lanes
+     - high
+     - The lane's latency is in its timing view and the top tree balances the lanes' registers
+     - flat timing script, top run 04 (not yet on the lane's own views)
+   * - R13
+     - A lane clock pin on M5 breaks the trunk layer rule at the top
+     - medium
+     - The lane clock pin is on M6 and the block clocks on M7
+     - clock trunk layer check, top run 05
+   * - R14
+     - The north strip is too thin for the 540 bus wires that cross it
+     - medium
+     - A strip of about 35 um (39.4 um built), with the done, fault and window reductions chained
+     - top global route, run 05
 
 3. Sizes that were checked and held
 ===================================

@@ -98,18 +98,18 @@ example ``wb_load_mask[64L+63:64L]`` and ``wb_load_tag[7L+6:7L]``.
 
 .. table:: Writeback ports (X is arith, load or store)
 
-   ======================  ====  =====  ====================================
-   Port                    Dir   Width  Function
-   ======================  ====  =====  ====================================
-   ``wb_X_valid``          in    8      a writeback for lane L
-   ``wb_X_ready``          out   8      lane L accepts a writeback
-   ``wb_X_tag``            in    56     uop tag
-   ``wb_X_mask``           in    512    bit j: element 8j + L completed
-   ``wb_load_fault``       in    8      the writeback reports a fault
-   ``wb_load_fault_index`` in    48     lane-local index j of the fault
-   ``wb_store_fault``      in    8      as for load
-   ``wb_store_fault_index`` in   48     as for load
-   ======================  ====  =====  ====================================
+   ========================  ====  =====  ====================================
+   Port                      Dir   Width  Function
+   ========================  ====  =====  ====================================
+   ``wb_X_valid``            in    8      a writeback for lane L
+   ``wb_X_ready``            out   8      lane L accepts a writeback
+   ``wb_X_tag``              in    56     uop tag
+   ``wb_X_mask``             in    512    bit j: element 8j + L completed
+   ``wb_load_fault``         in    8      the writeback reports a fault
+   ``wb_load_fault_index``   in    48     lane-local index j of the fault
+   ``wb_store_fault``        in    8      as for load
+   ``wb_store_fault_index``  in    48     as for load
+   ========================  ====  =====  ====================================
 
 ``wb_X_ready`` is high whenever the lane is out of reset. A mask bit counts
 the element as complete. The faulting element itself is not set in the mask.

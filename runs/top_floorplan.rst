@@ -95,19 +95,19 @@ landings clear of them. Tracks 0 to 47 remain for the block.
 The grid is built by ``flow/top/pdn.tcl``. The following table gives its
 layers.
 
-======  =========  =======  ==========================================
-Layer   Width      Pitch    Use
-======  =========  =======  ==========================================
-M1, M2  18 nm      0.54 um  cell rails
-M5      0.12 um    5.4 um   straps in the strips, cut at the lanes
-M6      0.288 um   5.4 um   straps in the strips, cut at the lanes
-M7      0.544 um   8.192 um one VSS and one VDD strap in every second
-                            group, centred on tracks 34 and 10, clear
-                            of the reserved tracks; they meet the lanes'
-                            M6 supply pins
-M8      1.6 um     10 um    supply, VDD and VSS 5 um apart
-M9      1.6 um     10 um    supply, VDD and VSS 5 um apart
-======  =========  =======  ==========================================
+======  =========  ========  ==========================================
+Layer   Width      Pitch     Use
+======  =========  ========  ==========================================
+M1, M2  18 nm      0.54 um   cell rails
+M5      0.12 um    5.4 um    straps in the strips, cut at the lanes
+M6      0.288 um   5.4 um    straps in the strips, cut at the lanes
+M7      0.544 um   8.192 um  one VSS and one VDD strap in every second
+                             group, centred on tracks 34 and 10, clear
+                             of the reserved tracks; they meet the lanes'
+                             M6 supply pins
+M8      1.6 um     10 um     supply, VDD and VSS 5 um apart
+M9      1.6 um     10 um     supply, VDD and VSS 5 um apart
+======  =========  ========  ==========================================
 
 Cuts between M6 and M7 stand 78 nm apart and those between M8 and M9 114 nm
 apart, as the kit's deck needs. Each rail's bumps stand on a 50 um grid with

@@ -13,14 +13,14 @@ The clock tree of run 2's placement (scratch lane abstract with an invented
 lane latency of 250 ps) was built with the shared settings. At the slow
 corner the top's registers had these arrivals:
 
-==================  =========  ==========  ==========  ==========
+==================  =========  ==========  ==========  ================
 Registers           Count      Earliest    Latest      Mean
-==================  =========  ==========  ==========  ==========
+==================  =========  ==========  ==========  ================
 vclk, commit        1,978      343 ps      518 ps      361 ps
 vclk, dispatch      110        346 ps      508 ps      392 ps
 vclk, restart       58         356 ps      440 ps      402 ps
-cfg_clk, config     65         93 ps       (before the fix)
-==================  =========  ==========  ==========  ==========
+cfg_clk, unfixed    65         93 ps       n/a         n/a
+==================  =========  ==========  ==========  ================
 
 Hold repair then stopped with 719 endpoints left and a worst hold slack of
 -176 ps, at the dispatch input registers:
