@@ -28,3 +28,24 @@ Run  Stage reached      WNS ps  TNS ps  Hold    Overflow  DRC    Area um2   Reco
 
 Run 06's slacks and area are from global route, and its DRC count is the
 detailed router's at its ninth pass, where it had stalled.
+
+2. Top level
+============
+
+Each row is one run of the top flow. Every run so far used a scratch
+abstract of the lane outline with an invented lane timing view, so all
+figures are estimates.
+
+===  =================  ======  ======  ======  ========  =====  ==============================
+Run  Stage reached      WNS ps  TNS ps  Hold    Overflow  DRC    Record
+===  =================  ======  ======  ======  ========  =====  ==============================
+01   power grid         n/a     n/a     n/a     n/a       n/a    ``top_r01_grid.rst``
+02   global place       -0.5    n/a     n/a     n/a       n/a    ``top_r02_place.rst``
+03   clock tree         n/a     n/a     -176    n/a       n/a    ``top_r03_clock.rst``
+04   clock tree         n/a     n/a     n/a     n/a       n/a    ``top_r04_balance.rst``
+05   detailed route     n/a     n/a     n/a     0         3      ``top_r05_route.rst``
+===  =================  ======  ======  ======  ========  =====  ==============================
+
+Run 02's slack is with ideal clocks. Run 03's hold figure is the worst left
+after repair, before the cfg_clk insertion fix. Runs 04 and 05 record no
+slack because they ran on the invented lane timing view.
