@@ -5,6 +5,7 @@
 #         [--odb FILE] [--config flow/lane/config.mk]
 
 import argparse
+import math
 import os
 import subprocess
 import sys
@@ -125,11 +126,15 @@ def check_macros(block, units):
     west_edges = {inst.getBBox().xMin() for inst in macros}
     report(len(west_edges) == 1, "macros: one column",
            "west edges at " + ", ".join(f"{micron(x, units):.3f}" for x in sorted(west_edges)) + " um")
+    # The flow snaps the column to the common grid of the sites and the M5
+    # tracks, so the column may stand up to one step of that grid inside.
     site_width = block.getRows()[0].getSite().getWidth()
+    m5_pitch = block.getDataBase().getTech().findLayer("M5").getPitch()
+    snap = math.lcm(site_width, m5_pitch)
     east_gap = core.xMax() - max(inst.getBBox().xMax() for inst in macros)
-    report(0 <= east_gap < site_width, "macros: column on the east edge",
-           f"{micron(east_gap, units):.3f} um from the core's east edge, less than one site "
-           f"({micron(site_width, units):.3f} um) expected")
+    report(0 <= east_gap < snap, "macros: column on the east edge",
+           f"{micron(east_gap, units):.3f} um from the core's east edge, less than one "
+           f"macro grid step ({micron(snap, units):.3f} um) expected")
     overlaps = [(a.getName(), b.getName()) for a, b in zip(macros, macros[1:])
                 if a.getBBox().yMax() > b.getBBox().yMin()]
     report(not overlaps, "macros: stacked without overlap", f"{len(overlaps)} overlaps {overlaps[:2]}")
