@@ -54,7 +54,9 @@ Open at this commit:
   better tests. A fourth random seed fails the retire bound because the
   testbench's driver repeats one cycle's transfers; that run is not in the
   list and the defect is open.
-- CI takes about 40 minutes against an aim of 20, mostly the mutant runs.
+- CI took 36 minutes in a trial on this machine against an aim of 20: the
+  function checks (28 minutes, most of it mutants) run beside the lane flow
+  through placement (28 minutes).
 
 ## Targets and results
 
