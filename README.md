@@ -48,6 +48,11 @@ Open at this commit:
 - Flat synthesis of the top merges the eight spine segments' identical
   broadcast registers into one set (40 `disp_vl` flops where the design has
   320). The segments need their hierarchy kept in synthesis.
+- The lane's functional constraints, which sign-off also reads, give
+  `scan_en` a multicycle path of 8 for the flow's sake, with a written reason
+  but with neither a proof nor a testbench assertion. The top already keeps
+  that exception in a flow-only file and holds `scan_en` low by case
+  analysis in sign-off's functional mode; the lane needs the same split.
 - `UOP_ENTRIES` stays at 128. The lane synthesizes to 29,235 cells against an
   estimate of 24,000, so 96 entries would come nearer; that choice is open.
 - Nine mutants survive (listed in `doc/verification.rst`) and still need
