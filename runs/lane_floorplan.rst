@@ -73,3 +73,30 @@ North, middle   M6      ``vclk``
 
 Pins on M5 keep off the tracks of the M5 supply straps. The supply pins are
 the M6 straps (0.288 um wide, 5.4 um pitch).
+
+4. Clock structure
+==================
+
+``vclk`` enters at the middle of the north edge on M6. The tree is built
+only above the clock gates and on the five gates with more than 16
+registers (the three writeback data gates, the dispatch data gate and the
+window gate). The 384 per-entry gates are sized by their load (ICGx2 up to
+8 registers, ICGx3 up to 16) and drive their registers directly, so their
+outputs are leaf nets, and the six memory clock gates are ICGx4. The
+tree's nets that drive only clock cells are the trunks, held to M5 and M6
+in global routing; there are 130 of them and no clock net drives both
+registers and clock cells.
+
+The following table gives the latency at the registers after the tree,
+with placement parasitics and the 5% derates, of run 07.
+
+=========  ===========  ===========  ==========
+Corner     Earliest     Latest       Spread
+=========  ===========  ===========  ==========
+slow       221 ps       348 ps       128 ps
+fast       127 ps       204 ps       77 ps
+=========  ===========  ===========  ==========
+
+Both exceed the plan's split of about 250 ps inside the lane and its 100 ps
+skew; the latest registers are the entry completion counters behind the
+13-register gates, whose registers lie up to 37 um apart.

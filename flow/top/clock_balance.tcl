@@ -7,12 +7,13 @@
 # of a tree is a group, whose arrival is the mean of its registers' arrivals
 # at the slow corner, a lane counting its clock pin's arrival plus its own
 # latency from its slow timing view. In rounds, a buffer is added at the head of
-# each group that lies more than half a buffer before the latest group.
+# each group that lies more than one buffer delay before the latest group, so
+# that no group is carried far past it.
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set delay_cell BUFx4_ASAP7_75t_L
-set step 22e-12
+set step 30e-12
 
 # The lane's latency is the middle of its clock tree paths at the slow corner
 set view [lsearch -inline -glob $::env(SLOW_LIB_FILES) *vrob_lane_slow.lib]
@@ -80,7 +81,7 @@ for {set round 0} {$round < 12} {incr round} {
   set count 0
   foreach entry $arrivals {
     lassign $entry time net
-    if {$time >= $latest - $step / 2} break
+    if {$time >= $latest - $step} break
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     lassign [[$driver getInst] getLocation] x y

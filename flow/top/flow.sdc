@@ -7,11 +7,13 @@
 source [file join [file dirname [info script]] constraint.sdc]
 
 # scan_en changes only between shift and capture, while the tester's clocks
-# run at 10 ns, so its paths get eight vclk cycles.
+# run at 10 ns, so its paths get eight cycles of the capturing clock. Both
+# counts are taken at the capturing end: the enable also reaches cfg_clk
+# registers, where a hold count at the launching end asked 7 ns of hold.
 set_input_delay {*}$vclk_outside -max 500 [get_ports scan_en]
 set_input_delay {*}$vclk_outside -min 0   [get_ports scan_en]
-set_multicycle_path -setup 8 -from [get_ports scan_en]
-set_multicycle_path -hold  7 -from [get_ports scan_en]
+set_multicycle_path -setup -end 8 -from [get_ports scan_en]
+set_multicycle_path -hold -end 7 -from [get_ports scan_en]
 
 # The resets are bounded by their maximum delay alone. A zero input delay
 # only keeps the flow's set-up check from listing them as unconstrained.
