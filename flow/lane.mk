@@ -10,8 +10,10 @@ LANE_FLOW     = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/lane/config
 LANE_PR       = $(LANE_FLOW) DONT_USE_CELLS='$(ASAP7_DONT_USE)'
 
 # Views come from the routed lane unless a stage is named, for example
-# LANE_VIEW_SOURCE=3_place for an early abstract.
-LANE_VIEW_SOURCE ?= 6_final
+# LANE_VIEW_SOURCE=3_place for an early abstract, or LANE_VIEW_VARIANT=eco
+# for the lane after its ECO.
+LANE_VIEW_SOURCE  ?= 6_final
+LANE_VIEW_VARIANT ?= base
 
 .PHONY: lane-synth lane-place lane lane-views
 
@@ -33,16 +35,19 @@ lane: lane-place
 lane-views:
 	mkdir -p $(LANE_VIEWS)
 	for corner in slow typical fast; do \
-	  $(LANE_PR) run RUN_SCRIPT=$(abspath flow/lane/views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
+	  $(LANE_PR) FLOW_VARIANT=$(LANE_VIEW_VARIANT) run RUN_SCRIPT=$(abspath flow/lane/views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
 	    VIEW_CORNER=$$corner VIEW_SOURCE=$(LANE_VIEW_SOURCE) VIEW_DIR=$(LANE_VIEWS) LANE_VIEWS=1 || exit 1; \
 	done
 
-# Timing ECO on the routed lane, with the parasitics that sign-off
-# extracted. Its database and GDS go to the variant 'eco'.
-LANE_ECO_SPEF ?= build/lane/signoff-layout/parasitics
+# Timing ECO on the routed lane, with its extracted parasitics (sign-off's
+# parasitics/SS.spef and FF.spef serve too). Its database and GDS go to the
+# variant 'eco'.
+LANE_ECO_SPEF_SLOW ?= $(LANE_WORK)/results/asap7/vrob_lane/base/6_final.spef
+LANE_ECO_SPEF_FAST ?= $(LANE_WORK)/results/asap7/vrob_lane/base/6_final.spef
 
 .PHONY: lane-eco
 lane-eco:
 	$(LANE_PR) run RUN_SCRIPT=$(abspath flow/lane/eco.tcl) RUN_LOG_NAME_STEM=6_eco \
-	  ECO_SPEF_DIR=$(abspath $(LANE_ECO_SPEF)) ECO_RESULTS_DIR=$(LANE_WORK)/results/asap7/vrob_lane/eco
+	  ECO_SPEF_SLOW=$(abspath $(LANE_ECO_SPEF_SLOW)) ECO_SPEF_FAST=$(abspath $(LANE_ECO_SPEF_FAST)) \
+	  ECO_RESULTS_DIR=$(LANE_WORK)/results/asap7/vrob_lane/eco
 	$(LANE_PR) FLOW_VARIANT=eco do-6_report do-gds

@@ -5,7 +5,7 @@ include flow/common/cells.mk
 
 TOP_WORK      := $(abspath build/top)
 TOP_VARIANT   ?= base
-TOP_CORES     ?= 4
+TOP_CORES     ?= 8
 TOP_LANE      ?= $(abspath build/lane/views)
 TOP_FLOORPLAN := $(TOP_WORK)/floorplan/$(TOP_VARIANT)
 TOP_RESULTS   := $(TOP_WORK)/results/asap7/vrob/$(TOP_VARIANT)

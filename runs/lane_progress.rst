@@ -9,23 +9,23 @@ Lane partition progress
 1. Views
 ========
 
-Early views of the lane stand in ``build/lane/views`` (``vrob_lane.lef``,
+The lane's views stand in ``build/lane/views`` (``vrob_lane.lef``,
 ``vrob_lane_slow.lib``, ``vrob_lane_typical.lib``, ``vrob_lane_fast.lib``).
-They were written from the database after the clock tree (``4_cts``) of
-run 06, one corner a session and without a port driver, so they carry the
-lane's own clock latency. Figures that rest on them are estimates until the
-routed views replace them.
-
-The outline is final (55.08 x 190.08 um). ``vclk`` is an M6 pin at the
-middle of the north edge (x 27.34 to 27.74 um).
+They were written from the routed run 07 (``6_final`` with its extracted
+parasitics, before the ECO stage), one corner a session and without a port
+driver, so they carry the lane's own clock latency (308 ps mean at the
+registers, slow corner). Figures that rest on the memories' typical-only
+model are estimates. The outline is 55.08 x 190.08 um, and ``vclk`` is an
+M6 pin at the middle of the north edge (x 27.34 to 27.74 um).
 
 2. State
 ========
 
-Run 06 (RTL of 01:31) passed the placement gate and ``signoff --early``
-(SIGNOFF PARTIAL, every early check passed). After the tree, setup slack
-was +37.7 ps and hold slack +14.8 ps on placement parasitics. Global routing
-converged with no overflow (M3 66%, M5 54% used), with setup slack
-+11.2 ps and no hold violation after repair. Detailed routing is running
-(5,900 violations after its third pass, about 15 minutes a pass). The
-routed views, the routed sign-off runs and the ECO stage follow it.
+Run 07 is routed with no router marker and streamed to GDS
+(``build/lane/results/asap7/vrob_lane/base/6_final.gds``). The routed
+sign-off run (``build/lane/signoff-layout``) found routing, placement,
+grid, macros, LVS, DRC, power and IR drop clean (IR drop 0.31%, 2.1 mV, at
+8.9 mW). It fails setup by 82 ps at SS and hold by 1 ps at FF, which the ECO
+stage repairs, and it fails the clock pin slew (179 ps at TT against 60 ps)
+and 66 data slews, which need a run from the clock tree onwards. The record
+``lane_r07_aligned_macros.rst`` gives the detail.

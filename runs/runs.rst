@@ -24,10 +24,12 @@ Run  Stage reached      WNS ps  TNS ps  Hold    Overflow  DRC    Area um2   Reco
 04   clock tree         +21.6   0       +14.8   n/a       n/a    5,396      stopped, RTL and SDC changed
 05   placement gate     n/a     n/a     n/a     n/a       n/a    5,345      ``lane_r05_placed_check.rst``
 06   detailed route     +11.2   0       0 viol  0         1,815  5,706      ``lane_r06_full_flow.rst``
+07   GDS, sign-off      -82.4   -774    -1.1    0         0      5,722      ``lane_r07_aligned_macros.rst``
 ===  =================  ======  ======  ======  ========  =====  =========  ==============================
 
 Run 06's slacks and area are from global route, and its DRC count is the
-detailed router's at its ninth pass, where it had stalled.
+detailed router's at its ninth pass, where it had stalled. Run 07's figures
+are sign-off's, with extracted parasitics, before the ECO stage.
 
 2. Top level
 ============

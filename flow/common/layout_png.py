@@ -2,7 +2,11 @@
 # ===========================================================================
 # layout_png.py  Layout picture of a GDS
 # ===========================================================================
-"""Draw a GDS with the kit's layer colours: layout_png.py GDS LYP PNG [WIDTH]."""
+"""Draw a GDS with the kit's layer colours: layout_png.py GDS LYP PNG [WIDTH].
+
+Only the drawing layers of the metals from M2 up are shown, so that the
+routing and the memories stand out over the cells.
+"""
 
 import sys
 
@@ -16,6 +20,14 @@ def main():
     view = lay.LayoutView()
     view.load_layout(gds, True)
     view.load_layer_props(layer_properties)
+    shown = {f"M{level} drawing" for level in range(2, 10)}
+    layers = view.begin_layers()
+    while not layers.at_end():
+        properties = layers.current()
+        words = properties.name.split()
+        properties.visible = " ".join(words[-2:]) in shown
+        view.set_layer_properties(layers, properties)
+        layers.next()
     view.max_hier()
     view.zoom_fit()
 

@@ -1,20 +1,19 @@
 # ===========================================================================
 # eco.tcl  Timing ECO on the routed lane
 # ===========================================================================
-# Repairs the last setup and hold misses on the routed database, with the
-# parasitics that sign-off extracted, and reroutes only what moved. The
-# result is written as 6_1_fill of the variant in ECO_RESULTS_DIR, from
-# which the flow's final report and GDS steps run unchanged.
+# Repairs the last setup and hold misses on the routed database, with
+# extracted parasitics (the flow's own or sign-off's, which agreed to the
+# picosecond), and reroutes only what moved. The result is written as
+# 6_1_fill of the variant in ECO_RESULTS_DIR, from which the flow's final
+# report and GDS steps run unchanged.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
-# Sign-off names its corners as the kit's Liberty files end
-foreach {corner kit_corner} {slow SS fast FF} {
-  read_spef -corner $corner $::env(ECO_SPEF_DIR)/$kit_corner.spef
-}
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
 report_worst_slack -max
 report_worst_slack -min
 
@@ -56,8 +55,7 @@ puts "ECO: [dict size $touched] nets rerouted"
 global_route -end_incremental
 
 # Route, fill and connect
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter 30 -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 30 -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 

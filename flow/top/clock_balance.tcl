@@ -15,7 +15,10 @@ set units [$block getDbUnitsPerMicron]
 set delay_cell BUFx4_ASAP7_75t_L
 set step 30e-12
 
-# The lane's latency is the middle of its clock tree paths at the slow corner
+# The lane counts at its latest register (its max clock tree path at the slow
+# corner): its writeback and trim registers stand at its south edge, far from
+# its clock pin, and are its latest. Counted at the middle of its paths, the
+# lanes' writeback pins asked 2,297 hold repairs of up to 88 ps each.
 set view [lsearch -inline -glob $::env(SLOW_LIB_FILES) *vrob_lane_slow.lib]
 set stream [open $view]
 set text [read $stream]
@@ -32,7 +35,7 @@ foreach kind {min max} {
   }
   lappend paths $value
 }
-set lane_latency [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0 * $unit}]
+set lane_latency [expr {[lindex $paths 1] * $unit}]
 utl::info FLW 928 [format "lane latency %.1f ps (clock tree paths %s)" [expr {$lane_latency * 1e12}] $paths]
 
 # {net_id {net seconds...}} of every leaf net of both trees

@@ -71,6 +71,10 @@ export SKIP_REPORT_METRICS = 1
 export TOP_DIR
 export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 
+# Hold at the lanes' writeback pins follows the lanes' own clock skew, and a
+# margin of 15 ps there took the repair past its buffer limit
+export HOLD_SLACK_MARGIN = 5
+
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------

@@ -70,7 +70,7 @@ read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 global_connect

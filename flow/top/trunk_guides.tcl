@@ -6,8 +6,8 @@
 # clock pin, and it does not hold even the root nets to the clock layers.
 # Before detailed routing, every guide of a trunk net that spans more than
 # one routing cell on another layer is moved to M6 (horizontal) or M7
-# (vertical), with the cells at both of its ends on both layers so that the
-# pin stacks stay joined. A trunk net is a clock net whose loads are all
+# (vertical), with a stack of guides on M2 to M7 at both of its ends so that
+# the pin stacks stay joined. A trunk net is a clock net whose loads are all
 # buffers, inverters, clock gates or lane clock pins.
 
 set block [ord::get_db_block]
@@ -33,8 +33,12 @@ proc trunk_net {net} {
   return [expr {$loads > 0}]
 }
 
+# Each guide names the layer that it joins through a via
 proc add_guide {net layer x0 y0 x1 y1} {
-  odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+  set tech [ord::get_db_tech]
+  set above [$tech findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]]
+  set joined [expr {[$layer getName] eq "M7" ? [$tech findLayer M6] : $above}]
+  odb::dbGuide_create $net $layer $joined [odb::new_Rect $x0 $y0 $x1 $y1] 0
 }
 
 set moved 0
@@ -59,9 +63,11 @@ foreach net [$block getNets] {
     } else {
       set ends [list [list $x0 $y0 $x1 [expr {$y0 + $cell}]] [list $x0 [expr {$y1 - $cell}] $x1 $y1]]
     }
+    # A full stack at both ends keeps the run joined to whatever met it
     foreach end $ends {
-      add_guide $net $horizontal {*}$end
-      add_guide $net $vertical {*}$end
+      foreach name {M2 M3 M4 M5 M6 M7} {
+        add_guide $net [$tech findLayer $name] {*}$end
+      }
     }
     incr moved
   }

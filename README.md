@@ -21,8 +21,8 @@ the lane's own views.*
 
 The design is **not signed off**. The RTL, the testbench, the reference and
 protocol models and both flows exist at full size; the sign-off command has
-judged the function checks and the early constraint checks, but no level has
-a final routed database yet. Every open item is listed in `signoff/pending`.
+judged the function checks and the early constraint checks, but only the lane has
+a routed database so far. Every open item is listed in `signoff/pending`.
 
 Closed at this commit:
 
@@ -38,10 +38,13 @@ Closed at this commit:
 
 Open at this commit:
 
-- The lane has not finished detailed routing. Run 06 stopped after eight
-  passes at 1,815 router markers (M2 end-of-line keep-out and M3 spacing), so
-  no lane GDS, no routed views and no lane sign-off run exist. Run 07 starts
-  again from placement.
+- The lane routed with no router violation in run 07 and passed routing,
+  placement, grid, macros, LVS, parasitics and corners in a partial sign-off
+  run. It misses setup by 82.4 ps at SS and hold by 1.1 ps at FF, 66 pins
+  break the slew limit, and clock pin slew is 179 ps against 60 ps because
+  the per-entry clock gates drive their registers directly. The scripted ECO
+  stage repairs the slack in its session, but its reroute had not finished.
+  The lane's sign-off has not been run whole.
 - The top level was routed only on a scratch lane abstract (run 05, three
   router markers at lane clock pins). It has not been built on the lane's
   own views, so its timing, power, IR drop, DRC and LVS are not judged.
