@@ -21,11 +21,12 @@ M6 pin at the middle of the north edge (x 27.34 to 27.74 um).
 2. State
 ========
 
-Run 07 is routed with no router marker and streamed to GDS
-(``build/lane/results/asap7/vrob_lane/base/6_final.gds``). The routed
-sign-off run (``build/lane/signoff-layout``) found routing, placement,
-grid, macros, LVS, DRC, power and IR drop clean (IR drop 0.31%, 2.1 mV, at
-8.9 mW). It fails setup by 82 ps at SS and hold by 1 ps at FF, which the ECO
-stage repairs, and it fails the clock pin slew (179 ps at TT against 60 ps)
-and 66 data slews, which need a run from the clock tree onwards. The record
-``lane_r07_aligned_macros.rst`` gives the detail.
+The lane is routed, with its ECO, and streamed to GDS
+(``build/lane/results/asap7/vrob_lane/eco/6_final.gds``, picture in
+``lane_layout.png``). Sign-off passes routing, placement, grid, macros,
+LVS, DRC, power and IR drop (0.31%), and setup (+10.3 ps) and hold
+(+10.9 ps) after the ECO. It still fails the clock pin slew (179 ps at TT
+against 60 ps), 45 data slews and one capacitance, and a missing port
+buffer on ``scan_out[2]``. The routed trunks leave 463 um on M2 to M4.
+``lane_r07_aligned_macros.rst`` gives the detail. The views in
+``build/lane/views`` are from the routed lane before the ECO.

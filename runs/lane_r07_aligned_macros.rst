@@ -77,23 +77,28 @@ run 02. That needs a run from the clock tree onwards.
 4. ECO stage
 ============
 
-``make lane-eco`` ran the repair above and then rerouted the 1,571 nets of
-the resized, moved and added cells. The router's first pass left 6,062
-markers, as a full first pass does, and the reroute was still converging
-when this record was written. The ECO database, its GDS and its sign-off
-run are therefore open, and sign-off's ``[files]`` still name the routed
-lane before the ECO.
+``make lane-eco`` repaired on the extracted parasitics (89 cells resized,
+81 of them to a faster Vt, and 148 hold buffers), rerouted the 1,571 nets
+that moved, and reached no router marker in eleven passes (6,062, 455, 109,
+28, 10, 10, 0). Sign-off on the ECO database
+(``--only slack,electrical,clocks,routing``, ``build/lane/signoff-eco``)
+gave setup +10.3 ps and hold +10.9 ps in both modes and at every corner,
+routing clean, and port register spread within limit. Still failing are
+the clock pin slew (179 ps at TT), 45 data pins over the 320 ps slew limit
+at SS, one output at 23.85 fF against 23.04 fF at FF, and ``scan_out[2]``,
+which the chain's last flop drives with no port buffer. Sign-off's
+``[files]`` now name the ECO database and GDS.
 
 5. Figures
 ==========
 
 The table compares the routed lane at global route and at sign-off.
 
-=======================  ============  ============
+=======================  ============  ================================
 Figure                   Global route  Sign-off
-=======================  ============  ============
-Setup WNS, SS            +14.4 ps      -82.4 ps
-Hold WNS, FF             +10.7 ps      -1.1 ps
+=======================  ============  ================================
+Setup WNS, SS            +14.4 ps      -82.4 ps, +10.3 ps after ECO
+Hold WNS, FF             +10.7 ps      -1.1 ps, +10.9 ps after ECO
 Router markers           n/a           0
 DRC (kit deck)           n/a           0 beyond stock
 Clock latency, mean      n/a           308 ps
@@ -101,7 +106,7 @@ Clock skew               n/a           122 ps
 Power at the workload    n/a           8.88 mW
 Static IR drop           n/a           0.31% (2.1 mV)
 Utilisation              57%           57.5%
-=======================  ============  ============
+=======================  ============  ================================
 
 Setup fell by 97 ps from global route to extraction, most of it on the head
 report's 128-way fault index multiplexer, which spans the entry array.

@@ -25,6 +25,7 @@ Run  Stage reached      WNS ps  TNS ps  Hold    Overflow  DRC    Area um2   Reco
 05   placement gate     n/a     n/a     n/a     n/a       n/a    5,345      ``lane_r05_placed_check.rst``
 06   detailed route     +11.2   0       0 viol  0         1,815  5,706      ``lane_r06_full_flow.rst``
 07   GDS, sign-off      -82.4   -774    -1.1    0         0      5,722      ``lane_r07_aligned_macros.rst``
+08   ECO, sign-off      +10.3   0       +10.9   0         0      5,741      ``lane_r07_aligned_macros.rst``
 ===  =================  ======  ======  ======  ========  =====  =========  ==============================
 
 Run 06's slacks and area are from global route, and its DRC count is the
