@@ -30,11 +30,11 @@ views: lane lane-views top
 	cp $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.v $(HANDOFF)/vrob_lane/
 	cp $(LANE_RESULTS)/6_final.spef $(HANDOFF)/vrob_lane/
 	cp $(LANE_VIEWS)/vrob_lane.lef $(LANE_VIEWS)/vrob_lane_*.lib $(HANDOFF)/vrob_lane/
-	cp flow/lane/constraint.sdc $(HANDOFF)/vrob_lane/vrob_lane_func.sdc
-	cp flow/lane/shift.sdc $(HANDOFF)/vrob_lane/vrob_lane_shift.sdc
+	cat constraints/vrob_lane/func_case.sdc constraints/vrob_lane/func.sdc > $(HANDOFF)/vrob_lane/vrob_lane_func.sdc
+	cp constraints/vrob_lane/shift.sdc $(HANDOFF)/vrob_lane/vrob_lane_shift.sdc
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(HANDOFF)/vrob/
-	cat flow/top/func.sdc flow/top/constraint.sdc > $(HANDOFF)/vrob/vrob_func.sdc
-	cp flow/top/shift.sdc $(HANDOFF)/vrob/vrob_shift.sdc
+	cat constraints/vrob/func_case.sdc constraints/vrob/func.sdc > $(HANDOFF)/vrob/vrob_func.sdc
+	cp constraints/vrob/shift.sdc $(HANDOFF)/vrob/vrob_shift.sdc
 	$(MAKE) top-views TOP_VIEW_DIR=$(abspath $(HANDOFF)/vrob)
 
 # ---------------------------------------------------------------------------

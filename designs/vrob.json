@@ -40,7 +40,7 @@
   "model": "model/vrob_model.py",
   "macros": ["fakeregfile_128x64", "vrob_lane"],
   "platform": "asap7",
-  "flow": {"config": "flow/top/config.mk", "sdc": ["flow/top/constraint.sdc"]},
+  "flow": {"config": "flow/top/config.mk", "sdc": ["constraints/vrob/func.sdc"]},
   "goal": {"figure": "area", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

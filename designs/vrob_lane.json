@@ -28,7 +28,7 @@
   "model": "model/vrob_model.py",
   "macros": ["fakeregfile_128x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/lane/config.mk", "sdc": ["flow/lane/constraint.sdc"]},
+  "flow": {"config": "flow/lane/config.mk", "sdc": ["constraints/vrob_lane/func.sdc"]},
   "goal": {"figure": "area", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

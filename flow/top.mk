@@ -61,7 +61,7 @@ top-checks: $(TOP_RESULTS)/6_final.odb
 	for corner in SS TT FF; do \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLAT_CORNER=$$corner \
 	  FLAT_TOP=$(TOP_SIGNOFF) FLAT_LANE=$(LANE_SIGNOFF) \
-	  FLAT_SDC="flow/top/func.sdc flow/top/constraint.sdc" \
+	  FLAT_SDC="constraints/vrob/func_case.sdc constraints/vrob/func.sdc" \
 	  FLAT_SKEW_PS=100 FLAT_INSERTION="vclk 600 cfg_clk 710" \
 	  sta -exit scripts/flat_timing.tcl || exit 1; \
 	done

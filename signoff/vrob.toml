@@ -26,11 +26,11 @@ lib  = { slow = "build/lane/views/vrob_lane_slow.lib", typical = "build/lane/vie
 # Modes
 [[mode]]
 name = "func"
-sdc  = ["flow/top/func.sdc", "flow/top/constraint.sdc"]
+sdc  = ["constraints/vrob/func_case.sdc", "constraints/vrob/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["flow/top/shift.sdc"]
+sdc  = ["constraints/vrob/shift.sdc"]
 
 # Scan
 [[inserted]]

@@ -17,11 +17,11 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 # Modes
 [[mode]]
 name = "func"
-sdc  = ["flow/lane/constraint.sdc"]
+sdc  = ["constraints/vrob_lane/func_case.sdc", "constraints/vrob_lane/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["flow/lane/shift.sdc"]
+sdc  = ["constraints/vrob_lane/shift.sdc"]
 
 # Scan
 [[inserted]]

@@ -15,8 +15,8 @@ include $(REPO_DIR)/flow/common/settings.mk
 LANE_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(REPO_DIR)/designs/vrob_lane.json"))["files"]))')
 
 export VERILOG_FILES = $(addprefix $(REPO_DIR)/,$(LANE_SOURCES))
-export SDC_FILE      = $(LANE_DIR)/constraint.sdc
-export FUNC_SDC      = $(LANE_DIR)/constraint.sdc
+export SDC_FILE      = $(REPO_DIR)/constraints/vrob_lane/func.sdc
+export FUNC_SDC      = $(REPO_DIR)/constraints/vrob_lane/func_flow.sdc
 
 # ---------------------------------------------------------------------------
 # Floorplan

@@ -30,8 +30,8 @@ export ADDITIONAL_GDS          = $(LANE_GDS)
 TOP_SOURCES := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("$(REPO_DIR)/designs/vrob.json"))["files"] if not f.startswith("rtl/lane/") and "status_ram" not in f))')
 
 export VERILOG_FILES = $(addprefix $(REPO_DIR)/,$(TOP_SOURCES))
-export SDC_FILE      = $(TOP_DIR)/constraint.sdc
-export FUNC_SDC      = $(TOP_DIR)/flow.sdc
+export SDC_FILE      = $(REPO_DIR)/constraints/vrob/func.sdc
+export FUNC_SDC      = $(REPO_DIR)/constraints/vrob/func_flow.sdc
 
 # ---------------------------------------------------------------------------
 # Floorplan
@@ -69,6 +69,7 @@ export SKIP_REPORT_METRICS = 1
 # Clock tree
 # ---------------------------------------------------------------------------
 export TOP_DIR
+export REPO_DIR
 export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 
 # Hold at the lanes' writeback pins follows the lanes' own clock skew, and a

@@ -15,8 +15,8 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 
 # Constraints and parasitics
 set ::clock_tree_built 1
-read_sdc $::env(TOP_DIR)/func.sdc
-read_sdc $::env(TOP_DIR)/constraint.sdc
+read_sdc $::env(REPO_DIR)/constraints/vrob/func_case.sdc
+read_sdc $::env(REPO_DIR)/constraints/vrob/func.sdc
 read_spef $::env(RESULTS_DIR)/6_final.spef
 set_propagated_clock [all_clocks]
 

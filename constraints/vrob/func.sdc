@@ -1,5 +1,5 @@
 # ===========================================================================
-# constraint.sdc  Functional-mode constraints of vrob
+# func.sdc  Functional-mode constraints of vrob
 # ===========================================================================
 # Times in ps, loads in fF
 

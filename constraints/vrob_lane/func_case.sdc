@@ -1,5 +1,5 @@
 # ===========================================================================
-# func.sdc  Functional-mode case analysis for sign-off
+# func_case.sdc  Functional-mode case analysis of vrob_lane for sign-off
 # ===========================================================================
 # The flow leaves scan_en free so that the shift paths get hold repair as well.
 # Sign-off times the functional mode with the enable low.

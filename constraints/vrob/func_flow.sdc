@@ -1,10 +1,10 @@
 # ===========================================================================
-# flow.sdc  Implementation constraints of vrob after the clock tree
+# func_flow.sdc  Implementation constraints of vrob after the clock tree
 # ===========================================================================
 # The functional constraints, with scan_en left free so that the flow
 # repairs hold on the shift paths as well. Sign-off holds scan_en in each
 # mode instead.
-source [file join [file dirname [info script]] constraint.sdc]
+source [file join [file dirname [info script]] func.sdc]
 
 # scan_en changes only between shift and capture, while the tester's clocks
 # run at 10 ns, so its paths get eight cycles of the capturing clock. Both

@@ -1,5 +1,5 @@
 # ===========================================================================
-# constraint.sdc  Functional constraints of vrob_lane
+# func.sdc  Functional constraints of vrob_lane
 # ===========================================================================
 source /opt/signoff/sdc.tcl
 
@@ -49,18 +49,9 @@ set_output_delay {*}$outside -max 600 $trim_out
 set_output_delay {*}$outside -min 0   $trim_out
 
 # Spine ports, north edge
-set spine_in [get_ports {lane_reset lane_index* disp_* head_tag* head_vstart* retire_count* flush restart_point* trim_in_* scan_en scan_in*}]
+set spine_in [get_ports {lane_reset lane_index* disp_* head_tag* head_vstart* retire_count* flush restart_point* trim_in_* scan_in*}]
 set spine_out [get_ports {done_vec* fault_vec* head_fault_* window_done wb_error tag_error scan_out*}]
 set_input_delay  {*}$outside -max 750 $spine_in
 set_input_delay  {*}$outside -min 0   $spine_in
 set_output_delay {*}$outside -max 750 $spine_out
 set_output_delay {*}$outside -min 0   $spine_out
-
-# ---------------------------------------------------------------------------
-# Scan enable
-# ---------------------------------------------------------------------------
-# scan_en changes only between shift and capture, and the test clocks run
-# at 10 ns then, so its paths get eight vclk cycles. It stays free here so
-# that the flow repairs hold on the shift paths.
-set_multicycle_path -setup 8 -from [get_ports scan_en]
-set_multicycle_path -hold  7 -from [get_ports scan_en]
