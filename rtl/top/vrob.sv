@@ -346,6 +346,7 @@ module vrob
   );
 
   vrob_config u_config (
+    .vclk              (vclk),
     .cfg_clk           (cfg_clk),
     .cfg_reset         (cfg_reset),
     .track_reset_seen  (track_reset_seen),

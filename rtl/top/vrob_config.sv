@@ -4,6 +4,7 @@
 module vrob_config
   import vrob_pkg::*;
 (
+  input  logic                    vclk,
   input  logic                    cfg_clk,
   input  logic                    cfg_reset,
   input  logic                    track_reset_seen,
@@ -73,6 +74,10 @@ module vrob_config
   logic [1:0]  dispatch_seen_q;
   logic [1:0]  tag_seen_q;
   logic [1:0]  writeback_seen_q;
+  logic [1:0]  dispatch_local_q;
+  logic [1:0]  tag_local_q;
+  logic [1:0]  writeback_local_q;
+  logic        track_reset_local_q;
 
   logic        write_now;
   logic        write_mapped;
@@ -186,15 +191,26 @@ module vrob_config
   // Each vclk error source is a two-bit event count, so two events between
   // cfg_clk edges still differ from the copy. While either domain is in
   // reset the copy follows and nothing is set.
-  always_ff @(posedge cfg_clk) begin
-    dispatch_seen_q  <= dispatch_count;
-    tag_seen_q       <= tag_count;
-    writeback_seen_q <= writeback_count;
+  //
+  // The counts and the tracking reset are registered on vclk beside the
+  // crossing first, so that the long wire from the counters ends on a vclk
+  // register and only a short path crosses to cfg_clk.
+  always_ff @(posedge vclk) begin
+    dispatch_local_q    <= dispatch_count;
+    tag_local_q         <= tag_count;
+    writeback_local_q   <= writeback_count;
+    track_reset_local_q <= track_reset_seen;
   end
 
-  assign error_events = {writeback_count != writeback_seen_q,
-                         tag_count       != tag_seen_q,
-                         dispatch_count  != dispatch_seen_q} & ~{3{cfg_reset | track_reset_seen}};
+  always_ff @(posedge cfg_clk) begin
+    dispatch_seen_q  <= dispatch_local_q;
+    tag_seen_q       <= tag_local_q;
+    writeback_seen_q <= writeback_local_q;
+  end
+
+  assign error_events = {writeback_local_q != writeback_seen_q,
+                         tag_local_q       != tag_seen_q,
+                         dispatch_local_q  != dispatch_seen_q} & ~{3{cfg_reset | track_reset_local_q}};
 
   assign error_clear  = (write_now && write_word_q == WORD_ERROR_STATUS && write_strobe_q)
                         ? write_data_q[2:0] : 3'd0;
