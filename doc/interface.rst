@@ -32,7 +32,7 @@ The block has these parameters. ``UOP_ENTRIES`` is fixed at build time.
    ==================  ========  =============================================
    Name                Value     Meaning
    ==================  ========  =============================================
-   ``UOP_ENTRIES``     128       uop tags in flight, tags 0 to UOP_ENTRIES - 1
+   ``UOP_ENTRIES``     112       uop tags in flight, tags 0 to UOP_ENTRIES - 1
    Lanes               8         lane L holds elements with e mod 8 = L
    Elements per lane   64        lane-local index j = e div 8
    Retire width        4         uops retired per cycle at most
@@ -189,9 +189,12 @@ input register, and the block counts such a writeback.
 A uop is done in a lane when the number of mask bits written back for it
 in that lane equals its number of active elements in that lane. A uop is
 ready when it is done in every lane and has no fault. Each active element
-must be written back exactly once, by one port. Overlapping masks or bits
-outside the active range are a protocol violation and leave the uop's status
-undefined.
+must be written back exactly once, by one port. This includes elements that
+the vector mask or the tail policy leave unwritten, because the block sees
+no vector mask and counts only against ``[vstart, vl)``. Overlapping masks
+or bits outside the active range are a protocol violation and leave the
+uop's status undefined. A uop whose masked-off elements are not reported
+never retires.
 
 The block retires ready uops in tag order from the head, up to four per
 cycle and up to ``CTRL.RETIRE_LIMIT``. ``retire_valid[k]`` is high only if
@@ -237,11 +240,25 @@ In the cycle t in which ``restart_valid`` is high:
   exactly when 8j + L >= R.
 * ``disp_ready`` is low in cycles t - 1 and t. Every uop dispatched before
   cycle t, including the faulting uop, is removed.
+* Any dispatch offer that is not yet accepted is cancelled. The core holds
+  its offer while ``disp_ready`` is low, as usual, but withdraws it in cycle
+  t + 1 and offers the faulting uop's tag from then on. Because
+  ``disp_ready`` is low in cycles t - 1 and t, a cancelled offer is never
+  accepted.
 
-The head stays at the faulting uop's tag, and dispatch resumes there. The
-core sends no writeback for a removed uop after it dispatches that tag
-again. Writebacks for a removed uop that arrive before that are dropped
-without an error.
+The head stays at the faulting uop's tag, and dispatch resumes there.
+Writebacks for a removed uop that arrive before its tag is dispatched again
+are dropped without an error. The tag cannot tell two attempts of one uop
+apart, so before the core dispatches a removed uop's tag again it must
+deliver or cancel every writeback of the removed uop that is still
+outstanding, a slow load included. A writeback of the removed attempt
+presented at or after the new dispatch edge would be counted for the new
+attempt and could let it retire early.
+
+The faulting element's own mask bit is never set (section 2.3), so an
+element that faults below the current restart point R never appears
+complete. The window below a stale, higher R therefore cannot complete, and
+the restart waits for the lower R.
 
 3.4 Requests that meet
 ----------------------

@@ -55,8 +55,8 @@ lane's ports are as follows.
    ``restart_point``        in     9      R
    ``trim_in_valid``        in     1      trim request from the top
    ``trim_in_mask``         in     64
-   ``done_vec``             out    128    entry t valid and done in this lane
-   ``fault_vec``            out    128    entry t valid and faulted here
+   ``done_vec``             out    112    entry t valid and done in this lane
+   ``fault_vec``            out    112    entry t valid and faulted here
    ``head_fault_valid``     out    1      head entry faulted in this lane
    ``head_fault_index``     out    6      its lowest faulting index j
    ``window_done``          out    1      no active, incomplete element of
@@ -143,7 +143,7 @@ is captured by a lane register, and every output to the top leaves from one.
    Status memories (3)     ``vrob_status_ram.sv``      One ``fakeregfile_128x64`` per port, row =
                                                        tag, bit j = lane-local element j, with a
                                                        clock gate on each of ``wclk`` and ``rclk``
-   Entry arrays            ``vrob_lane_entries.sv``    128 entries of valid, flushed, active
+   Entry arrays            ``vrob_lane_entries.sv``    112 entries of valid, flushed, active
                                                        count (7), completion count (7), fault
                                                        valid, first fault index (6) and three
                                                        row-written bits, and the registered
@@ -471,7 +471,7 @@ three row-written bits. The first write of a port after dispatch sets every
 write-mask bit, so that the row is replaced, and later writes set only the
 mask bits. At the head read, a row whose written bit was clear before the
 read edge counts as zero, even if a write at that edge sets the bit. A
-writeback that the lane drops still writes its row, which keeps the 128-way
+writeback that the lane drops still writes its row, which keeps the 112-way
 valid select off the clock gate. That row belongs to no valid uop and its
 written bit is cleared at the next dispatch of the tag, so it is never
 counted. Rows at and above ``UOP_ENTRIES`` are never addressed.
@@ -589,6 +589,28 @@ configuration through a configuration reset.
 
 7.1 Lane partition
 ------------------
+
+``UOP_ENTRIES`` was set after trial synthesis of the full RTL at three entry
+counts with the flow's own synthesis settings. The estimate is 24,000 cells
+a lane and 15,000 in the top, counted as logic cells with buffers aside. The
+following table gives the counts.
+
+.. table:: Cells at synthesis by entry count
+
+   ============  ==================  ==================  ==================
+   Entries       Lane, no buffers    Lane, all cells     Top, no buffers
+   ============  ==================  ==================  ==================
+   96            21,112              23,133              not synthesized
+   112           23,893              26,352              12,475
+   128           26,707              29,235              13,691
+   ============  ==================  ==================  ==================
+
+At 112 entries the lane comes within 0.5% of its estimate, against 11% over
+at 128 and 12% under at 96, so ``UOP_ENTRIES`` is 112. The top's counts were
+taken with the lanes as black boxes and before the spine segments kept their
+hierarchy, so the top's count at 112 grows by the segment registers that
+synthesis had merged. The retire rate does not depend on the entry count.
+The status memories keep 128 rows, and rows 112 to 127 are never addressed.
 
 The lane outline is derived from the first synthesis of the lane RTL at its
 full size. The following table gives the derivation.
@@ -775,7 +797,7 @@ worst paths, within 25% of cells.
 ---------------
 
 The block's port budgets are the specification's. They are set in
-``flow/top/constraint.sdc`` against the mean clock arrival at the block's
+``constraints/vrob/func.sdc`` against the mean clock arrival at the block's
 registers, with 38 ps setup and 8 ps hold uncertainty, 5% OCV and a
 ``BUFx4`` driver and 2 fF load on every port.
 
@@ -804,7 +826,7 @@ clock-to-output, the wire and the port buffer.
 --------------
 
 The lane's budgets are derived from the block's and set in
-``flow/lane/constraint.sdc``. Every lane port is registered. The writeback
+``constraints/vrob_lane/func.sdc``. Every lane port is registered. The writeback
 and trim ports meet the block pins through one port buffer and a straight
 M5 stub across the 2.7 um port buffer strip, so they take the block budget
 plus a fixed allowance for that stub. The spine ports leave 40% of the
@@ -829,9 +851,12 @@ chain logic.
 The 750 ps outside a lane output holds the top's heaviest paths: lane 0's
 ``done_vec`` through eight chain gates and about 470 um of strip to the
 commit unit's register, and the head reports through the all-pairs compare
-to R. The lane's functional SDC gives ``scan_en`` eight cycles by a
-multicycle path, because it changes only between shift and capture while
-the test clocks run at 10 ns. In the shift mode the lane's ports have 5 ns
+to R. At both levels the flow's own additions (``func_flow.sdc``) give
+``scan_en`` eight cycles by a multicycle path, because it changes only
+between shift and capture while the test clocks run at 10 ns. Sign-off never
+reads that file. It times the functional mode with ``scan_en`` held at 0 by
+case analysis and the shift mode with it held at 1, so no sign-off timing
+rests on the exception. In the shift mode the lane's ports have 5 ns
 outside, the block's 4 ns plus 1 ns across the north strip. The status
 memory's arcs carry a 10% derate at every corner because its Liberty view
 is typical only.

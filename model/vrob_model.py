@@ -10,7 +10,7 @@ from pathlib import Path
 # ---------------------------------------------------------------------------
 # Sizes
 # ---------------------------------------------------------------------------
-UOP_ENTRIES = 128
+UOP_ENTRIES = 112
 LANES = 8
 LANE_ELEMENTS = 64
 MAX_ELEMENTS = LANES * LANE_ELEMENTS
@@ -526,9 +526,10 @@ def selftest():
 
     # Head wrap
     block = Vrob()
-    block.head = 126
-    block.dispatch([(126, 0, 0), (127, 0, 0), (0, 0, 0), (1, 0, 0)])
-    expect("head wraps", block.step(), ("retire", [126, 127, 0, 1]))
+    last = UOP_ENTRIES - 1
+    block.head = last - 1
+    block.dispatch([(last - 1, 0, 0), (last, 0, 0), (0, 0, 0), (1, 0, 0)])
+    expect("head wraps", block.step(), ("retire", [last - 1, last, 0, 1]))
 
     # Fault at element 0 and restart
     block = Vrob()
@@ -591,7 +592,7 @@ def selftest():
 
     # Register map
     block = Vrob()
-    expect("ID", block.read(0x000), (0x56520180, OKAY))
+    expect("ID", block.read(0x000), (0x56520100 | UOP_ENTRIES, OKAY))
     expect("CTRL reset", block.read(0x004), (4, OKAY))
     expect("STATUS idle", block.read(0x008), (2, OKAY))
     expect("unmapped read", block.read(0x020), (0, SLVERR))

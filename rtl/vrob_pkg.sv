@@ -4,7 +4,7 @@
 package vrob_pkg;
 
   // Tracking sizes
-  localparam int UOP_ENTRIES    = 128;
+  localparam int UOP_ENTRIES    = 112;
   localparam int TAG_BITS       = 7;
   localparam int LANES          = 8;
   localparam int LANE_ELEMENTS  = 64;

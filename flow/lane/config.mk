@@ -22,8 +22,8 @@ export FUNC_SDC      = $(REPO_DIR)/constraints/vrob_lane/func_flow.sdc
 # Floorplan
 # ---------------------------------------------------------------------------
 # Outline, with a four-row core margin
-export DIE_AREA  = 0 0 55.08 190.08
-export CORE_AREA = 1.08 1.08 54.0 189.0
+export DIE_AREA  = 0 0 55.08 172.8
+export CORE_AREA = 1.08 1.08 54.0 171.72
 
 export MACRO_PLACEMENT_TCL = $(LANE_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X   = 1.0
