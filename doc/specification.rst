@@ -620,18 +620,22 @@ full size. The following table gives the derivation.
    ==================================  ===============  ===========================
    Figure                              Value            Rule
    ==================================  ===============  ===========================
-   Cells after synthesis               29,278           full-size lane RTL
-   Area at floorplan, after scan swap  5,168 um2        three macros included
+   Cells after synthesis               26,352           full-size lane RTL, 112
+                                                        entries
+   Area at floorplan, after scan swap  4,684 um2        three macros included
    Macro area                          843 um2          3 x 8.36 x 33.6 um
    Starting utilisation                52%              the specification's
-   Core area needed                    9,938 um2        5,168 / 0.52
-   Core                                52.92 x          1,020 sites by 696 rows
-                                       187.92 um
+   Core area needed                    9,008 um2        4,684 / 0.52
+   Core                                52.92 x          980 sites by 632 rows
+                                       170.64 um
    Core inset                          1.08 um          four rows on every side
-   Outline                             55.08 x
-                                       190.08 um
-   Utilisation with tap cells          52.5%
+   Outline                             55.08 x          height on the 2.16 um
+                                       172.8 um         macro grid
+   Utilisation with tap cells          52.4%            lane run 09
    ==================================  ===============  ===========================
+
+The width is kept from the 128-entry outline, because the south edge holds
+the writeback and trim pins and the top's width is set by the lane row.
 
 The first estimate of 46 x 163 um assumed 24,000 cells per lane and does not
 hold the lane as written. The three status memories stand in one column

@@ -60,7 +60,7 @@ module vrob_commit
   logic [ELEMENT_BITS-1:0]                entry_vstart_q  [UOP_ENTRIES];
   logic [UOP_ENTRIES-1:0]                 done_q;
   logic [UOP_ENTRIES-1:0]                 fault_q;
-  logic [TAG_BITS-1:0]                    head_q;
+  logic [TAG_BITS-1:0]                    window_q        [SCAN_WINDOW+1];
   logic [RETIRE_WIDTH-1:0]                retire_valid_q;
   logic [RETIRE_WIDTH*TAG_BITS-1:0]       retire_tag_q;
   logic [TAG_BITS-1:0]                    broadcast_head_q;
@@ -75,7 +75,10 @@ module vrob_commit
   logic [ROW_BITS-1:0]                    bank_row        [DISPATCH_WIDTH];
   logic [ELEMENT_BITS-1:0]                bank_vstart     [DISPATCH_WIDTH];
   logic [UOP_ENTRIES-1:0]                 ready;
+  logic [TAG_BITS-1:0]                    head_q;
+  logic [TAG_BITS-1:0]                    offset_tag      [2*SCAN_WINDOW+1];
   logic [TAG_BITS-1:0]                    window_tag      [SCAN_WINDOW];
+  logic [TAG_BITS-1:0]                    window_next     [SCAN_WINDOW+1];
   logic [SCAN_WINDOW-1:0]                 window_ready;
   logic [COUNT_WIDTH-1:0]                 ready_run;
   logic [COUNT_WIDTH-1:0]                 limit;
@@ -84,7 +87,6 @@ module vrob_commit
   logic [UOP_ENTRIES-1:0]                 valid_next;
   logic                                   any_slot;
   logic [TAG_BITS-1:0]                    first_slot_tag;
-  logic [TAG_BITS-1:0]                    head_next;
   logic [ELEMENT_BITS-1:0]                head_vstart;
   logic                                   valid_tag_hit;
   logic                                   head_write;
@@ -133,12 +135,30 @@ module vrob_commit
 
   assign valid_tag_hit = |(write & entry_valid_q);
 
+  // Window tags
+  // The tags of the head and the four entries after it are kept in
+  // registers, because UOP_ENTRIES need not be a power of two and the
+  // modulo sum would otherwise sit in the one-cycle commit loop. The tags
+  // five to eight after the head come from the last register, off the loop.
+  assign head_q = window_q[0];
+
+  always_comb begin
+    for (int offset = 0; offset <= SCAN_WINDOW; offset++) begin
+      offset_tag[offset] = window_q[offset];
+    end
+    for (int offset = SCAN_WINDOW + 1; offset <= 2 * SCAN_WINDOW; offset++) begin
+      offset_tag[offset] = tag_after(window_q[SCAN_WINDOW], COUNT_WIDTH'(offset - SCAN_WINDOW));
+    end
+    for (int position = 0; position < SCAN_WINDOW; position++) begin
+      window_tag[position] = window_q[position];
+    end
+  end
+
   // Commit scan
   assign ready = entry_eligible_q & done_q & ~fault_q;
 
   always_comb begin
     for (int position = 0; position < SCAN_WINDOW; position++) begin
-      window_tag[position]   = tag_after(head_q, COUNT_WIDTH'(position));
       window_ready[position] = ready[window_tag[position]];
     end
     ready_run = COUNT_WIDTH'(SCAN_WINDOW);
@@ -176,10 +196,12 @@ module vrob_commit
       end
     end
     head_snap = empty & any_slot;
-    if (head_snap) begin
-      head_next = first_slot_tag;
-    end else begin
-      head_next = tag_after(head_q, count);
+    for (int position = 0; position <= SCAN_WINDOW; position++) begin
+      if (head_snap) begin
+        window_next[position] = tag_after(first_slot_tag, COUNT_WIDTH'(position));
+      end else begin
+        window_next[position] = offset_tag[32'(count) + position];
+      end
     end
   end
 
@@ -222,7 +244,9 @@ module vrob_commit
 
   always_ff @(posedge vclk) begin
     if (track_reset) begin
-      head_q             <= '0;
+      for (int position = 0; position <= SCAN_WINDOW; position++) begin
+        window_q[position] <= TAG_BITS'(position);
+      end
       retire_valid_q     <= '0;
       broadcast_head_q   <= '0;
       broadcast_count_q  <= '0;
@@ -231,7 +255,9 @@ module vrob_commit
       head_moved_q       <= 1'b0;
       head_written_q     <= 1'b0;
     end else begin
-      head_q             <= head_next;
+      for (int position = 0; position <= SCAN_WINDOW; position++) begin
+        window_q[position] <= window_next[position];
+      end
       for (int position = 0; position < RETIRE_WIDTH; position++) begin
         retire_valid_q[position] <= COUNT_WIDTH'(position) < count;
       end
