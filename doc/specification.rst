@@ -288,7 +288,10 @@ entry further on can never retire in that cycle. It finds the first entry
 that is not ready (valid, eligible, done in every lane, faulted in none),
 limits the count to ``RETIRE_LIMIT`` and to 4, and moves the head by the
 count in the same cycle. With no valid entry the head takes the tag of the
-first accepted slot.
+first accepted slot. Tags count modulo 112, so the head and the four tags
+after it are held in registers, and the next window is selected from tags
+zero to eight after the head by the count. No modulo sum lies in the scan's
+own cycle.
 
 The lanes learn of a retire through the broadcast, which carries the head
 before the retire and the count.
