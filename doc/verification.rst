@@ -30,7 +30,53 @@ run it asserts the retire bound of 8 cycles and the restart bound of 13
 cycles on every uop, with the origins of interface sections 3.2 and 3.3. The
 directed element cases and the register map are read from
 ``tests/cases/elements.hex`` and ``tests/cases/registers.hex``, which the
-reference model writes.
+reference model writes. The entry count is ``vrob_pkg::UOP_ENTRIES``, so the
+testbench follows the RTL's package at any count from 96 to 128.
+
+One cycle engine samples the outputs and drives the inputs at the falling
+edge of ``vclk``. It is started by a signal of the clock process and not by
+the falling edge itself, because Verilator skips a process on the falling
+edge in a time step in which a test resumes from a delay at that edge. The
+engine also fails the run if it ever sees an edge twice or misses one.
+
+2.1 Rules on the testbench's own source
+---------------------------------------
+
+The testbench plays the core, so its own stimulus is held to the core's side
+of the interface specification. A breach is reported as a ``source:`` error
+and fails the run, so that no pass rests on traffic that the specification
+forbids. The checks are as follows.
+
+.. table:: Source checks
+
+   ==========================  ================================================
+   Rule (interface section)    Check at the ports
+   ==========================  ================================================
+   Dispatch hold (3.3)         An offer that is not accepted is presented again
+                               in the next cycle with the same ``disp_valid``
+                               and the same fields in every valid slot. The
+                               cycle after ``restart_valid`` and a tracking
+                               reset are exempt.
+   Tag dispatched again (3.3)  No writeback of an attempt older than the tag's
+                               latest dispatch is presented at or after that
+                               dispatch edge.
+   Faulting element (2.3)      A load or store writeback with its fault bit
+                               high never has the faulting element's mask bit
+                               set.
+   Reported elements (3.2)     Every mask bit of a writeback transfer is an
+                               element in ``[vstart, vl)`` of its attempt that
+                               was not reported before, on any port. When a uop
+                               retires, every one of its active elements has
+                               been reported exactly once.
+   ==========================  ================================================
+
+The source holds a dispatch offer while ``disp_ready`` is low and withdraws
+it in the cycle after ``restart_valid``, then offers the faulting uop's tag.
+Writebacks of a removed attempt are sent, if at all, before its tag is
+dispatched again.
+
+2.2 Runs
+--------
 
 The runs are listed in ``designs/vrob.json`` and ``designs/vrob_lane.json``
 and are the same for both levels. Each run ends with ``BENCH PASS`` or
@@ -53,20 +99,26 @@ and are the same for both levels. Each run ends with ``BENCH PASS`` or
    ``test=faults``            random traffic with faults, late writebacks of
                               removed uops, uops that fault long before they
                               become the head, replays dispatched in the cycle
-                              after the restart, at least 30 restarts. Prints
+                              after the restart, at least 30 restarts. A removed
+                              tag dispatched again after a late writeback of its
+                              slow load (section 2.3). Prints
                               ``FIGURE restart_latency``
    ``test=cases``             the reference model's element cases: active masks,
-                              restart point R and the eight trim masks of each
+                              restart point R and the eight trim masks of each.
+                              A fault below a stale restart point (section 2.3)
    ``test=contracts``         every case of interface section 3.4: ports that
                               meet on one tag, load and store faults in one cycle,
                               a later higher fault index, duplicate slots, a
                               dispatch to a valid tag, writebacks to tags that are
                               not valid, writebacks to removed uops including those
                               dispatched in the last cycle before a restart,
-                              writebacks in the first allowed cycle, dispatch
-                              offered through a restart, tag wrap, a write and a
-                              read of one register at one edge, a clearing write
-                              against a new event
+                              writebacks in the first allowed cycle, tag wrap, a
+                              write and a read of one register at one edge, a
+                              clearing write against a new event. Dispatch held
+                              through a restart, masked-off and tail elements
+                              reported apart, and every tag at or above
+                              ``UOP_ENTRIES`` on the dispatch port and on every
+                              writeback port (section 2.3)
    ``test=resets``            each reset alone, in mid-traffic at several phases,
                               while a restart is due, and overlapping either way.
                               The first dispatch and writeback at edge 4 after
@@ -83,18 +135,98 @@ and are the same for both levels. Each run ends with ``BENCH PASS`` or
                               and then reused by faulting uops with one lane
                               completing last, tags dispatched again in the cycle
                               after they retire, removed tags dispatched again
-   ``test=entries``           retire at every slot position under every retire
-                              count, a fault sweep over all 128 tags, writeback
-                              probes to retired entries of every tag
+   ``test=entries``           one to four uops retired at once with younger uops
+                              still pending, then written back in every lane. A
+                              first-fault sweep over every tag and lane, and a
+                              writeback to every retired tag in every lane
+                              (section 2.3)
    ``test=random +seed=1``    random profiles with limit changes, counter clears,
    ``test=random +seed=2``    writeback probes, resets of either domain and
                               duplicate slots
    =========================  =====================================================
 
+2.3 Directed cases
+------------------
+
+The directed cases below test rules of interface sections 3.2 and 3.3 that
+random traffic reaches only by chance. The element numbers are those of the
+tests.
+
+.. table:: Directed cases
+
+   =====================  ==========  ==========================================
+   Case                   Run         Stimulus and expected outcome
+   =====================  ==========  ==========================================
+   Tag dispatched again   faults      A load uop (vstart 0, vl 32) at the head
+   after a slow load                  faults at element 20 while element 28 is
+                                      held back. Element 28 of the removed
+                                      attempt is delivered 1 to 4 cycles after
+                                      ``restart_valid``, and the tag is
+                                      dispatched again 1 or 2 cycles later with
+                                      vstart 20. The uop retires only after
+                                      elements 20 to 31 of the new attempt
+                                      complete. In half the rounds element 20
+                                      faults again first and restarts at 20.
+                                      Eight rounds.
+   Fault below a stale    cases       A head uop (vstart 0, vl 40) faults at
+   restart point                      element 20, and every element below 20
+                                      completes except element 10, which then
+                                      faults with its mask bit clear. The fault
+                                      at 10 is swept from 8 cycles before to 8
+                                      cycles after the fault at 20, and from 8
+                                      cycles before to 8 cycles after the last
+                                      other completion below 20. The restart
+                                      must name element 10 with its trim masks.
+                                      34 rounds.
+   Dispatch held through  contracts   The head faults with five younger uops in
+   a restart                          flight. From the cycle in which
+                                      ``disp_ready`` falls, the next one to four
+                                      uops are offered, with and without holes,
+                                      and held until the cycle after
+                                      ``restart_valid``. No offer is accepted in
+                                      cycles t - 1 and t, the replay from the
+                                      faulting tag retires, and DISPATCH_ERROR
+                                      stays clear.
+   Masked-off and tail    contracts   vstart 0 and vl 8, with elements 4 to 7
+   elements                           reported later and on another port than
+                                      elements 0 to 3, the same with the masked
+                                      elements first, and vstart 5 and vl 61
+                                      with odd groups of eight and the tail from
+                                      element 56 each on a port of their own.
+                                      Every uop retires.
+   Tags at or above       contracts   Every tag from ``UOP_ENTRIES`` to 127 is
+   ``UOP_ENTRIES``                    dispatched alone in a rotating slot and
+                                      written back on each of the three ports.
+                                      Each transfer is dropped and sets
+                                      TAG_ERROR, which is read and cleared
+                                      before the next. At 128 entries there is
+                                      no such tag and the run prints a note.
+   Retire groups with     entries     One to four uops become ready together
+   pending followers                  behind a slow head while younger uops are
+                                      still pending. The group retires in one
+                                      cycle, the pending uops retire later, and
+                                      a writeback to each retired tag in every
+                                      lane sets WRITEBACK_ERROR.
+   First fault and stale  entries     Each tag takes eight faulting uops in
+   rows of every entry                turn, one for each lane. Each reports a
+                                      low index, then a higher one in the same
+                                      lane, and one above the low index in the
+                                      next lane, so that the next uop's first
+                                      report there is not below the index that
+                                      the entry holds. From the second uop on,
+                                      the window below R holds an element that
+                                      the uop before completed in the same row,
+                                      and it is written back 12 cycles after
+                                      the fault. The restart must name the low
+                                      index and wait for that element. The tag
+                                      is then retired and written back in every
+                                      lane while the next tag is swept.
+   =====================  ==========  ==========================================
+
 The testbench covers the design review's findings and the model-checking
-counterexamples as ``design_review.rst`` and ``model_checking.rst`` name
-them. Finding F1 of the model is the ``contracts`` case of writebacks to
-uops dispatched in the last cycle before a restart.
+counterexamples as the design review table and the model-checking record
+name them. Finding F1 of the model is the ``contracts`` case of writebacks
+to uops dispatched in the last cycle before a restart.
 
 3. Reference model
 ==================
@@ -203,16 +335,18 @@ not.
    reference model self-test and cases   run, 65 checks pass, committed cases match
    ``make model``                        run on the final models, no error, every
                                          cover point reached (``model_checking.rst``)
-   testbench, 12 runs on RTL             run, all 12 pass (section 7.1)
+   testbench, 12 runs on RTL             run at 112 entries, all 12 pass (section
+                                         7.1)
    four-state script                     run, 43 control bits, 5,645 samples, PASS
    scan shift                            run on the lane's placed netlist (four
                                          chains of 1,037 and 1,038 flops, PASS) and
                                          on a top netlist built on a scratch lane
                                          abstract. Not run on final netlists
    floorplan check                       runs in CI on the lane's global placement
-   coverage and mutants                  run, 100% of 524 lines and 157 branches,
-                                         26 of 30 and 15 of 20 mutants caught,
-                                         nine survivors open (section 7.2)
+   coverage and mutants                  run at 112 entries, 100% of 538 lines
+                                         and 157 branches (run ``coverage``),
+                                         28 of 30 and 18 of 20 mutants caught,
+                                         four survivors open (section 7.2)
    ``signoff --early``                   lane: passes on its placed database
                                          (lane run 06). Top: passes on its
                                          synthesised netlist with early lane views
@@ -227,34 +361,56 @@ not.
 7.1 Testbench results
 ---------------------
 
-The twelve runs were made on the current RTL with
-``signoff run signoff/vrob.toml --only lock,design,bench``, and all pass. The figures are the worst over each run, in cycles,
-and the rate in uops per cycle.
+The twelve runs were made on the RTL at 112 entries with
+``signoff run signoff/vrob.toml --only lock,design,bench`` (bench run r3),
+and all pass. The latencies are the worst over each run, in cycles, and the
+rate is in uops per cycle.
 
-.. table:: Testbench results on RTL
+.. table:: Testbench results on RTL, 112 entries
 
-   ========================  =======  ========  ========  ========
-   Run                       Result   Retire    Retire    Restart
-                                      latency   rate      latency
-   ========================  =======  ========  ========  ========
-   ``test=smoke``            PASS     6                   11
-   ``test=workload``         PASS     6         4.00
-   ``test=faults``           PASS     6         4.00      12
-   ``test=cases``            PASS     7                   12
-   ``test=contracts``        PASS     7                   11
-   ``test=resets``           PASS     7
-   ``test=axi``              PASS     7
-   ``test=backlog``          PASS     6         4.00
-   ``test=reuse``            PASS     6         4.00      12
-   ``test=entries``          PASS     6         4.00      12
-   ``test=random +seed=1``   PASS     6         4.00      12
-   ``test=random +seed=2``   PASS     7                   12
-   ========================  =======  ========  ========  ========
+   ========================  =======  ======  ========  ========  ========
+   Run                       Result   Cycles  Retire    Retire    Restart
+                                              latency   rate      latency
+   ========================  =======  ======  ========  ========  ========
+   ``test=workload``         PASS     3,173   6         4.00
+   ``test=faults``           PASS     3,967   6         4.00      12
+   ``test=smoke``            PASS     122     6                   11
+   ``test=cases``            PASS     4,810   7                   12
+   ``test=contracts``        PASS     2,286   7                   11
+   ``test=resets``           PASS     2,288   7                   12
+   ``test=axi``              PASS     3,916   7
+   ``test=backlog``          PASS     1,128   6         4.00
+   ``test=reuse``            PASS     3,303   6         4.00      12
+   ``test=entries``          PASS     21,462  7         4.00      12
+   ``test=random +seed=1``   PASS     3,038   6         4.00      12
+   ``test=random +seed=2``   PASS     3,334   7                   12
+   ========================  =======  ======  ========  ========  ========
 
 The workload run retires 4.00 uops per cycle while four are ready at the
 head, and 3.00 per cycle for uops with elements in every lane, the port
 limit of interface section 3.2. The worst restart latency of 12 is the
-head-move path of ``specification.rst`` section 4.4.
+head-move path of the design specification, section 4.4. Every directed
+case of section 2.3 passes, and no ``source:`` check fires. The twelve runs
+simulate for 16.7 s together in run r3, and for 19.9 s in run r4 of the same
+sources on a busier machine. Run one after the other on one loaded machine,
+they used 23.1 s and 22.0 s of CPU time, against 25.1 s and 25.7 s for the
+testbench and RTL before the directed cases were added.
+
+The lane's configuration runs the same twelve runs through the top, with
+``signoff run signoff/vrob_lane.toml --only lock,design,bench`` (run
+lane-r3), and all pass.
+
+The testbench was also built on scratch copies of the RTL with
+``UOP_ENTRIES`` at 96 and at 128, with the ENTRIES field of the register
+cases changed to match, and all twelve runs pass at both counts. At 128 the
+``contracts`` run prints that it has no tag at or above ``UOP_ENTRIES``.
+
+Each source check of section 2.1 was seen to fire on a scratch copy of the
+testbench that breaks its own rule: an old attempt's writeback at the
+dispatch edge, a fault with its own mask bit set, an offer rebuilt while
+``disp_ready`` is low, and an element reported twice. A masked-off element
+that is never reported leaves its uop unretired, and the run fails on the
+case watchdog.
 
 ``test=resets`` failed on an earlier revision, reading ERROR_STATUS as 0x1
 where a tracking reset must set no error bit. The configuration side's
@@ -262,40 +418,87 @@ masked view of the tracking reset began one edge after the event counts
 were cleared, so the clearing itself looked like an event. The mask now
 starts with the first reset stage, and the run passes.
 
-A run with ``+test=random +seed=3``, which is not in the list, fails the
-retire bound. Its trace shows the testbench's driver holding one cycle's
-dispatch and writeback values for two edges, which the block takes as two
-transfers and counts twice in lane 3. This is a testbench defect and is
-open.
+7.1.1 Seeds outside the list
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-7.2 Surviving mutants
----------------------
+``+test=random +seed=3``, which is not in the list, failed the retire bound
+on the earlier testbench. Its trace showed the driver's dispatch and
+writeback values of edge 2351 held for edge 2352 as well, so the block took
+them as two transfers and counted a lane 3 writeback twice. A configuration
+reset pulse of that run was released exactly half a period after a rising
+edge, on the falling edge. In such a time step Verilator did not run the
+testbench's ``always @(negedge vclk)`` process, which drives the inputs, and
+a small stand-alone model shows the same. The cycle engine now runs on a
+signal that the clock process toggles, which is not skipped, and it fails
+the run if it ever sees an edge out of turn.
 
-The mutant check passes both bars, but these mutants survive and still need
-a better test. Each is in the lane's entry arrays or head select.
+Seeds 3 to 8 were each run once, outside the list, with the bench binary of
+run r3 (``bench +verilator+seed+1 +test=random +seed=N +period_ns=1.25``).
+The fixed engine alone was also run on a scratch copy at 128 entries, which
+is where seed 3 failed before.
+
+.. table:: Random seeds outside the list
+
+   ======  ===============  ===============  =======  =========
+   Seed    r3, 112 entries  Engine fix only  Retire   Restart
+                            at 128 entries   latency  latency
+   ======  ===============  ===============  =======  =========
+   3       PASS             PASS             6        12
+   4       PASS             PASS             7        12
+   5       PASS             PASS             6        12
+   6       PASS             PASS             6        12
+   7       PASS             PASS             7        12
+   8       PASS             PASS             6        12
+   ======  ===============  ===============  =======  =========
+
+7.2 Mutants
+-----------
+
+The mutant check was run once on the final testbench with
+``signoff run signoff/vrob.toml --only mutants`` (run ``mutants``, 15 min at
+four cores). It catches 28 of 30 mutants drawn over all modules and 18 of 20
+in control logic, and proved two of each draw equivalent, against bars of 26
+and 14. The draw differs from the earlier one at 128 entries, so the figures
+are compared by kind below.
+
+.. table:: Mutant results
+
+   ==========================  ============  ============
+   Figure                      Earlier run   Run mutants
+   ==========================  ============  ============
+   All modules, caught         26 of 30      28 of 30
+   Control logic, caught       15 of 20      18 of 20
+   Proved equivalent           not recorded  2 and 2
+   Survivors                   9             4
+   ==========================  ============  ============
+
+The earlier survivors of the first-fault compare (entries 81 and 68), the
+row-written bit of entry 67, the stuck valid bit of entry 38 and bit 0 of
+the retire-count constant in lane 5 are drawn again and are now caught by
+``test=entries`` and ``test=reuse``. These four survive.
 
 .. table:: Surviving mutants
 
    ====  ===============================  =====================================
    No.   Place                            Change
    ====  ===============================  =====================================
-   0     ``vrob_lane_entries.sv`` 177     ``fault_valid_base`` stuck at 1 in the
-                                          first-fault compare, entry 81, lane 2
-   21    ``vrob_lane_entries.sv`` 99      bit 1 of the retire-count constant
-                                          inverted, lane 6
-   26    ``vrob_lane_entries.sv`` 181     row-written bit 1 stuck at 1 after a
-                                          dispatch, entry 67, lane 6
-   29    ``vrob_lane_head.sv`` 60         entry 25 valid stuck at 1 in the head
+   4     ``vrob_lane_head.sv`` 60         entry 9 valid stuck at 1 in the head
                                           select, lane 4
-   90    ``vrob_lane_entries.sv`` 99      bit 0 of the retire-count constant
-                                          inverted, lane 5
-   94    ``vrob_lane_entries.sv`` 182     retire ignored for entry 113, lane 3
-   98    ``vrob_lane_entries.sv`` 199     entry 38 valid stuck at 1, lane 6
-   104   ``vrob_lane_entries.sv`` 177     ``fault_valid_base`` stuck at 0 in the
-                                          first-fault compare, entry 68, lane 6
-   107   ``vrob_lane_entries.sv`` 184     flush ignored for entry 48, lane 2
+   20    ``vrob_lane_entries.sv`` 99      constant 6 of the retire-count compare
+                                          read as 4, lane 6
+   90    ``vrob_lane_entries.sv`` 99      the compare of the retire count with 2
+                                          stuck at 0 for one entry, lane 5
+   103   ``vrob_lane_entries.sv`` 184     flush ignored for entry 48, lane 2
    ====  ===============================  =====================================
 
-Most need a test that sends a writeback to a retired or flushed tag in each
-lane and entry and checks WRITEBACK_ERROR, and a retire of two or three uops
-at once whose tags are then written back.
+Mutant 20 changes the retire select only for a retire count of 5 or 6,
+which the top never sends, so it has no effect at the ports. The proof
+misses it because the count reaches the lane through a register. Mutant 4
+shows entry 9 as valid to lane 4's head report, and mutant 103 keeps a
+flushed entry 48 valid in lane 2. The status of such an entry is masked at
+the top until its tag is dispatched again, and the dispatch reloads it, so
+no test at the ports has been found for them. Mutant 90
+keeps one entry valid in lane 5 after a retire of three or four uops in
+which it is third. A test for it needs retires of three and four uops at
+every head position with a writeback to each retired tag in every lane,
+about 7,000 cycles more, and is not written.

@@ -15,17 +15,25 @@ module vrob_tb;
 
   // cfg_clk rises on even vclk edges. Both clocks change in one step, so
   // crossing registers see one edge.
+  //
+  // The cycle engine runs on a tick of this process after the falling edge.
+  // The simulator skips a process on negedge vclk in a time step in which a
+  // test resumes from a delay on the falling edge, and the inputs of the
+  // cycle before would then stay on the ports for a second edge.
+  logic engine_tick = 1'b0;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 1.25;
     end
     forever begin
       #(period_ns / 2.0);
-      edge_count = edge_count + 1;
-      vclk       = 1'b1;
-      cfg_clk    = (edge_count % 2 == 0);
+      edge_count  = edge_count + 1;
+      vclk        = 1'b1;
+      cfg_clk     = (edge_count % 2 == 0);
       #(period_ns / 2.0);
-      vclk       = 1'b0;
+      vclk        = 1'b0;
+      engine_tick = !engine_tick;
     end
   end
 
@@ -194,6 +202,7 @@ module vrob_tb;
   int           uop_head_edge     [ENTRIES];
   int           uop_among_edge    [ENTRIES];
   int           element_edge      [ENTRIES][MAX_ELEMENTS];
+  logic [63:0]  uop_reported      [ENTRIES][LANES];
 
   int head_tag            = 0;
   int valid_count         = 0;
@@ -201,10 +210,20 @@ module vrob_tb;
   int older_complete_edge = 0;
   int empty_change_edge   = 0;
   int retire_tag_from     = LATER;
+  int last_restart_edge   = NEVER;
+  int last_restart_point  = NO_FAULT;
 
   // Traffic
   profile_t        profile;
   uop_request_t    dispatch_queue  [$];
+  // Loop bounds held in variables, so that Verilator does not copy the
+  // writeback and dispatch steps into every lane, port and slot, which made
+  // the bench's C++ too large to compile in reasonable time
+  int lane_count    = LANES;
+  int port_count    = PORTS;
+  int slot_count    = 4;
+  int element_count = LANE_ELEMENTS;
+
   // Pending writebacks of each lane port. Ring buffers, because Verilator
   // merges an array of queues indexed by a variable into one queue.
   localparam int SLOTS = 1024;
@@ -223,6 +242,27 @@ module vrob_tb;
   int probes_sent     = 0;
   int stale_sent      = 0;
   int last_probe_edge = NEVER;
+
+  // Dispatch offer, held while disp_ready is low
+  bit           offer_held         = 1'b0;
+  bit           offer_forced       = 1'b0;
+  bit           offer_when_blocked = 1'b0;
+  logic [3:0]   offer_valid        = '0;
+  int           offer_tag          [4];
+  uop_request_t offer_request      [4];
+  int           blocked_offer_edge = NEVER;
+
+  // Dispatch port in the cycle before, for the hold rule
+  logic [3:0]   port_valid_before  = '0;
+  logic [27:0]  port_tag_before    = '0;
+  logic [35:0]  port_vstart_before = '0;
+  logic [39:0]  port_vl_before     = '0;
+  bit           port_open_before   = 1'b0;
+
+  // Directed cases
+  int           accepted_tag       = 0;
+  int           accepted_edge      = NEVER;
+  int           retire_width_seen  [5];
 
   // Forced dispatch for the meeting-request cases
   bit              forced_pending  = 1'b0;
@@ -810,6 +850,9 @@ module vrob_tb;
     int              port;
     int              mask_start;
     int              pick;
+    if (request.manual) begin
+      return;
+    end
     for (int l = 0; l < LANES; l++) begin
       fault_bits[l] = '0;
     end
@@ -881,7 +924,7 @@ module vrob_tb;
           port = request.one_port ? int'(request.port) : random_below(PORTS);
         end
         if (request.late && l == int'(request.late_lane)) begin
-          item.earliest += 10;
+          item.earliest += (request.late_by != '0) ? int'(request.late_by) : 10;
         end
         push_item(l * PORTS + port, item);
       end
@@ -903,10 +946,11 @@ module vrob_tb;
     uop_head_edge[tag]     = NEVER;
     uop_among_edge[tag]    = NEVER;
     for (int l = 0; l < LANES; l++) begin
-      uop_active[tag][l] = lane_active(uop_vstart[tag], uop_vl[tag], l);
-      uop_done[tag][l]   = '0;
-      uop_fault[tag][l]  = NO_INDEX;
-      uop_pending[tag]   += ones(uop_active[tag][l]);
+      uop_active[tag][l]   = lane_active(uop_vstart[tag], uop_vl[tag], l);
+      uop_done[tag][l]     = '0;
+      uop_reported[tag][l] = '0;
+      uop_fault[tag][l]    = NO_INDEX;
+      uop_pending[tag]     += ones(uop_active[tag][l]);
     end
     uop_complete_edge[tag] = (uop_pending[tag] == 0) ? t : NEVER;
     plan_writebacks(tag, request, t);
@@ -921,6 +965,8 @@ module vrob_tb;
     end
     start_uop(tag, request, t);
     valid_count++;
+    accepted_tag  = tag;
+    accepted_edge = t;
   endtask
 
   function automatic int forced_slot_tag(input int k);
@@ -928,20 +974,20 @@ module vrob_tb;
   endfunction
 
   task automatic accept_forced(input int t);
-    bit seen [ENTRIES];
-    int tags [4];
+    bit seen [TAG_SPACE];
     int tag;
-    for (int k = 0; k < 4; k++) begin
-      tags[k] = forced_slot_tag(k);
-    end
-    for (int i = 0; i < ENTRIES; i++) begin
+    for (int i = 0; i < TAG_SPACE; i++) begin
       seen[i] = 1'b0;
     end
-    for (int k = 0; k < 4; k++) begin
-      if (!forced_valid[k]) begin
+    for (int k = 0; k < slot_count; k++) begin
+      if (!offer_valid[k]) begin
         continue;
       end
-      tag = tags[k];
+      tag = offer_tag[k];
+      if (tag >= ENTRIES) begin
+        error_event(TAG_ERROR, t);
+        continue;
+      end
       if (seen[tag]) begin
         error_event(DISPATCH_ERROR, t);
         continue;
@@ -949,56 +995,41 @@ module vrob_tb;
       seen[tag] = 1'b1;
       if (tag_state[tag] == TAG_VALID) begin
         error_event(DISPATCH_ERROR, t);
-        start_uop(tag, forced_request[k], t);
+        start_uop(tag, offer_request[k], t);
       end else begin
         if (tag != next_tag()) begin
           fail($sformatf("testbench forced tag %0d out of order", tag));
         end
-        accept_uop(tag, forced_request[k], t);
+        accept_uop(tag, offer_request[k], t);
       end
     end
   endtask
 
-  task automatic dispatch_step(input int t, input bit normal);
-    logic [3:0]   valid;
-    logic [63:0]  noise;
-    int           slot_of [4];
-    int           count;
-    int           room;
-    int           slot;
-    uop_request_t request;
+  // A new offer from the forced slots or the head of the dispatch queue
+  task automatic build_offer(input int t);
+    int slot_of [4];
+    int count;
+    int room;
+    int slot;
+    bit open;
 
-    valid       = '0;
-    noise       = {random_word(), random_word()};
-    disp_tag    = noise[27:0];
-    disp_vstart = noise[63:28];
-    noise       = {random_word(), random_word()};
-    disp_vl     = noise[39:0];
+    offer_valid = '0;
+    open        = !offer_when_blocked || disp_ready === 1'b0;
     room        = ENTRIES - valid_count - retired_now;
 
-    if (normal && forced_pending && room >= 4) begin
+    if (forced_pending && room >= 4 && open) begin
       for (int k = 0; k < 4; k++) begin
-        disp_tag[7 * k +: 7]    = 7'(forced_slot_tag(k));
-        disp_vstart[9 * k +: 9] = forced_request[k].vstart;
-        disp_vl[10 * k +: 10]   = forced_request[k].vl;
+        offer_tag[k]     = forced_slot_tag(k);
+        offer_request[k] = forced_request[k];
       end
-      valid = forced_valid;
-      if (disp_ready === 1'b1) begin
-        accept_forced(t);
-        forced_pending = 1'b0;
-      end
-      disp_valid = valid;
+      offer_valid  = forced_valid;
+      offer_forced = 1'b1;
+      offer_held   = 1'b1;
       return;
     end
 
-    if (traffic_on) begin
-      while (dispatch_queue.size() < 8) begin
-        dispatch_queue.push_back(random_request());
-      end
-    end
-
     count = 0;
-    if (normal && dispatch_on && !forced_pending && t >= pause_until) begin
+    if ((dispatch_on || offer_when_blocked) && open && !forced_pending && t >= pause_until) begin
       count = profile.burst - random_below(profile.burst_spread + 1);
       count = minimum(minimum(dispatch_queue.size(), room), maximum(count, 1));
     end
@@ -1014,20 +1045,103 @@ module vrob_tb;
     end
 
     for (int i = 0; i < count; i++) begin
-      request = dispatch_queue[i];
-      valid[slot_of[i]] = 1'b1;
-      disp_tag[7 * slot_of[i] +: 7]    = 7'((next_tag() + i) % ENTRIES);
-      disp_vstart[9 * slot_of[i] +: 9] = request.vstart;
-      disp_vl[10 * slot_of[i] +: 10]   = request.vl;
+      offer_valid[slot_of[i]]   = 1'b1;
+      offer_tag[slot_of[i]]     = (next_tag() + i) % ENTRIES;
+      offer_request[slot_of[i]] = dispatch_queue[i];
     end
+    offer_forced = 1'b0;
+    offer_held   = count > 0;
+    if (offer_held && offer_when_blocked) begin
+      blocked_offer_edge = t;
+    end
+  endtask
 
-    if (disp_ready === 1'b1 && count > 0) begin
-      for (int i = 0; i < count; i++) begin
-        request = dispatch_queue.pop_front();
-        accept_uop(next_tag(), request, t);
+  task automatic accept_offer(input int t);
+    uop_request_t request;
+    if (offer_forced) begin
+      accept_forced(t);
+      forced_pending = 1'b0;
+      return;
+    end
+    for (int k = 0; k < slot_count; k++) begin
+      if (!offer_valid[k]) begin
+        continue;
+      end
+      request = dispatch_queue.pop_front();
+      if (request != offer_request[k] || offer_tag[k] != next_tag()) begin
+        fail($sformatf("testbench offer of tag %0d no longer matches its dispatch queue", offer_tag[k]));
+      end
+      accept_uop(next_tag(), request, t);
+    end
+  endtask
+
+  // Hold rule on the testbench's own dispatch
+  task automatic check_dispatch_hold(input bit normal);
+    if (normal && previous_normal && port_valid_before != '0 && !port_open_before && !previous_restart) begin
+      if (disp_valid !== port_valid_before) begin
+        fail($sformatf("source: disp_valid went from %b to %b while disp_ready was low", port_valid_before, disp_valid));
+      end else begin
+        for (int k = 0; k < 4; k++) begin
+          if (disp_valid[k] && (disp_tag[7 * k +: 7] !== port_tag_before[7 * k +: 7]
+                                || disp_vstart[9 * k +: 9] !== port_vstart_before[9 * k +: 9]
+                                || disp_vl[10 * k +: 10] !== port_vl_before[10 * k +: 10])) begin
+            fail($sformatf("source: dispatch slot %0d changed its fields while disp_ready was low", k));
+          end
+        end
       end
     end
-    disp_valid = valid;
+    port_valid_before  = disp_valid;
+    port_tag_before    = disp_tag;
+    port_vstart_before = disp_vstart;
+    port_vl_before     = disp_vl;
+    port_open_before   = disp_ready === 1'b1;
+  endtask
+
+  task automatic dispatch_step(input int t, input bit normal);
+    logic [63:0] noise;
+
+    noise       = {random_word(), random_word()};
+    disp_tag    = noise[27:0];
+    disp_vstart = noise[63:28];
+    noise       = {random_word(), random_word()};
+    disp_vl     = noise[39:0];
+
+    if (traffic_on) begin
+      while (dispatch_queue.size() < 8) begin
+        dispatch_queue.push_back(random_request());
+      end
+    end
+
+    // An offer stands until it is accepted, cancelled by restart_valid in
+    // the cycle before, or dropped by a reset.
+    if (!normal) begin
+      offer_held = 1'b0;
+    end else begin
+      if (offer_held && previous_restart) begin
+        offer_held = 1'b0;
+      end
+      if (!offer_held) begin
+        build_offer(t);
+      end
+    end
+
+    disp_valid = '0;
+    if (offer_held) begin
+      disp_valid = offer_valid;
+      for (int k = 0; k < 4; k++) begin
+        if (offer_valid[k]) begin
+          disp_tag[7 * k +: 7]    = 7'(offer_tag[k]);
+          disp_vstart[9 * k +: 9] = offer_request[k].vstart;
+          disp_vl[10 * k +: 10]   = offer_request[k].vl;
+        end
+      end
+    end
+    check_dispatch_hold(normal);
+
+    if (offer_held && disp_ready === 1'b1) begin
+      accept_offer(t);
+      offer_held = 1'b0;
+    end
   endtask
 
   // ==========================================================================
@@ -1038,24 +1152,31 @@ module vrob_tb;
     int element;
     int position;
     tag = int'(item.tag);
-    if (item.probe) begin
-      error_event(WRITEBACK_ERROR, t);
+    if (item.probe || item.range_probe) begin
+      error_event(item.probe ? WRITEBACK_ERROR : TAG_ERROR, t);
       probes_sent++;
       last_probe_edge = t;
       return;
     end
+
+    // Each active element reported exactly once
+    for (int j = 0; j < LANE_ELEMENTS; j++) begin
+      if (item.mask[j] && (!uop_active[tag][lane][j] || uop_reported[tag][lane][j])) begin
+        fail($sformatf("source: element %0d of tag %0d reported twice or outside [%0d, %0d)",
+                       8 * j + lane, tag, uop_vstart[tag], uop_vl[tag]));
+      end
+    end
+    uop_reported[tag][lane] = uop_reported[tag][lane] | item.mask;
+
     if (tag_state[tag] != TAG_VALID) begin
       stale_sent++;
       return;
     end
     for (int j = 0; j < LANE_ELEMENTS; j++) begin
-      if (!item.mask[j]) begin
+      if (!item.mask[j] || !uop_active[tag][lane][j] || uop_done[tag][lane][j]) begin
         continue;
       end
       element = 8 * j + lane;
-      if (!uop_active[tag][lane][j] || uop_done[tag][lane][j]) begin
-        fail($sformatf("testbench wrote element %0d of tag %0d twice or outside its range", element, tag));
-      end
       uop_done[tag][lane][j]     = 1'b1;
       element_edge[tag][element] = t;
       uop_pending[tag]--;
@@ -1079,12 +1200,31 @@ module vrob_tb;
   function automatic bit item_obsolete(input writeback_item_t item);
     int tag;
     tag = int'(item.tag);
+    if (item.range_probe) begin
+      return 1'b0;
+    end
     if (item.probe) begin
       return tag_state[tag] != TAG_FREE && tag_state[tag] != TAG_RETIRED;
     end
     return uop_number[tag] != item.uop || tag_state[tag] == TAG_RETIRED
            || tag_state[tag] == TAG_FREE || tag_state[tag] == TAG_UNKNOWN;
   endfunction
+
+  // Attempt and fault rules on the testbench's own writebacks
+  task automatic check_presented(input int lane, input int port, input writeback_item_t item);
+    int tag;
+    if (item.probe || item.range_probe) begin
+      return;
+    end
+    tag = int'(item.tag);
+    if (item.uop != uop_number[tag]) begin
+      fail($sformatf("source: writeback of a removed attempt of tag %0d presented at or after its dispatch again", tag));
+    end
+    if (port != PORT_ARITH && item.fault && item.mask[item.index]) begin
+      fail($sformatf("source: fault at element %0d of tag %0d with its own mask bit set",
+                     8 * int'(item.index) + lane, tag));
+    end
+  endtask
 
   task automatic writeback_step(input int t, input bit normal);
     writeback_item_t item;
@@ -1098,8 +1238,8 @@ module vrob_tb;
     int              i;
     int              looked;
 
-    for (int p = 0; p < PORTS; p++) begin
-      for (int l = 0; l < LANES; l++) begin
+    for (int p = 0; p < port_count; p++) begin
+      for (int l = 0; l < lane_count; l++) begin
         q = l * PORTS + p;
         valid[p][l] = 1'b0;
         tag[p][l]   = 7'(random_word());
@@ -1120,12 +1260,13 @@ module vrob_tb;
             continue;
           end
           item = item_slot[q][i % SLOTS];
-          if (item_obsolete(item)) begin
+          if ((!item.probe || item.earliest <= t) && item_obsolete(item)) begin
             item_live[q][i % SLOTS] = 1'b0;
             continue;
           end
           looked++;
           if (item.earliest <= t) begin
+            check_presented(l, p, item);
             valid[p][l] = 1'b1;
             tag[p][l]   = item.tag;
             mask[p][l]  = item.mask;
@@ -1246,8 +1387,15 @@ module vrob_tb;
 
   task automatic apply_retire(input int count, input int t);
     int tag;
+    retire_width_seen[count]++;
     for (int k = 0; k < count; k++) begin
       tag = head_tag;
+      for (int l = 0; l < LANES; l++) begin
+        if (uop_reported[tag][l] !== uop_active[tag][l]) begin
+          fail($sformatf("source: tag %0d retired with lane %0d reported %h, active %h",
+                         tag, l, uop_reported[tag][l], uop_active[tag][l]));
+        end
+      end
       older_complete_edge = maximum(older_complete_edge, uop_complete_edge[tag]);
       tag_state[tag] = TAG_RETIRED;
       head_tag = (head_tag + 1) % ENTRIES;
@@ -1323,6 +1471,8 @@ module vrob_tb;
     point = uop_point[tag];
     restart_latency_worst = maximum(restart_latency_worst, t - restart_origin(tag));
     restart_total++;
+    last_restart_edge  = t;
+    last_restart_point = point;
     restart_event_edge.push_back(t);
     restart_event_value.push_back(int'({1'b1, 8'd0, 7'(tag), 7'd0, 9'(point)}));
     if (restart_event_edge.size() > 4) begin
@@ -1364,8 +1514,8 @@ module vrob_tb;
     // Late writebacks of removed uops, sent until the tag is dispatched again
     for (int q = 0; q < QUEUES; q++) begin
       for (i = item_head[q]; i < item_tail[q]; i++) begin
-        if (!item_live[q][i % SLOTS] || item_slot[q][i % SLOTS].probe
-            || tag_state[int'(item_slot[q][i % SLOTS].tag)] != TAG_REMOVED) begin
+        if (!item_live[q][i % SLOTS] || item_slot[q][i % SLOTS].probe || item_slot[q][i % SLOTS].range_probe
+            || item_slot[q][i % SLOTS].keep || tag_state[int'(item_slot[q][i % SLOTS].tag)] != TAG_REMOVED) begin
           continue;
         end
         if (chance(profile.stale_percent)) begin
@@ -1725,8 +1875,10 @@ module vrob_tb;
   // Inputs are driven and outputs sampled at the falling vclk edge in the
   // middle of each cycle, so the transfers of the next rising edge are known
   // when the inputs are chosen.
-  always @(negedge vclk) begin
-    engine_step();
+  always @(engine_tick) begin
+    if (edge_count > 0) begin
+      engine_step();
+    end
   end
 
   task automatic engine_step();
@@ -1735,7 +1887,10 @@ module vrob_tb;
     int           count;
     bit           normal;
 
-    t            = edge_count + 1;
+    t = edge_count + 1;
+    if (current_edge != 0 && t != current_edge + 1) begin
+      fail($sformatf("testbench engine ran for edge %0d after edge %0d", t, current_edge));
+    end
     current_edge = t;
     if (t > cycle_limit) begin
       fail($sformatf("watchdog: ran past %0d cycles", cycle_limit));
@@ -1931,13 +2086,18 @@ module vrob_tb;
     end
   endtask
 
-  task automatic send_probe(input int tag, input int lane, input int port, input int at_edge = 0);
+  // A writeback to a tag that is not valid, or with range set to a tag at
+  // or above UOP_ENTRIES
+  task automatic send_probe(input int tag, input int lane, input int port, input int at_edge = 0, input bit range = 1'b0);
     writeback_item_t item;
-    item          = '0;
-    item.tag      = 7'(tag);
-    item.mask     = 64'(1) << random_below(64);
-    item.probe    = 1'b1;
-    item.earliest = at_edge;
+    item             = '0;
+    item.tag         = 7'(tag);
+    item.mask        = 64'(1) << random_below(64);
+    item.fault       = port != PORT_ARITH && chance(50);
+    item.index       = 6'(random_below(64));
+    item.probe       = !range;
+    item.range_probe = range;
+    item.earliest    = at_edge;
     push_item(lane * PORTS + port, item);
   endtask
 
@@ -2018,6 +2178,84 @@ module vrob_tb;
     request.fault_store[0]   = store;
     return request;
   endfunction
+
+  // Directed uops with writebacks sent by the test
+  function automatic uop_request_t manual_request(input int vstart, input int vl, input int number);
+    uop_request_t request;
+    request             = blank_request(vstart, vl);
+    request.manual      = 1'b1;
+    request.case_number = 16'(number);
+    return request;
+  endfunction
+
+  function automatic logic [511:0] element_range(input int first, input int last);
+    logic [511:0] elements;
+    elements = '0;
+    for (int e = first; e < last; e++) begin
+      elements[e] = 1'b1;
+    end
+    return elements;
+  endfunction
+
+  task automatic dispatch_one(input uop_request_t request, output int tag, output int dispatch_edge);
+    push_uop(request);
+    while (dispatch_queue.size() != 0) begin
+      @(posedge vclk);
+    end
+    tag           = accepted_tag;
+    dispatch_edge = accepted_edge;
+  endtask
+
+  // One writeback of the tag's current attempt. Returns the queue and slot.
+  task automatic send_writeback(input int tag, input int lane, input int port, input logic [63:0] mask,
+                                input bit fault, input int index, input int at_edge,
+                                output int queue, output int position);
+    writeback_item_t item;
+    item          = '0;
+    item.uop      = uop_number[tag];
+    item.tag      = 7'(tag);
+    item.mask     = mask;
+    item.fault    = fault;
+    item.index    = 6'(index);
+    item.earliest = at_edge;
+    item.keep     = 1'b1;
+    queue         = lane * PORTS + port;
+    position      = item_tail[queue];
+    push_item(queue, item);
+  endtask
+
+  // The given elements, one writeback a lane on one port
+  task automatic send_elements(input int tag, input int port, input logic [511:0] elements, input int at_edge);
+    logic [63:0] mask;
+    int          queue;
+    int          position;
+    for (int l = 0; l < lane_count; l++) begin
+      for (int j = 0; j < element_count; j++) begin
+        mask[j] = elements[8 * j + l];
+      end
+      if (mask != '0) begin
+        send_writeback(tag, l, port, mask, 1'b0, 0, at_edge, queue, position);
+      end
+    end
+  endtask
+
+  task automatic send_fault(input int tag, input int element, input bit store, input int at_edge);
+    int queue;
+    int position;
+    send_writeback(tag, element % 8, store ? PORT_STORE : PORT_LOAD, '0, 1'b1, element / 8, at_edge, queue, position);
+  endtask
+
+  task automatic wait_resolved(input int number);
+    int start;
+    start = edge_count;
+    while (case_resolved != number) begin
+      @(posedge vclk);
+      if (edge_count - start > 400) begin
+        fail($sformatf("watchdog: directed case %0d neither retired nor restarted", number));
+        finish_run();
+      end
+    end
+  endtask
 
   // ==========================================================================
   // Tests
@@ -2124,7 +2362,218 @@ module vrob_tb;
       push_random(8);
     end
     wait_idle();
+
+    // A removed tag dispatched again once its slow load is back
+    for (int round = 0; round < 8; round++) begin
+      redispatch_case(200 + round, 1 + round % 4, 1 + round / 4, round % 2 == 1);
+    end
+    wait_idle();
     expect_true(restart_total >= 30, $sformatf("faults run saw only %0d restarts", restart_total));
+  endtask
+
+  // Tag dispatched again after a slow load
+  // The removed attempt's element 28 arrives between restart_valid and the
+  // new dispatch, and must not count for the new attempt.
+  task automatic redispatch_case(input int number, input int delivery, input int gap, input bit refault);
+    logic [511:0] elements;
+    int           tag;
+    int           dispatch_edge;
+    int           again_tag;
+    int           again_edge;
+    int           restart_edge;
+    int           queue;
+    int           position;
+    int           mark;
+    int           stale_mark;
+    replay_none = 1'b1;
+    mark        = restart_total;
+
+    // First attempt
+    dispatch_one(manual_request(0, 32, 0), tag, dispatch_edge);
+    elements     = element_range(0, 32);
+    elements[20] = 1'b0;
+    elements[28] = 1'b0;
+    send_elements(tag, PORT_LOAD, elements, dispatch_edge + 3);
+    send_fault(tag, 20, 1'b0, dispatch_edge + 4);
+    send_writeback(tag, 4, PORT_LOAD, 64'(1) << 3, 1'b0, 0, LATER, queue, position);
+    while (restart_total == mark) begin
+      @(posedge vclk);
+    end
+    restart_edge = last_restart_edge;
+    stale_mark   = stale_sent;
+    expect_true(last_restart_point == 20, $sformatf("first attempt restarted at %0d, not 20", last_restart_point));
+
+    // Old element 28, then the tag again
+    item_slot[queue][position % SLOTS].earliest = restart_edge + delivery;
+    dispatch_on = 1'b0;
+    push_uop(manual_request(20, 32, refault ? 0 : number));
+    while (edge_count < restart_edge + delivery + gap - 1) begin
+      @(posedge vclk);
+    end
+    dispatch_on = 1'b1;
+    while (dispatch_queue.size() != 0) begin
+      @(posedge vclk);
+    end
+    again_tag  = accepted_tag;
+    again_edge = accepted_edge;
+    expect_true(again_tag == tag && again_edge == restart_edge + delivery + gap,
+                $sformatf("tag %0d dispatched again as %0d at edge %0d, planned %0d",
+                          tag, again_tag, again_edge, restart_edge + delivery + gap));
+    expect_true(stale_sent == stale_mark + 1, "old element 28 was not delivered before the dispatch");
+
+    // Second attempt
+    elements = element_range(20, 32);
+    if (refault) begin
+      elements[20] = 1'b0;
+      send_fault(tag, 20, 1'b0, again_edge + 3);
+      send_elements(tag, PORT_LOAD, elements, again_edge + 4);
+      mark = restart_total;
+      while (restart_total == mark) begin
+        @(posedge vclk);
+      end
+      expect_true(last_restart_point == 20, $sformatf("second attempt restarted at %0d, not 20", last_restart_point));
+      dispatch_one(manual_request(20, 32, number), tag, again_edge);
+      elements = element_range(20, 32);
+    end
+    elements[28] = 1'b0;
+    send_elements(tag, PORT_LOAD, elements, again_edge + 3);
+    send_writeback(tag, 4, PORT_LOAD, 64'(1) << 3, 1'b0, 0, again_edge + 6, queue, position);
+    wait_resolved(number);
+    expect_true(case_point == NO_FAULT, $sformatf("redispatched tag %0d restarted at %0d", tag, case_point));
+    replay_none = 1'b0;
+  endtask
+
+  // Fault below a stale restart point
+  // Element 10 faults at an offset from the last completion below 20, which
+  // is itself last_after cycles after element 20's fault. R must become 10.
+  task automatic stale_point_case(input int number, input int last_after, input int offset);
+    logic [511:0] elements;
+    int           tag;
+    int           dispatch_edge;
+    int           fault_edge;
+    int           last_edge;
+    dispatch_one(manual_request(0, 40, number), tag, dispatch_edge);
+    fault_edge = dispatch_edge + 12;
+    last_edge  = fault_edge + last_after;
+    elements     = element_range(0, 20);
+    elements[10] = 1'b0;
+    send_elements(tag, PORT_STORE, element_range(21, 40), dispatch_edge + 3);
+    send_fault(tag, 20, 1'b0, fault_edge);
+    send_elements(tag, PORT_ARITH, elements, last_edge);
+    send_fault(tag, 10, 1'b1, last_edge + offset);
+    wait_resolved(number);
+    expect_true(case_point == 10, $sformatf("stale point case %0d (C = F + %0d, X = C %0d) restarted at %0d",
+                                            number, last_after, offset, case_point));
+  endtask
+
+  // Dispatch held through a restart
+  task automatic offer_through_restart(input int width, input int holes);
+    uop_request_t request;
+    int           mark;
+    int           errors_before;
+    profile_t     saved;
+    saved         = profile;
+    mark          = restart_total;
+    errors_before = error_events[DISPATCH_ERROR];
+    profile.pause_max     = 0;
+    profile.stale_percent = 0;
+    push_uop(fault_request(0, 32, 12, 1'b0));
+    for (int i = 0; i < 5; i++) begin
+      request      = blank_request(8 * i, 8 * i + 12);
+      request.hold = 8'd30;
+      push_uop(request);
+    end
+    while (dispatch_queue.size() != 0) begin
+      @(posedge vclk);
+    end
+
+    dispatch_on           = 1'b0;
+    offer_when_blocked    = 1'b1;
+    blocked_offer_edge    = NEVER;
+    profile.burst         = width;
+    profile.burst_spread  = 0;
+    profile.hole_percent  = holes;
+    for (int i = 0; i < width; i++) begin
+      push_uop(blank_request(3 * i, 3 * i + 20));
+    end
+    push_random(12);
+    while (restart_total == mark) begin
+      @(posedge vclk);
+    end
+    offer_when_blocked = 1'b0;
+    dispatch_on        = 1'b1;
+    profile            = saved;
+    expect_true(blocked_offer_edge == last_restart_edge - 1,
+                $sformatf("offer made at edge %0d, restart at %0d", blocked_offer_edge, last_restart_edge));
+    wait_idle();
+    cycles(12);
+    axi_read(REG_ERROR_STATUS);
+    expect_true(error_events[DISPATCH_ERROR] == errors_before, "dispatch error during the held offer");
+  endtask
+
+  // Masked-off and tail elements
+  task automatic masked_uops(input int number);
+    logic [511:0] active;
+    logic [511:0] masked;
+    int           tag;
+    int           dispatch_edge;
+
+    // Elements 4 to 7 masked off and reported last
+    dispatch_one(manual_request(0, 8, number), tag, dispatch_edge);
+    send_elements(tag, PORT_LOAD, element_range(0, 4), dispatch_edge + 3);
+    send_elements(tag, PORT_ARITH, element_range(4, 8), dispatch_edge + 6);
+    wait_resolved(number);
+    expect_true(case_point == NO_FAULT, "masked uop did not retire");
+
+    // Masked-off elements first
+    dispatch_one(manual_request(0, 8, number + 1), tag, dispatch_edge);
+    send_elements(tag, PORT_STORE, element_range(4, 8), dispatch_edge + 3);
+    send_elements(tag, PORT_ARITH, element_range(0, 4), dispatch_edge + 7);
+    wait_resolved(number + 1);
+    expect_true(case_point == NO_FAULT, "uop with masked-off elements first did not retire");
+
+    // Odd groups of eight masked off, tail from element 56
+    dispatch_one(manual_request(5, 61, number + 2), tag, dispatch_edge);
+    active = element_range(5, 61);
+    masked = '0;
+    for (int e = 5; e < 56; e++) begin
+      masked[e] = (e / 8) % 2 == 1;
+    end
+    send_elements(tag, PORT_STORE, element_range(56, 61), dispatch_edge + 3);
+    send_elements(tag, PORT_ARITH, masked, dispatch_edge + 4);
+    send_elements(tag, PORT_LOAD, active & ~masked & ~element_range(56, 61), dispatch_edge + 6);
+    wait_resolved(number + 2);
+    expect_true(case_point == NO_FAULT, "uop with masked and tail elements did not retire");
+  endtask
+
+  // Tags at or above UOP_ENTRIES
+  task automatic range_tags();
+    uop_request_t eight;
+    int           tags  [$];
+    int           lanes [$];
+    if (ENTRIES >= TAG_SPACE) begin
+      $display("NOTE no tag at or above UOP_ENTRIES (%0d), so the range case sends nothing", ENTRIES);
+      return;
+    end
+    eight = blank_request(0, 8);
+    clear_errors();
+    cycles(12);
+    for (int tag = ENTRIES; tag < TAG_SPACE; tag++) begin
+      force_dispatch(1'b1, 4'(1 << (tag % 4)), {4{7'(tag)}}, eight, eight, eight, eight);
+      cycles(ERROR_SEEN + 2);
+      axi_read_expect(REG_ERROR_STATUS, 32'h2, 32'h7);
+      wait_axi();
+      clear_errors();
+    end
+    for (int tag = ENTRIES; tag < TAG_SPACE; tag++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        tags.push_back(tag);
+        lanes.push_back((tag + 3 * port) % LANES);
+      end
+    end
+    probe_sweep(tags.size(), tags, lanes, TAG_ERROR);
+    wait_idle();
+    expect_true(valid_count == 0, "a tag at or above UOP_ENTRIES was taken as a uop");
   endtask
 
   task automatic test_cases();
@@ -2185,6 +2634,16 @@ module vrob_tb;
         fail($sformatf("case %0d: trim masks differ from the model", i));
       end
     end
+
+    // A fault below a stale restart point, swept against the fault that set
+    // it and against the last completion below it
+    replay_none = 1'b1;
+    for (int offset = -8; offset <= 8; offset++) begin
+      stale_point_case(1000 + offset + 8, 0, offset);
+      stale_point_case(1100 + offset + 8, 10, offset);
+    end
+    replay_none = 1'b0;
+    wait_idle();
   endtask
 
   task automatic test_contracts();
@@ -2357,10 +2816,15 @@ module vrob_tb;
     wait_idle();
 
     // Dispatch offered through a restart is not accepted
-    profile.pause_max = 0;
-    push_uop(fault_request(0, 64, 10, 1'b0));
-    push_random(40);
-    wait_idle();
+    for (int width = 1; width <= 4; width++) begin
+      offer_through_restart(width, (width == 3) ? 100 : 0);
+    end
+
+    // Masked-off and tail elements reported in writebacks of their own
+    masked_uops(500);
+
+    // Tags at or above UOP_ENTRIES on the dispatch and writeback ports
+    range_tags();
 
     // Tags wrap and are dispatched again
     push_random(300);
@@ -2868,15 +3332,25 @@ module vrob_tb;
 
   // Probes queued back to back, each read alone eight edges after its
   // event and cleared at the edge of the read
-  task automatic probe_sweep(input int count, input int tags [$], input int lanes [$]);
+  task automatic queue_probes(input int count, input int tags [$], input int lanes [$], input int bit_index,
+                              inout int start, input int port = -1);
+    logic [31:0] status_bit;
+    status_bit = 32'(1) << bit_index;
+    start      = maximum(start, next_config_edge() + 8);
+    for (int i = 0; i < count; i++) begin
+      send_probe(tags[i], lanes[i], (port < 0) ? i % PORTS : port, start, bit_index == TAG_ERROR);
+      axi_read_expect(REG_ERROR_STATUS, status_bit, status_bit, start + 8);
+      axi_write_at(REG_ERROR_STATUS, status_bit, start + 8);
+      start = start + 8;
+    end
+  endtask
+
+  task automatic probe_sweep(input int count, input int tags [$], input int lanes [$],
+                             input int bit_index = WRITEBACK_ERROR);
     int start;
     wait_axi();
-    start = next_config_edge() + 8;
-    for (int i = 0; i < count; i++) begin
-      send_probe(tags[i], lanes[i], i % PORTS, start + 8 * i);
-      axi_read_expect(REG_ERROR_STATUS, 32'h4, 32'h4, start + 8 * i + 8);
-      axi_write_at(REG_ERROR_STATUS, 32'h4, start + 8 * i + 8);
-    end
+    start = 0;
+    queue_probes(count, tags, lanes, bit_index, start);
     cycles(8 * count);
     wait_axi();
     cycles(16);
@@ -2885,83 +3359,112 @@ module vrob_tb;
 
   task automatic test_entries();
     uop_request_t request;
-    int           tags [$];
+    int           tags  [$];
     int           lanes [$];
     int           first;
+    int           base;
     int           low;
     int           high;
+    int           prep;
     int           lane;
+    int           next_lane;
+    int           swept;
+    int           number;
+    int           start;
+    int           seen;
     bit           store;
     cycle_limit = 24000;
     profile.delay_span = 1;
 
-    // Entries retired at every slot position under every retire count
-    for (int limit = 1; limit <= 4; limit++) begin
-      set_limit(limit);
+    // Retire groups with pending followers
+    // A lane that retires too many entries hangs the followers, and one that
+    // retires too few drops no writeback to the retired tags.
+    for (int width = 1; width <= 4; width++) begin
       request      = blank_request(0, 3);
       request.slow = 1'b1;
       request.hold = 8'd16;
       first        = next_tag();
+      seen         = retire_width_seen[width];
       push_uop(request);
-      for (int i = 0; i < 11; i++) begin
-        push_uop(blank_request(8 + 3 * i, 11 + 3 * i));
+      for (int i = 1; i < 12; i++) begin
+        request = blank_request(8 + 3 * i, 11 + 3 * i);
+        if (i >= width) begin
+          request.slow = 1'b1;
+          request.hold = 8'(40 + i);
+        end
+        push_uop(request);
       end
       wait_idle();
+      expect_true(retire_width_seen[width] > seen, $sformatf("no retire of %0d uops at once", width));
       tags.delete();
       lanes.delete();
-      for (int position = 0; position < limit; position++) begin
+      for (int position = 0; position < width; position++) begin
         for (int l = 0; l < LANES; l++) begin
-          tags.push_back((first + limit + position) % ENTRIES);
+          tags.push_back((first + position) % ENTRIES);
           lanes.push_back(l);
         end
       end
       probe_sweep(tags.size(), tags, lanes);
     end
-    set_limit(4);
 
-    // Faults of one lane at the head tag, every lane of every tag. A single
-    // fault at index 63 is mixed with a fault followed by a higher one.
+    // First fault and stale rows of every entry, one lane per uop
+    // Each uop also faults one index higher in the next lane, so that the
+    // next uop's first report there is not below the index the entry holds.
+    // Its window holds an element that the uop before completed on the same
+    // row, and it is written back only after a restart could be decided.
     replay_none = 1'b1;
+    start       = 0;
+    number      = 0;
     for (int t = 0; t < ENTRIES; t++) begin
+      base = random_below(41);
       for (int k = 0; k < LANES; k++) begin
-        lane  = (k + t) % LANES;
-        store = chance(50);
-        if (chance(50)) begin
-          low     = 63;
-          request = fault_request(8 * low + lane, 8 * low + lane + 1, 8 * low + lane, store);
-        end else begin
-          low     = random_below(62);
-          high    = low + 1 + random_below(63 - low);
-          request = fault_request(8 * low + lane, 8 * high + lane + 1, 8 * low + lane, store);
-          request.fault_count      = 3'd2;
-          request.fault_element[1] = 9'(8 * high + lane);
-          request.fault_store[1]   = !store;
-          request.fault_group[1]   = 2'd1;
-        end
-        request.faults_first = 1'b1;
-        request.delay_span   = 8'd0;
-        request.case_number  = 16'(LANES * t + k + 1);
+        lane      = (k + t) % LANES;
+        next_lane = (lane + 1) % LANES;
+        low       = base + k;
+        prep      = low + 1;
+        high      = low + 1 + random_below(63 - low);
+        store     = chance(50);
+        request   = fault_request((k == 0) ? 8 * low + lane : 8 * (low - 1) + lane,
+                                  maximum(8 * high + lane, 8 * prep + next_lane) + 1, 8 * low + lane, store);
+        request.fault_count      = 3'd3;
+        request.fault_element[1] = 9'(8 * high + lane);
+        request.fault_store[1]   = !store;
+        request.fault_group[1]   = 2'd1;
+        request.fault_element[2] = 9'(8 * prep + next_lane);
+        request.fault_store[2]   = chance(50);
+        request.fault_group[2]   = 2'd0;
+        request.faults_first     = k == 0;
+        request.late             = k != 0;
+        request.late_lane        = 3'(lane);
+        request.late_by          = 8'd12;
+        request.delay_span       = 8'd0;
+        request.chunk_max        = 2'd0;
+        request.one_port         = 1'b1;
+        request.port             = 2'(t % PORTS);
+        number++;
+        request.case_number      = 16'(number);
         push_uop(request);
-        while (case_resolved != LANES * t + k + 1) begin
-          @(posedge vclk);
-        end
-        expect_true(case_point == 8 * low + lane, $sformatf("fault sweep at lane %0d resolved with R %0d", lane, case_point));
+        wait_resolved(number);
+        expect_true(case_point == 8 * low + lane,
+                    $sformatf("fault sweep at lane %0d gave R %0d, not %0d", lane, case_point, 8 * low + lane));
       end
+      // Retire the tag and probe it in every lane during the next tag
+      swept = head_tag;
       push_uop(blank_request(0, 0));
+      tags.delete();
+      lanes.delete();
+      for (int l = 0; l < LANES; l++) begin
+        tags.push_back(swept);
+        lanes.push_back(l);
+      end
+      start = maximum(start, next_config_edge() + 16);
+      queue_probes(LANES, tags, lanes, WRITEBACK_ERROR, start, (t + 2) % PORTS);
     end
     wait_idle();
+    wait_axi();
+    cycles(16);
+    clear_errors();
     replay_none = 1'b0;
-
-    // Retired entries of every tag in two lanes each
-    tags.delete();
-    lanes.delete();
-    for (int t = 0; t < ENTRIES; t++) begin
-      for (int k = 0; k < 2; k++) begin
-        tags.push_back(t);
-        lanes.push_back((t * 5 + 4 * k + t / 32) % LANES);
-      end
-    end
-    probe_sweep(tags.size(), tags, lanes);
   endtask
 
   task automatic test_random();
@@ -3059,6 +3562,9 @@ module vrob_tb;
     for (int q = 0; q < QUEUES; q++) begin
       item_head[q] = 0;
       item_tail[q] = 0;
+    end
+    for (int w = 0; w < 5; w++) begin
+      retire_width_seen[w] = 0;
     end
     for (int b = 0; b < 3; b++) begin
       error_last_event[b]  = NEVER;

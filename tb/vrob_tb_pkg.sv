@@ -6,7 +6,8 @@ package vrob_tb_pkg;
   // --------------------------------------------------------------------------
   // Sizes
   // --------------------------------------------------------------------------
-  localparam int ENTRIES       = 128;
+  localparam int ENTRIES       = vrob_pkg::UOP_ENTRIES;
+  localparam int TAG_SPACE     = 2 ** vrob_pkg::TAG_BITS;
   localparam int LANES         = 8;
   localparam int LANE_ELEMENTS = 64;
   localparam int MAX_ELEMENTS  = 512;
@@ -93,8 +94,10 @@ package vrob_tb_pkg;
     logic            together;
     logic            late;
     logic [2:0]      late_lane;
+    logic [7:0]      late_by;
     logic [8:0]      late_until;
     logic            slow;
+    logic            manual;
     logic [15:0]     case_number;
   } uop_request_t;
 
@@ -106,6 +109,8 @@ package vrob_tb_pkg;
     logic [5:0]  index;
     int          earliest;
     logic        probe;
+    logic        range_probe;
+    logic        keep;
   } writeback_item_t;
 
   typedef struct packed {
