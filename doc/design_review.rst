@@ -110,3 +110,47 @@ R = min(8j + L) with its trim rule, faults at elements 0 and 511, uops with
 no active element, and head wrap at 96 entries. None of these showed a
 fault. They found the lane area tight at 52% utilization of 46 x 163 um, so
 the lane is sized from its first synthesis.
+
+4. Second review
+================
+
+A second review of the plan worked five more cases through it. Each was
+tested on the design as built, and the table gives the result. None needed
+an RTL change. Cases S1 to S4 hold for the plan as first written, because
+the plan left the core's side of the rule unstated, so the interface
+specification now states it and the testbench holds its own source to it.
+
+.. list-table:: Second review findings
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A slow load's writeback from a removed attempt arrives after the tag is dispatched again and is counted for the new attempt, which then retires early
+     - high
+     - The core delivers or drops every outstanding writeback of a removed uop before it dispatches the tag again (interface section 3.3). The tag cannot tell the attempts apart, so the rule is the core's
+     - ``faults`` (eight rounds), testbench source check
+   * - S2
+     - A lower element faults while the window below a stale, higher R is being checked, and the restart passes over it
+     - high
+     - The faulting element's mask bit is never set (interface section 2.3), so the window below the stale R never completes. The restart named the lower element in all 34 timings tried
+     - ``cases``, testbench source check
+   * - S3
+     - A dispatch offer held through a restart is accepted afterwards as a new uop
+     - high
+     - ``disp_ready`` is low in cycles t - 1 and t, and a restart cancels any offer not yet accepted. The core withdraws it in cycle t + 1 (interface section 3.3)
+     - ``contracts``, testbench source check
+   * - S4
+     - A uop whose masked-off elements are not reported never retires, and an element reported twice retires it early
+     - high
+     - Every element in [vstart, vl) is reported exactly once, masked-off and tail elements included, and no other (interface section 3.2)
+     - ``contracts`` (masked uops), testbench source check
+   * - S5
+     - Port budgets read from the clock pin leave no room for the insertion delay, and from neighbours with matching latency they rest on a clock relationship that nobody states
+     - medium
+     - Every budget counts from the mean register clock arrival at each corner (``at_mean_arrival``), and the integration notes require the SoC to clock the neighbouring registers at that latency
+     - sign-off timing at each corner, integration notes section 4

@@ -49,6 +49,17 @@ rising edge of ``vclk``. The block times every crossing between the two
 clocks as a synchronous single-cycle path, so the two clocks must arrive at
 the block's pins aligned within the skew the integration budget gives them.
 
+Every port budget of the interface specification is counted from the mean
+arrival of the port's clock at the block's own registers at that corner,
+not from the clock pin. The block's registers are clocked some hundreds of
+picoseconds after ``vclk`` and ``cfg_clk`` reach its pins, so the SoC must
+clock the registers that face the block's ports with the same latency at
+each corner. Any difference beyond the clock uncertainty that the block's
+constraints carry (38 ps for setup, 8 ps for hold) comes out of the port
+budget on one side or the other. If the SoC clocked those registers at the
+block's pin time instead, the block's inputs would lose the insertion delay
+from their hold margin and its outputs from their setup budget.
+
 ``vrst_n`` and ``cfg_rst_n`` may be asserted asynchronously. Each is released
 through its own synchroniser and reaches its synchroniser within 1.25 ns.
 Either can be asserted alone. The interface specification states what each
