@@ -9,6 +9,10 @@ export TMPDIR := /tmp
 BUILD        ?= build
 SIGNOFF_JOBS ?= 6
 
+# A new checkout would date every source after a surviving build folder, so
+# unmodified files first get their last commit's time
+RESTAMP := $(shell python3 scripts/restamp.py)
+
 include flow/lane.mk
 include flow/top.mk
 include model/model.mk
