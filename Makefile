@@ -76,4 +76,4 @@ scan-shift:
 	scripts/scan_shift.sh lane top
 
 check-floorplan:
-	openroad -python -exit -no_splash scripts/check_floorplan.py --odb $(LANE_RESULTS)/3_3_place_gp.odb
+	openroad -python -exit -no_splash scripts/check_floorplan.py --odb $(LANE_BASE_RESULTS)/3_3_place_gp.odb

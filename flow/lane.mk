@@ -9,11 +9,16 @@ LANE_FLOW     = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/lane/config
                 WORK_HOME=$(LANE_WORK) NUM_CORES=6
 LANE_PR       = $(LANE_FLOW) DONT_USE_CELLS='$(ASAP7_DONT_USE)'
 
-# Views come from the routed lane unless a stage is named, for example
-# LANE_VIEW_SOURCE=3_place for an early abstract, or LANE_VIEW_VARIANT=eco
-# for the lane after its ECO.
+# The routed lane is the database after its ECO stage (variant 'eco'). The
+# flow's own stages write to the variant 'base'.
+LANE_BASE_RESULTS := $(LANE_WORK)/results/asap7/vrob_lane/base
+LANE_RESULTS      := $(LANE_WORK)/results/asap7/vrob_lane/eco
+
+# Views come from the lane after its ECO unless a stage and variant are
+# named, for example LANE_VIEW_SOURCE=3_place LANE_VIEW_VARIANT=base for an
+# early abstract.
 LANE_VIEW_SOURCE  ?= 6_final
-LANE_VIEW_VARIANT ?= base
+LANE_VIEW_VARIANT ?= eco
 
 .PHONY: lane-synth lane-place lane lane-views
 
@@ -29,6 +34,7 @@ lane: lane-place
 	$(LANE_PR) cts
 	$(LANE_PR) route
 	$(LANE_PR) finish
+	$(MAKE) lane-eco
 
 # One session a corner: with several corners loaded, every view would get
 # the slow corner's clock-to-output.
@@ -39,15 +45,27 @@ lane-views:
 	    VIEW_CORNER=$$corner VIEW_SOURCE=$(LANE_VIEW_SOURCE) VIEW_DIR=$(LANE_VIEWS) LANE_VIEWS=1 || exit 1; \
 	done
 
-# Timing ECO on the routed lane, with its extracted parasitics (sign-off's
-# parasitics/SS.spef and FF.spef serve too). Its database and GDS go to the
-# variant 'eco'.
-LANE_ECO_SPEF_SLOW ?= $(LANE_WORK)/results/asap7/vrob_lane/base/6_final.spef
-LANE_ECO_SPEF_FAST ?= $(LANE_WORK)/results/asap7/vrob_lane/base/6_final.spef
+# ---------------------------------------------------------------------------
+# ECO stage
+# ---------------------------------------------------------------------------
+# Timing and electrical repair on the routed lane with its extracted
+# parasitics. Sign-off's parasitics/SS.spef and FF.spef serve too. The
+# first attempt reroutes only the nets that moved. When its detailed route
+# stops on a pin without an access point (DRT-1231), the second attempt
+# reroutes every net but the clock trunks on the kept global routes. A last
+# session routes every net again beside the trunks as ordinary wires
+# (eco_route.tcl).
+LANE_ECO_SPEF_SLOW ?= $(LANE_BASE_RESULTS)/6_final.spef
+LANE_ECO_SPEF_FAST ?= $(LANE_BASE_RESULTS)/6_final.spef
+LANE_ECO           = $(LANE_PR) run RUN_SCRIPT=$(abspath flow/lane/eco.tcl) RUN_LOG_NAME_STEM=6_eco \
+                     ECO_SPEF_SLOW=$(abspath $(LANE_ECO_SPEF_SLOW)) ECO_SPEF_FAST=$(abspath $(LANE_ECO_SPEF_FAST)) \
+                     ECO_RESULTS_DIR=$(LANE_RESULTS)
 
 .PHONY: lane-eco
-lane-eco:
-	$(LANE_PR) run RUN_SCRIPT=$(abspath flow/lane/eco.tcl) RUN_LOG_NAME_STEM=6_eco \
-	  ECO_SPEF_SLOW=$(abspath $(LANE_ECO_SPEF_SLOW)) ECO_SPEF_FAST=$(abspath $(LANE_ECO_SPEF_FAST)) \
-	  ECO_RESULTS_DIR=$(LANE_WORK)/results/asap7/vrob_lane/eco
+lane-eco: $(LANE_RESULTS)/6_final.odb
+
+$(LANE_RESULTS)/6_final.odb: $(LANE_BASE_RESULTS)/6_final.odb flow/lane/eco.tcl flow/lane/eco_route.tcl
+	$(LANE_ECO) ECO_REROUTE=touched || $(LANE_ECO) ECO_REROUTE=all
+	$(LANE_PR) run RUN_SCRIPT=$(abspath flow/lane/eco_route.tcl) RUN_LOG_NAME_STEM=6_eco_route \
+	  ECO_RESULTS_DIR=$(LANE_RESULTS)
 	$(LANE_PR) FLOW_VARIANT=eco do-6_report do-gds

@@ -7,7 +7,6 @@ set -uo pipefail
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 out=${SCAN_SHIFT_OUT:-$root/build/checks/scan_shift}
 top_variant=${TOP_VARIANT:-base}
-lane_results=$root/build/lane/results/asap7/vrob_lane/base
 top_results=$root/build/top/results/asap7/vrob/$top_variant
 
 # Arguments
@@ -24,6 +23,13 @@ for argument in "$@"; do
   esac
 done
 [[ ${#levels[@]} -gt 0 ]] || levels=(lane top)
+
+# The final lane is the database after its ECO stage
+if [[ $final_only -eq 1 ]]; then
+  lane_results=$root/build/lane/results/asap7/vrob_lane/${LANE_VARIANT:-eco}
+else
+  lane_results=$root/build/lane/results/asap7/vrob_lane/${LANE_VARIANT:-base}
+fi
 
 fail() {
   echo "scan_shift: FAIL $*"

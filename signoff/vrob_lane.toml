@@ -6,8 +6,8 @@ design = "designs/vrob_lane.json"
 
 [files]
 synth = "build/lane/results/asap7/vrob_lane/base/1_2_yosys.v"
-odb   = "build/lane/results/asap7/vrob_lane/base/6_final.odb"
-gds   = "build/lane/results/asap7/vrob_lane/base/6_final.gds"
+odb   = "build/lane/results/asap7/vrob_lane/eco/6_final.odb"
+gds   = "build/lane/results/asap7/vrob_lane/eco/6_final.gds"
 
 # Status memories
 [[macro]]

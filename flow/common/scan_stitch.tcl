@@ -36,6 +36,15 @@ proc clock_root {net} {
   return ""
 }
 
+# Point inside the core nearest a port's pin
+proc pin_location {bterm block} {
+  set core [$block getCoreArea]
+  lassign [$bterm getFirstPinLocation] found x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - 1000)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - 1000)}]
+  return [list $x $y]
+}
+
 proc has_loads {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -113,6 +122,8 @@ while {$spare > 0} {
 # and each stripe is walked in rows of about 5 um, alternating direction.
 set row_pitch [expr {int(5.0 * [$block getDbUnitsPerMicron])}]
 set scan_en [[$block findBTerm scan_en] getNet]
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set port_buffers 0
 set chain $first_chain
 foreach root [lsort [dict keys $domains]] {
   set flops [lsort -integer -index 2 [dict get $domains $root]]
@@ -140,7 +151,21 @@ foreach root [lsort [dict keys $domains]] {
     if {$input eq "NULL" || $output eq "NULL"} {
       utl::error FLW 905 "Chain $chain has no scan_in or scan_out port"
     }
+    # Chain start
+    # A scan input drives nothing until now, so port buffering has left it
+    # without a buffer. One is placed at the pin.
     set previous [port_side_net [$input getNet]]
+    if {$previous eq [$input getNet]} {
+      set buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$chain"]
+      set buffered [odb::dbNet_create $block "scan_in_buffered_$chain"]
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm Y] connect $buffered
+      lassign [pin_location $input $block] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set previous $buffered
+      incr port_buffers
+    }
     foreach flop $ordered {
       set inst [lindex $flop 0]
       set shift_in [$inst findITerm SI]
@@ -160,8 +185,10 @@ foreach root [lsort [dict keys $domains]] {
     }
 
     # Chain end
-    # The RTL ties scan_out off. Its port buffer, if any, is kept and fed
-    # from the chain, and the tie cell goes once nothing reads it.
+    # The RTL ties scan_out off. Its port buffer is kept and fed from the
+    # chain, and the tie cell goes once nothing reads it. Port buffering
+    # skips an output that a tie cell drives, so such a port gets a buffer
+    # here, placed at the pin.
     set end_net [$output getNet]
     set driver [$end_net getFirstOutput]
     if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
@@ -172,7 +199,15 @@ foreach root [lsort [dict keys $domains]] {
     } else {
       set tied $end_net
       $output disconnect
-      $output connect $previous
+      set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+      $output connect $port_net
+      set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm Y] connect $port_net
+      lassign [pin_location $output $block] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr port_buffers
     }
     if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && ![has_loads $tied]} {
       set tie [$tied getFirstOutput]
@@ -185,3 +220,4 @@ foreach root [lsort [dict keys $domains]] {
     incr chain
   }
 }
+puts "Scan ports: $port_buffers buffers added"

@@ -36,8 +36,26 @@ export POST_PDN_TCL        = $(LANE_DIR)/pins.tcl
 # ---------------------------------------------------------------------------
 export PLACE_DENSITY = 0.62
 
+# Repair aims 20% inside the slew and load limits, because extraction found
+# 45 slew and one load miss that the estimates had passed.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# Every clock gate is copied for each group of at most seven nearby
+# registers, so no gate needs a tree below it.
+export CLOCK_GATE_SPLIT = 7
+
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
 export MAX_ROUTING_LAYER  = M6
 export CLOCK_TRUNK_LAYERS = M5-M6
+
+export POST_DETAIL_ROUTE_TCL = $(REPO_DIR)/flow/common/post_detail_route.tcl
+
+# The kit has no antenna rules and no diode. The repair step's placement
+# check would also fail on every cell under the held clock trunks (DPL-0010).
+export SKIP_ANTENNA_REPAIR = 1

@@ -1,0 +1,286 @@
+# ===========================================================================
+# clock_trunk_route.tcl  Clock trunks routed first and held on their layers
+# ===========================================================================
+# The detailed router treats the global router's layers as a preference.
+# Near pins it ran trunk wires on M2 to M4 for several microns, and it rips
+# trunks up with every other net. Trunks are therefore routed alone once
+# the tree is built, while the routes are free, and held as special wiring,
+# which the routers never touch, until the rest is routed. Their cells stay
+# locked from then on. The router does not hold new wires to end-of-line
+# and corner rules against special wiring, so the lane's ECO routes once
+# more with the trunks as ordinary wires, which it keeps.
+#
+# The detailed router reads the database once a session, at its first
+# command (pin_access included), and ignores later changes to special
+# flags. Routing alone and holding must therefore precede any router
+# command in the session.
+
+# Trunk nets
+# A clock net from a clock port through buffers, inverters and clock gates
+# that reaches no register or memory clock pin.
+proc clock_trunk_nets {block} {
+  set pending {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        lappend pending [$bterm getNet]
+      }
+    }
+  }
+  set seen {}
+  set trunks {}
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set register 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set name [$master getName]
+      if {[$master isBlock] || (![string match ICG* $name] && [$master isSequential])} {
+        set register 1
+      } elseif {[regexp {^(BUF|INV|HB|CKINV|ICG)} $name]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend pending [$out getNet]
+          }
+        }
+      }
+    }
+    if {!$register} {
+      lappend trunks $net
+    }
+  }
+  return $trunks
+}
+
+# Trunks alone
+# Every other signal net is marked special for the routers, so that only
+# the trunks are routed, globally on the clock layers and then in detail.
+proc route_clock_trunks {block trunks report} {
+  set trunk_names {}
+  foreach net $trunks {
+    dict set trunk_names [$net getName] 1
+  }
+  set hidden {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $trunk_names [$net getName]]} {
+      continue
+    }
+    $net setSpecial
+    lappend hidden $net
+  }
+  # The stage has dropped the routing layer settings, which the floorplan
+  # stored in the database.
+  set tech [ord::get_db_tech]
+  set lowest [$block getMinRoutingLayer]
+  set trunk_lowest [[$tech findLayer [lindex [split $::env(CLOCK_TRUNK_LAYERS) -] 0]] getRoutingLevel]
+  set lowest_name [[$tech findRoutingLayer $lowest] getName]
+  set highest_name [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
+  set_routing_layers -signal $lowest_name-$highest_name -clock $::env(CLOCK_TRUNK_LAYERS)
+
+  # Layers below the trunk layers are blocked but for a window round each
+  # pin, so that wires there stay pin escapes. Left free, the router ran
+  # jogs of up to 8 um on M4 between the pin stacks and free M5 tracks.
+  # Windows of 0.6 um round the pin centres left violations that the router
+  # did not clear.
+  set margin [expr {int(0.3 * [$block getDbUnitsPerMicron])}]
+  set windows {}
+  foreach net $trunks {
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend windows [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+  }
+  set blocked {}
+  for {set level $lowest} {$level < $trunk_lowest} {incr level} {
+    set layer [$tech findRoutingLayer $level]
+    foreach box [free_of_windows [$block getCoreArea] $windows] {
+      lappend blocked [odb::dbObstruction_create $block $layer {*}$box]
+    }
+  }
+  utl::info FLW 945 "[llength $windows] pin windows, [llength $blocked] obstructions below the trunk layers"
+
+  global_route
+  detailed_route -output_drc $report -droute_end_iter 30 -verbose 1
+  foreach obstruction $blocked {
+    odb::dbObstruction_destroy $obstruction
+  }
+  foreach net $hidden {
+    $net clearSpecial
+  }
+}
+
+# Rectangles that cover an area less a set of windows
+# The area is cut into bands at every window edge, and each band into the
+# gaps between the windows that cross it. Equal bands in a row are merged.
+proc free_of_windows {area windows} {
+  set edges [list [$area yMin] [$area yMax]]
+  foreach window $windows {
+    lassign $window x0 y0 x1 y1
+    lappend edges [expr {max($y0, [$area yMin])}] [expr {min($y1, [$area yMax])}]
+  }
+  set edges [lsort -integer -unique $edges]
+  set boxes {}
+  set open {}
+  set open_gaps ""
+  foreach bottom [lrange $edges 0 end-1] top [lrange $edges 1 end] {
+    set spans {}
+    foreach window $windows {
+      lassign $window x0 y0 x1 y1
+      if {$y0 < $top && $y1 > $bottom} {
+        lappend spans [list $x0 $x1]
+      }
+    }
+    set gaps {}
+    set x [$area xMin]
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span x0 x1
+      if {$x0 > $x} {
+        lappend gaps [list $x [expr {min($x0, [$area xMax])}]]
+      }
+      set x [expr {max($x, $x1)}]
+    }
+    if {$x < [$area xMax]} {
+      lappend gaps [list $x [$area xMax]]
+    }
+    if {$gaps eq $open_gaps} {
+      continue
+    }
+    foreach gap $open_gaps {
+      lappend boxes [list [lindex $gap 0] $open [lindex $gap 1] $bottom]
+    }
+    set open $bottom
+    set open_gaps $gaps
+  }
+  foreach gap $open_gaps {
+    lappend boxes [list [lindex $gap 0] $open [lindex $gap 1] [lindex $edges end]]
+  }
+  return $boxes
+}
+
+# Hold
+# Each trunk's wires are copied into special wiring of the same net, which
+# the router keeps as fixed shapes. The router deletes the ordinary wire of
+# a special net, so the wire is detached and its id kept in a property of
+# the net until release. The global route goes too, because a later
+# session's router loads the guides of every net and crashed on those of a
+# special one (signal 11 in mergeSegments).
+proc hold_clock_trunks {block trunks} {
+  set odd 0
+  foreach net $trunks {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      utl::error FLW 941 "Clock trunk [$net getName] has no wire to hold"
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          lassign [$shape getViaXY] x y
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          odb::dbSBox_create $swire $via $x $y NONE
+          continue
+        }
+        set x0 [$shape xMin]
+        set y0 [$shape yMin]
+        set x1 [$shape xMax]
+        set y1 [$shape yMax]
+        # Direction 1 is horizontal and 2 vertical. The router takes the
+        # shorter side as the width, so that side must be even.
+        if {$x1 - $x0 > $y1 - $y0} {
+          set direction 1
+          set width [expr {$y1 - $y0}]
+        } else {
+          set direction 2
+          set width [expr {$x1 - $x0}]
+        }
+        if {$width % 2} {
+          incr odd
+        }
+        odb::dbSBox_create $swire [$shape getTechLayer] $x0 $y0 $x1 $y1 STRIPE $direction
+      }
+    }
+    odb::dbIntProperty_create $net held_wire [$wire getId]
+    $wire detach
+    $net setSpecial
+    $net clearGuides
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    }
+  }
+  utl::info FLW 942 "[llength $trunks] clock trunk nets held, $odd shapes of odd width"
+}
+
+# Access points
+# Access points that the router stored while the other nets were special
+# crashed the next session's pin_access (signal 11 in setAccessPoint), so
+# they are cleared and computed afresh there.
+proc clear_access_points {block} {
+  set classes {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+    dict set classes [list [$inst getMaster] [$inst getPinAccessIdx]] 1
+  }
+  dict for {class unused} $classes {
+    lassign $class master index
+    if {$index >= 0} {
+      $master clearPinAccess $index
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach point [$bpin getAccessPoints] {
+        odb::dbAccessPoint_destroy $point
+      }
+    }
+  }
+}
+
+# Release
+proc release_clock_trunks {block} {
+  set released 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set property [odb::dbIntProperty_find $net held_wire]
+    if {$property eq "NULL"} {
+      utl::error FLW 943 "Special net [$net getName] is no held clock trunk"
+    }
+    set wire [odb::dbWire_getWire $block [$property getValue]]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $wire attach $net
+    odb::dbProperty_destroy $property
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    incr released
+  }
+  utl::info FLW 944 "$released clock trunk nets released"
+}
