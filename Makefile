@@ -36,7 +36,7 @@ views: lane lane-views top
 	cp $(LANE_VIEWS)/vrob_lane.lef $(LANE_VIEWS)/vrob_lane_*.lib $(HANDOFF)/vrob_lane/
 	cat constraints/vrob_lane/func_case.sdc constraints/vrob_lane/func.sdc > $(HANDOFF)/vrob_lane/vrob_lane_func.sdc
 	cp constraints/vrob_lane/shift.sdc $(HANDOFF)/vrob_lane/vrob_lane_shift.sdc
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(HANDOFF)/vrob/
+	cp $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef $(HANDOFF)/vrob/
 	cat constraints/vrob/func_case.sdc constraints/vrob/func.sdc > $(HANDOFF)/vrob/vrob_func.sdc
 	cp constraints/vrob/shift.sdc $(HANDOFF)/vrob/vrob_shift.sdc
 	$(MAKE) top-views TOP_VIEW_DIR=$(abspath $(HANDOFF)/vrob)
@@ -52,7 +52,7 @@ signoff: views
 	scripts/scan_shift.sh --final lane
 	signoff run signoff/vrob.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) top-checks
-	scripts/scan_shift.sh --final top
+	TOP_VARIANT=eco scripts/scan_shift.sh --final top
 	scripts/four_state.sh
 
 # ---------------------------------------------------------------------------

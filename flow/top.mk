@@ -5,17 +5,22 @@ include flow/common/cells.mk
 
 TOP_WORK      := $(abspath build/top)
 TOP_VARIANT   ?= base
-TOP_CORES     ?= 8
+TOP_CORES     ?= 6
 TOP_LANE      ?= $(abspath build/lane/views)
 TOP_FLOORPLAN := $(TOP_WORK)/floorplan/$(TOP_VARIANT)
 TOP_RESULTS   := $(TOP_WORK)/results/asap7/vrob/$(TOP_VARIANT)
+TOP_FINAL     := $(TOP_WORK)/results/asap7/vrob/eco
 
 TOP_LANE_VIEWS := $(TOP_LANE)/vrob_lane.lef $(TOP_LANE)/vrob_lane_slow.lib \
                   $(TOP_LANE)/vrob_lane_typical.lib $(TOP_LANE)/vrob_lane_fast.lib
 
+# The lane's GDS, when it comes from another variant than base (its ECO)
+TOP_LANE_GDS     ?=
+TOP_LANE_GDS_ARG  = $(if $(TOP_LANE_GDS),LANE_GDS=$(abspath $(TOP_LANE_GDS)))
+
 TOP_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/top/config.mk) \
            WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) NUM_CORES=$(TOP_CORES) \
-           TOP_FLOORPLAN_DIR=$(TOP_FLOORPLAN) LANE_VIEWS=$(TOP_LANE)
+           TOP_FLOORPLAN_DIR=$(TOP_FLOORPLAN) LANE_VIEWS=$(TOP_LANE) $(TOP_LANE_GDS_ARG)
 TOP_PR   = $(TOP_FLOW) DONT_USE_CELLS='$(ASAP7_DONT_USE)'
 
 .PHONY: top-synth top-place top
@@ -41,20 +46,21 @@ top: top-place
 	$(TOP_PR) cts
 	$(TOP_PR) route
 	$(TOP_PR) finish
+	$(MAKE) top-eco
 
 # ---------------------------------------------------------------------------
 # Own checks on the final top
 # ---------------------------------------------------------------------------
 # Flat timing reads both levels' sign-off output folders.
-TOP_SIGNOFF  ?= build/top/signoff-layout
-LANE_SIGNOFF ?= build/lane/signoff-layout
+TOP_SIGNOFF  ?= build/signoff/vrob
+LANE_SIGNOFF ?= build/signoff/vrob_lane
 
 .PHONY: top-checks top-bumps
 
-top-bumps: $(TOP_RESULTS)/6_final.odb
+top-bumps: $(TOP_FINAL)/6_final.odb
 	openroad -python -exit flow/top/bumps.py -- $< signoff/vrob_power.toml
 
-top-checks: $(TOP_RESULTS)/6_final.odb
+top-checks: $(TOP_FINAL)/6_final.odb
 	openroad -python -exit scripts/check_yield_rules.py -- $< \
 	  --clocks vclk,cfg_clk --trunk-layers M6,M7 --partitions vrob_lane --reserve-m7
 	openroad -python -exit scripts/check_cells.py -- $<
@@ -65,6 +71,32 @@ top-checks: $(TOP_RESULTS)/6_final.odb
 	  FLAT_SKEW_PS=100 FLAT_INSERTION="vclk 600 cfg_clk 710" \
 	  sta -exit scripts/flat_timing.tcl || exit 1; \
 	done
+
+# ---------------------------------------------------------------------------
+# Timing ECO on the routed top
+# ---------------------------------------------------------------------------
+# Runs on the base variant's 6_final with its extracted parasitics (sign-off's
+# parasitics/SS.spef and FF.spef serve too). Its database and GDS go to the
+# variant 'eco'.
+TOP_ECO_SPEF_SLOW ?= $(TOP_RESULTS)/6_final.spef
+TOP_ECO_SPEF_FAST ?= $(TOP_RESULTS)/6_final.spef
+
+.PHONY: top-eco
+top-eco:
+	$(TOP_PR) run RUN_SCRIPT=$(abspath flow/top/eco.tcl) RUN_LOG_NAME_STEM=6_eco \
+	  ECO_SPEF_SLOW=$(abspath $(TOP_ECO_SPEF_SLOW)) ECO_SPEF_FAST=$(abspath $(TOP_ECO_SPEF_FAST)) \
+	  ECO_RESULTS_DIR=$(TOP_WORK)/results/asap7/vrob/eco
+	$(TOP_PR) FLOW_VARIANT=eco do-6_report do-gds
+
+# ---------------------------------------------------------------------------
+# Layout picture
+# ---------------------------------------------------------------------------
+TOP_PICTURE ?= runs/top_layout.png
+
+.PHONY: top-picture
+top-picture: $(TOP_FINAL)/6_final.odb
+	LAYOUT_ODB=$< LAYOUT_PNG=$(abspath $(TOP_PICTURE)) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/top/layout_png.tcl
 
 # ---------------------------------------------------------------------------
 # Hand-off views

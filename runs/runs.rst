@@ -26,29 +26,51 @@ Run  Stage reached      WNS ps  TNS ps  Hold    Overflow  DRC    Area um2   Reco
 06   detailed route     +11.2   0       0 viol  0         1,815  5,706      ``lane_r06_full_flow.rst``
 07   GDS, sign-off      -82.4   -774    -1.1    0         0      5,722      ``lane_r07_aligned_macros.rst``
 08   ECO, sign-off      +10.3   0       +10.9   0         0      5,741      ``lane_r07_aligned_macros.rst``
+09   GDS                -79.1   -363    +8.2    0         0      5,188      ``lane_r09_gate_copies.rst``
+10   ECO, sign-off      +4.6    0       +7.5    0         2      5,198      ``lane_r09_gate_copies.rst``
 ===  =================  ======  ======  ======  ========  =====  =========  ==============================
 
 Run 06's slacks and area are from global route, and its DRC count is the
 detailed router's at its ninth pass, where it had stalled. Run 07's figures
-are sign-off's, with extracted parasitics, before the ECO stage.
+are sign-off's, with extracted parasitics, before the ECO stage. Runs 09 and
+10 have 112 entries and the 55.08 x 172.8 um outline. Run 09's figures are
+the flow's final report, and run 10's are sign-off's. Its DRC count is the
+kit deck's markers beyond a stock block, and its router left none.
 
 2. Top level
 ============
 
-Each row is one run of the top flow. Every run so far used a scratch
-abstract of the lane outline with an invented lane timing view, so all
-figures are estimates.
+Each row is one run of the top flow. Runs 1 to 5 used a scratch abstract of
+the lane outline with an invented lane timing view. Runs 6 to 8 used the
+lane's views written from its clock tree stage, run 9 its early views
+written from its placement, and runs 10 and 11 its routed views. Figures
+up to run 9 are the flow's estimates.
 
-===  =================  ======  ======  ======  ========  =====  ==============================
-Run  Stage reached      WNS ps  TNS ps  Hold    Overflow  DRC    Record
-===  =================  ======  ======  ======  ========  =====  ==============================
-01   power grid         n/a     n/a     n/a     n/a       n/a    ``top_r01_grid.rst``
-02   global place       -0.5    n/a     n/a     n/a       n/a    ``top_r02_place.rst``
-03   clock tree         n/a     n/a     -176    n/a       n/a    ``top_r03_clock.rst``
-04   clock tree         n/a     n/a     n/a     n/a       n/a    ``top_r04_balance.rst``
-05   detailed route     n/a     n/a     n/a     0         3      ``top_r05_route.rst``
-===  =================  ======  ======  ======  ========  =====  ==============================
+===  =================  ======  ======  ======  ========  =====  =========  ==================================
+Run  Stage reached      WNS ps  TNS ps  Hold    Overflow  DRC    Area um2   Record
+===  =================  ======  ======  ======  ========  =====  =========  ==================================
+01   power grid         n/a     n/a     n/a     n/a       n/a    n/a        ``top_r01_grid.rst``
+02   global place       -0.5    n/a     n/a     n/a       n/a    2,539      ``top_r02_place.rst``
+03   clock tree         n/a     n/a     -176    n/a       n/a    n/a        ``top_r03_clock.rst``
+04   clock tree         n/a     n/a     n/a     n/a       n/a    n/a        ``top_r04_balance.rst``
+05   detailed route     n/a     n/a     n/a     0         3      n/a        ``top_r05_route.rst``
+06   clock tree         -1454   n/a     -7219   n/a       n/a    n/a        ``top_r06_scan_enable.rst``
+07   clock tree         +11.4   n/a     +5.0    n/a       n/a    n/a        ``top_r07_lane_alignment.rst``
+08   global route       n/a     n/a     n/a     0         n/a    2,882      ``top_r08_trunk_guides.rst``
+09   ECO, routed        +11.6   0       +2.6    0         0      4,088      ``top_r09_early_views.rst``
+10   GDS, sign-off      -17.5   -39.5   -10.0   0         0      3,395      ``top_r10_final_views.rst``
+11   GDS, sign-off      -27.2   -213    -18.7   0         0      3,301      ``top_r11_clock_balance.rst``
+===  =================  ======  ======  ======  ========  =====  =========  ==================================
 
 Run 02's slack is with ideal clocks. Run 03's hold figure is the worst left
 after repair, before the cfg_clk insertion fix. Runs 04 and 05 record no
-slack because they ran on the invented lane timing view.
+slack because they ran on the invented lane timing view. Run 06's figures
+are the worst left by the repair after the tree, run 07's those after it.
+Run 08's detailed routing was stopped in its second pass with 10,177
+markers, so it has no DRC count. Run 09's figures are the flow's own
+extraction after its ECO stage, on a scratch copy of the lane's early views
+whose clock pin and latency were corrected, and its DRC count is the
+detailed router's. Runs 10 and 11 ran on the lane's routed views, and
+their figures are sign-off's, with extracted parasitics. Their DRC count is
+the router's, because the deck was not run. Area is that of the standard
+cells, taps included (sign-off's placed cell area for runs 10 and 11).

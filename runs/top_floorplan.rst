@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. top_floorspecification.rst  Top-level outline, regions and grids
+.. top_floorplan.rst  Top-level outline, regions and grids
 .. ===========================================================================
 
 ===========================
@@ -13,17 +13,22 @@ The top level measures 532.656 x 242.190 um (2.199:1). The figures follow
 from the lane's abstract and are computed by ``flow/top/floorplan.py`` at
 build time, so that a change of the lane outline moves the whole floorplan.
 The plan's first estimate of 444 x 202 um rested on a 46 x 163 um lane. The
-lane as built measures 55.08 x 190.08 um.
+lane as built with 112 entries measures 55.08 x 172.8 um, 17.28 um shorter
+than the 55.08 x 190.08 um lane of runs 1 to 8.
 
 The outline is the larger of two needs: the width of the lane row with the
 east column, and the height of the lane row with the north strip, at 2.2:1.
-The width binds. The following table gives the figures.
+The width binds, and it depends only on the lane's width and clock pin, so
+the die, the lane positions and the channels are those of run 5. The shorter
+lane gives its height to the north strip. The strip alone would need
+177.12 + 0.54 + 35 + 1.08 = 213.74 um of height, which at 2.2:1 is 470.2 um
+of width. The following table gives the figures (top run 9).
 
 ===================================  ==========  =============================
 Figure                               Value       Rule
 ===================================  ==========  =============================
 Lane                                 55.08 x     lane abstract
-                                     190.08 um
+                                     172.8 um
 Lane position                        0.432 um    grid of the site, M3 and M5
                                      steps       tracks
 Channel between lanes                4.536 to    at least 4 um, clock pin
@@ -35,7 +40,7 @@ Port buffer strip                    2.70 um     ten rows under the lane row
 Row halo at the lanes                3.834 x     rows cut beside and above
                                      0.54 um     the lanes, half the widest
                                                  channel, so channels get none
-North strip                          46.17 um    at least 35 um (bus tracks)
+North strip                          63.45 um    at least 35 um (bus tracks)
 Die                                  532.656 x   2.2:1
                                      242.190 um
 ===================================  ==========  =============================
@@ -48,8 +53,9 @@ all R0. The lane's clock pin is an M6 bar at the middle of its north edge,
 which the top reaches only from an M7 track above it, so each lane is
 stepped east from 4 um past its neighbour until that pin lies 0.25 um clear
 of every reserved M7 band and M7 strap. The lanes stand at x = 2.592,
-63.072, 122.688, 182.736, 243.216, 305.424, 365.904 and 428.544 um. Their south pins face the block's south pins across the port buffer
-strip. Every block port needs a buffer of its own, so the strip holds the
+63.072, 122.688, 182.736, 243.216, 305.424, 365.904 and 428.544 um, with
+channels of 5.400, 4.536, 4.968, 5.400, 7.128, 5.400 and 7.560 um. Their
+south pins face the block's south pins across the port buffer strip. Every block port needs a buffer of its own, so the strip holds the
 2,724 buffers of the writeback, trim and scan ports, each below the pins that
 it joins. The channels carry hard placement blockages and get no rows.
 
@@ -57,7 +63,11 @@ The north strip above the lane row holds the spine segments, the
 configuration slave and the reset synchronisers, and takes both clocks from
 the middle of the north edge. The east column, beside lane 7, holds the
 dispatch input, commit and restart units and the retire outputs, next to
-their pins at the east end of the south edge.
+their pins at the east end of the south edge. These three units are fenced
+to the column during placement (``flow/top/fences.tcl``): an exclusive
+region of 44.12 x 236.79 um from the top of the port buffer strip to the
+core's north edge, whose members are the cells of the three units' kept
+modules.
 
 3. Pins
 =======

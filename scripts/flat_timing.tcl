@@ -114,4 +114,56 @@ dict for {clock limit} $insertion_limits {
   puts [format "CHECK %s flat_insertion/%s/%s: %.1f ps, earliest %.1f ps (at most %s)" \
     [expr {$ok ? "PASS" : "FAIL"}] $corner $clock $latest $earliest $limit]
 }
+
+# ---------------------------------------------------------------------------
+# Port register arrivals
+# ---------------------------------------------------------------------------
+# The port budgets count from the mean arrival at the top's own registers,
+# so the neighbouring registers in the SoC are held to that figure and to
+# the spread of the registers that the ports meet, wherever those stand.
+set lane_prefixes {}
+foreach lane $lanes { lappend lane_prefixes "[get_full_name $lane]/" }
+proc in_lane {name prefixes} {
+  foreach prefix $prefixes {
+    if {[string first $prefix $name] == 0} { return 1 }
+  }
+  return 0
+}
+
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![string match scan_* [get_full_name $port]] && [get_full_name $port] ni {vrst_n cfg_rst_n}} {
+    lappend data_inputs $port
+  }
+}
+set data_outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_* [get_full_name $port]]} { lappend data_outputs $port }
+}
+set port_registers {}
+foreach pin [get_fanout -from $data_inputs -endpoints_only -flat] {
+  dict set port_registers [get_full_name [$pin instance]] 1
+}
+foreach pin [get_fanin -to $data_outputs -startpoints_only -flat] {
+  if {[$pin instance] ne "NULL"} { dict set port_registers [get_full_name [$pin instance]] 1 }
+}
+
+dict for {clock pins} $arrivals {
+  set top {}
+  set ports {}
+  dict for {pin corners} $pins {
+    set name [get_full_name [$pin instance]]
+    set time [expr {[lindex [dict values $corners] 0] * 1e12}]
+    if {![in_lane $name $lane_prefixes]} { lappend top $time }
+    if {[dict exists $port_registers $name]} { lappend ports $time }
+  }
+  if {![llength $top] || ![llength $ports]} {
+    puts "CHECK FAIL flat_ports/$corner/$clock: no top or port register found"
+    set failed 1
+    continue
+  }
+  set mean [expr {[tcl::mathop::+ {*}$top] / [llength $top]}]
+  puts [format "FIGURE port_reference/%s/%s: mean %.1f ps over %d top registers, port registers %.1f to %.1f ps (%d)" \
+    $corner $clock $mean [llength $top] [tcl::mathfunc::min {*}$ports] [tcl::mathfunc::max {*}$ports] [llength $ports]]
+}
 exit $failed

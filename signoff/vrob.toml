@@ -6,10 +6,15 @@ design = "designs/vrob.json"
 related_clocks = [["vclk", "cfg_clk"]]
 patience = 3
 
+# Flow variants of the routed databases: base, or eco after a timing ECO
+[vars]
+top_variant  = "eco"
+lane_variant = "eco"
+
 [files]
 synth = "build/top/results/asap7/vrob/base/1_2_yosys.v"
-odb   = "build/top/results/asap7/vrob/base/6_final.odb"
-gds   = "build/top/results/asap7/vrob/base/6_final.gds"
+odb   = "build/top/results/asap7/vrob/$top_variant/6_final.odb"
+gds   = "build/top/results/asap7/vrob/$top_variant/6_final.gds"
 
 # Status memories
 [[macro]]
@@ -20,7 +25,7 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "vrob_lane"
 lef  = "build/lane/views/vrob_lane.lef"
-gds  = "build/lane/results/asap7/vrob_lane/base/6_final.gds"
+gds  = "build/lane/results/asap7/vrob_lane/$lane_variant/6_final.gds"
 lib  = { slow = "build/lane/views/vrob_lane_slow.lib", typical = "build/lane/views/vrob_lane_typical.lib", fast = "build/lane/views/vrob_lane_fast.lib" }
 
 # Modes
@@ -39,6 +44,23 @@ ports  = ["scan_in[32]", "scan_in[33]", "scan_in[34]", "scan_in[35]",
           "scan_out[32]", "scan_out[33]", "scan_out[34]", "scan_out[35]"]
 stage  = "layout"
 reason = "the top's flops become scan flops after synthesis and are stitched into chains 32 to 35 after placement"
+
+# AXI4-Lite bits that the configuration slave does not use
+[[allow]]
+what   = "unread_input"
+names  = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]",
+          "axil_wstrb[1]", "axil_wstrb[2]", "axil_wstrb[3]",
+          "axil_wdata[3]", "axil_wdata[4]", "axil_wdata[5]", "axil_wdata[6]", "axil_wdata[7]", "axil_wdata[8]",
+          "axil_wdata[9]", "axil_wdata[10]", "axil_wdata[11]", "axil_wdata[12]", "axil_wdata[13]", "axil_wdata[14]",
+          "axil_wdata[15]", "axil_wdata[16]", "axil_wdata[17]", "axil_wdata[18]", "axil_wdata[19]", "axil_wdata[20]",
+          "axil_wdata[21]", "axil_wdata[22]", "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]",
+          "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]"]
+reason = "registers are word aligned and their writable fields are at most 3 bits wide, so the slave decodes address bits 11:2 and takes write data bits 2:0 under strobe 0"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "the slave answers OKAY (00) or SLVERR (10) and never EXOKAY or DECERR, so bit 0 of each response is 0"
 
 # Resets
 [[crossing]]

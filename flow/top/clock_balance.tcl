@@ -38,7 +38,9 @@ foreach kind {min max} {
 set lane_latency [expr {[lindex $paths 1] * $unit}]
 utl::info FLW 928 [format "lane latency %.1f ps (clock tree paths %s)" [expr {$lane_latency * 1e12}] $paths]
 
-# {net_id {net seconds...}} of every leaf net of both trees
+# {key {net lane_pin seconds...}} of every leaf net of both trees. Each
+# lane is a group of its own, because one leaf net of the macro tree can
+# feed several lanes, which a buffer on the whole net would all delay.
 proc leaf_arrivals {lane_latency} {
   set groups {}
   sta::worst_slack_cmd max
@@ -52,19 +54,26 @@ proc leaf_arrivals {lane_latency} {
     if {[string match ICG* [$master getName]]} continue
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
-    set extra [expr {[$master isBlock] ? $lane_latency : 0.0}]
+    if {[$master isBlock]} {
+      set key "lane [get_full_name $pin]"
+      set lane_pin $pin
+      set extra $lane_latency
+    } else {
+      set key [$net getId]
+      set lane_pin ""
+      set extra 0.0
+    }
     set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
     dict for {clock corners} $found {
       if {![dict exists $corners slow]} continue
-      set key [$net getId]
-      if {![dict exists $groups $key]} { dict set groups $key [list $net] }
+      if {![dict exists $groups $key]} { dict set groups $key [list $net $lane_pin] }
       dict set groups $key [concat [dict get $groups $key] [expr {[dict get $corners slow] + $extra}]]
     }
   }
   set means {}
   dict for {key entry} $groups {
-    set times [lrange $entry 1 end]
-    lappend means [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [lindex $entry 0]]
+    set times [lrange $entry 2 end]
+    lappend means [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] {*}[lrange $entry 0 1]]
   }
   return [lsort -real -index 0 $means]
 }
@@ -83,14 +92,28 @@ for {set round 0} {$round < 12} {incr round} {
 
   set count 0
   foreach entry $arrivals {
-    lassign $entry time net
+    lassign $entry time net lane_pin
     if {$time >= $latest - $step} break
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
-    lassign [[$driver getInst] getLocation] x y
-    insert_buffer -buffer_cell $delay_cell -net [$net getName] \
-      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-      -buffer_name clock_balance -net_name clock_balance
+
+    # The buffer and its net take different names: insert_buffer numbers
+    # both alike, and a net and a cell of one name stop Yosys reading the
+    # final netlist.
+    if {$lane_pin eq ""} {
+      lassign [[$driver getInst] getLocation] x y
+      insert_buffer -buffer_cell $delay_cell -net [$net getName] \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+        -buffer_name clock_balance_buffer -net_name clock_balance_net
+    } else {
+      # A lane's buffer stands next to its clock pin and drives that pin
+      # alone. At the macro tree's driver it added 105 ps through the long
+      # wire against the 30 ps step.
+      lassign [[sta::sta_to_db_pin $lane_pin] getAvgXY] found x y
+      insert_buffer -buffer_cell $delay_cell -load_pins [list $lane_pin] \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+        -buffer_name clock_balance_buffer -net_name clock_balance_net
+    }
     foreach candidate [list [[[$driver getInst] findITerm Y] getNet] $net] {
       foreach iterm [$candidate getITerms] {
         if {[string match clock_balance* [[$iterm getInst] getName]]} {

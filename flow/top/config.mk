@@ -14,7 +14,7 @@ export COMMON_DIR
 # Lane views
 # ---------------------------------------------------------------------------
 LANE_VIEWS ?= $(REPO_DIR)/build/lane/views
-LANE_GDS   ?= $(REPO_DIR)/build/lane/results/asap7/vrob_lane/base/6_final.gds
+LANE_GDS   ?= $(REPO_DIR)/build/lane/results/asap7/vrob_lane/eco/6_final.gds
 
 export ADDITIONAL_LEFS        += $(LANE_VIEWS)/vrob_lane.lef
 export ADDITIONAL_LIBS        += $(LANE_VIEWS)/vrob_lane_slow.lib
@@ -32,6 +32,19 @@ TOP_SOURCES := $(shell python3 -c 'import json; print(" ".join(f for f in json.l
 export VERILOG_FILES = $(addprefix $(REPO_DIR)/,$(TOP_SOURCES))
 export SDC_FILE      = $(REPO_DIR)/constraints/vrob/func.sdc
 export FUNC_SDC      = $(REPO_DIR)/constraints/vrob/func_flow.sdc
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+# The eight spine segments register the same broadcast inputs, and flat
+# synthesis would merge them into one set of flops, so each segment keeps
+# its module (under the name that the elaboration gives it). The commit,
+# dispatch input and restart units keep theirs too, so that their cells
+# carry the unit's name for the east column fence.
+SPINE_SEGMENTS := $(foreach lane,0 1 2 3 4 5 6 7,vrob_spine_segment$$vrob.g_lane[$(lane)].u_segment)
+EAST_UNITS     := vrob_commit$$vrob.u_commit vrob_dispatch_input$$vrob.u_dispatch_input \
+                  vrob_restart$$vrob.u_restart
+export SYNTH_KEEP_MODULES = $(SPINE_SEGMENTS) $(EAST_UNITS)
 
 # ---------------------------------------------------------------------------
 # Floorplan
@@ -57,6 +70,10 @@ export POST_FLOORPLAN_TCL = $(TOP_DIR)/scan_swap.tcl
 # ---------------------------------------------------------------------------
 export PLACE_DENSITY = 0.45
 
+# The commit, dispatch input and restart units are fenced to the east column
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/fences.tcl
+export PRE_DETAIL_PLACE_TCL         = $(TOP_DIR)/pre_detail_place.tcl
+
 # The lanes block M1 to M6 over two thirds of the core, so the placer's
 # congestion estimate counts most tiles as full and its routability loop only
 # spreads the spine. The strips are checked at global route instead.
@@ -70,6 +87,7 @@ export SKIP_REPORT_METRICS = 1
 # ---------------------------------------------------------------------------
 export TOP_DIR
 export REPO_DIR
+export PRE_CTS_TCL  = $(TOP_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 
 # Hold at the lanes' writeback pins follows the lanes' own clock skew, and a
@@ -83,3 +101,9 @@ export MAX_ROUTING_LAYER    = M7
 export CLOCK_TRUNK_LAYERS   = M6-M7
 export PRE_DETAIL_ROUTE_TCL = $(TOP_DIR)/trunk_guides.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_rc.tcl
+
+# The stock repair of this stage legalises with no hook in between, so a
+# repair buffer that lands over a lane finds no row. The same repair runs in
+# the stage's last hook instead, with the lane overlap cleared first.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(TOP_DIR)/post_global_route.tcl

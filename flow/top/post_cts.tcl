@@ -10,6 +10,34 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
 # ---------------------------------------------------------------------------
+# Tree builder's delay buffers removed
+# ---------------------------------------------------------------------------
+# The tree builder delays the register tree to meet the lanes' clock pins
+# plus their latency from the view, with BUFx12 at the root of the register
+# tree (75 ps on every register at the slow corner), which took the top's
+# insertion past 600 ps. Those buffers are taken out, and the balance below
+# lifts the lanes and the early register groups to the latest group instead.
+set delay_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_* [$inst getName]]} { lappend delay_buffers $inst }
+}
+set removed 0
+foreach inst $delay_buffers {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr removed
+}
+utl::info FLW 919 "$removed delay buffers of the tree builder removed"
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
 # cfg_clk insertion
 # ---------------------------------------------------------------------------
 # cfg_clk reaches a few dozen registers, so its tree is far shallower than
@@ -68,9 +96,11 @@ source $::env(TOP_DIR)/clock_balance.tcl
 # is read again now.
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
+source $::env(TOP_DIR)/pre_detail_place.tcl
 detailed_placement
 estimate_parasitics -placement
 repair_timing_helper -max_buffer_percent 40
+source $::env(TOP_DIR)/pre_detail_place.tcl
 detailed_placement
 check_placement -verbose
 global_connect
