@@ -60,6 +60,29 @@ budget on one side or the other. If the SoC clocked those registers at the
 block's pin time instead, the block's inputs would lose the insertion delay
 from their hold margin and its outputs from their setup budget.
 
+The latencies measured on top run 11 (routed, flow extraction) are given
+below. The mean is the reference of every port budget. The range is that
+of the block's port registers, and it is held within the specification's
+skew limit of 100 ps.
+
+.. table:: Register clock latency at the block's ports, top run 11
+
+   ===========  ======  ==========  =================
+   Clock        Corner  Mean (ps)   Port registers
+                                    (ps)
+   ===========  ======  ==========  =================
+   ``vclk``     SS      610.5       549.5 to 634.8
+   ``vclk``     TT      457.0       402.9 to 474.1
+   ``vclk``     FF      368.8       320.7 to 399.2
+   ``cfg_clk``  SS      608.4       593.0 to 614.5
+   ``cfg_clk``  TT      449.9       438.3 to 454.4
+   ``cfg_clk``  FF      355.2       346.0 to 359.1
+   ===========  ======  ==========  =================
+
+These figures move with every rebuild of the clock tree, and the Liberty
+views in the hand-off carry the block's own arcs, so an integration takes
+the latency from the delivered views rather than from this table.
+
 ``vrst_n`` and ``cfg_rst_n`` may be asserted asynchronously. Each is released
 through its own synchroniser and reaches its synchroniser within 1.25 ns.
 Either can be asserted alone. The interface specification states what each

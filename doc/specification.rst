@@ -661,22 +661,25 @@ column, and the height of the lane row and the north strip. The width binds.
    ===================================  ===========  =================================
    Figure                               Value        Rule
    ===================================  ===========  =================================
-   Lane pitch                           59.184 um    lane + 4 um, up to the 0.432 um
-                                                     grid of sites, M3 and M5
-   Channel between lanes                4.104 um     at most 10 um, plain
-   Lane row end                         470.664 um   1.296 + 7 x 59.184 + 55.08
-   Width for the east column            517.904 um   row end + 2.16 halo + 44 + 1.08
-   Die width                            517.968 um   up to the 0.432 um grid
-   Die height                           235.440 um   width / 2.2, on the row grid
-   Lane row, bottom and top             4.32 and     core margin, 2.70 um port buffer
-                                        194.40 um    strip and 0.54 um halo below
-   North strip                          39.42 um     at least 35 um
-   East column                          44.06 um     at least 44 um
+   Lane                                 55.08 x      lane abstract
+                                        172.8 um
+   Lane position                        0.432 um     grid of the site, M3 and M5
+                                        steps        tracks
+   Channel between lanes                4.536 to     at least 4 um, clock pin clear
+                                        7.560 um     on M7, at most 10 um
+   Lane row, lanes 0 to 7               481.0 um     8 lanes, 7 channels
+   East column                          44.12 um     at least 44 um
+   Core margin                          1.08 um      four rows
+   Port buffer strip                    2.70 um      ten rows under the lane row
+   North strip                          63.45 um     at least 35 um
+   Die                                  532.656 x    2.2:1, the width binds
+                                        242.190 um
    ===================================  ===========  =================================
 
-The height needed by the strip is 194.40 + 0.54 + 35 + 1.08 = 231.0 um,
-which at 2.2:1 needs only 508 um of width, so the strip gains 4.4 um over
-its minimum. The eight lanes stand in one row on the south edge, lane 0 at
+With 112 entries the lane is 17.28 um shorter than at 128, while the width
+of the lane row and the east column, and so the die, is unchanged. The north
+strip therefore gains that height and is 63.45 um against its minimum of
+35 um. The eight lanes stand in one row on the south edge, lane 0 at
 the west end, all R0. The port buffer strip under them holds a buffer for
 every writeback, trim and scan port below the pins that it joins. The
 channels carry hard placement blockages and no rows. The north strip holds
@@ -689,8 +692,8 @@ broadcast (108 dispatch, 7 head tag, 9 vstart, 3 count, 1 flush, 1 trim
 request, 10 R and 1 reset wires) and eastward the 256 chain wires, the
 window chain and the 56 head report wires, about 580 wires. M4 and M6 give
 about 25 usable horizontal tracks per um of strip after the supply straps
-and the router's derating, about 990 tracks in 39.42 um, so the buses take
-about 59% of them.
+and the router's derating, so the 63.45 um strip holds them with room to
+spare.
 
 7.3 Pins and layers
 -------------------
@@ -761,9 +764,8 @@ The supply grid of both levels is as follows.
    ======  ======  =========  =========  ==========================================
 
 Each rail's bumps stand on a 50 um grid with 16 um pads, VDD at
-(25 + 50i, 25 + 50j) um and VSS offset by 25 um in both directions. Over
-517.968 x 235.440 um this gives 50 VDD pads (10 by 5) and 40 VSS pads
-(10 by 4). ``flow/top/bumps.py`` writes the feed points on the M9 straps
+(25 + 50i, 25 + 50j) um and VSS offset by 25 um in both directions. The
+feed points come from the final die of 532.656 x 242.190 um. ``flow/top/bumps.py`` writes the feed points on the M9 straps
 under each pad into ``signoff/vrob_power.toml`` from the final database
 (``make top-bumps``).
 
@@ -900,6 +902,6 @@ The design as built differs from the first architecture in these points.
    Head broadcast                  registered in the commit unit before the    keeps the head select and vstart read
                                    spine                                       off the spine's path, at one cycle of
                                                                                the head-move margin
-   Lane and block size             55.08 x 190.08 um lane, 517.968 x           the lane synthesised to 29,278 cells, not
-                                   235.440 um block                            24,000
+   Lane and block size             55.08 x 172.8 um lane, 532.656 x            112 entries, chosen by trial synthesis,
+                                   242.190 um block                            give 26,352 cells a lane
    ==============================  ==========================================  ==========================================

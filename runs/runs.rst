@@ -74,3 +74,11 @@ detailed router's. Runs 10 and 11 ran on the lane's routed views, and
 their figures are sign-off's, with extracted parasitics. Their DRC count is
 the router's, because the deck was not run. Area is that of the standard
 cells, taps included (sign-off's placed cell area for runs 10 and 11).
+
+3. RTL freeze
+=============
+
+RTL freeze is declared at commit ``338d9d0``, the last commit that changed
+``rtl/``, after lane runs 09 and 10 and top runs 10 and 11 were built on it.
+A later RTL change needs a reason from a report, a review finding or a
+failing test, and is listed here with that reason.
