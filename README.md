@@ -41,6 +41,10 @@ Closed at this commit:
   marker, and every sign-off check passes but DRC (two M6.W.3 markers on the
   `vclk` pin), with its figures in `runs/signoff.csv`. Setup +4.6 ps at SS, hold +7.5 ps at FF,
   clock pin slew 30.8 ps, skew 59.9 ps, power 9.12 mW, IR drop 0.25%.
+- The scan shift simulation passes through all 36 chains on top run 11's
+  final netlist with the lane's final netlist in each lane
+  (`scripts/scan_shift.sh --final top`), and through the lane's four chains
+  on its own final netlist.
 - Constraints are kept by level and mode in `constraints/`. Sign-off's
   functional mode holds `scan_en` at 0 by case analysis at both levels, so
   no sign-off timing rests on the flow's `scan_en` multicycle path.
