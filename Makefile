@@ -29,7 +29,11 @@ all: views
 # ---------------------------------------------------------------------------
 HANDOFF := $(BUILD)/handoff
 
-views: lane lane-views top
+.PHONY: handoff
+
+views: lane lane-views top handoff
+
+handoff:
 	mkdir -p $(HANDOFF)/vrob_lane $(HANDOFF)/vrob
 	cp $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.v $(HANDOFF)/vrob_lane/
 	cp $(LANE_RESULTS)/6_final.spef $(HANDOFF)/vrob_lane/
@@ -44,16 +48,27 @@ views: lane lane-views top
 # ---------------------------------------------------------------------------
 # Sign-off of every level, from a clean checkout
 # ---------------------------------------------------------------------------
-signoff: views
-	signoff run signoff/vrob_lane.toml -j $(SIGNOFF_JOBS)
+# scripts/signoff_all.sh builds both levels, runs 'signoff' at each with
+# --record (SIGNOFF_RECORD= leaves runs/signoff.csv alone) and the project's
+# own checks, and writes each step's log and time and the run's wall time to
+# build/signoff_all.
+export SIGNOFF_JOBS
+SIGNOFF_RECORD ?= --record
+export SIGNOFF_RECORD
+
+.PHONY: lane-rules lane-cells
+
+signoff:
+	scripts/signoff_all.sh
+
+# Own checks on the final lane: trunk layers and padding; cell shares and
+# utilisation
+lane-rules:
 	openroad -python -exit scripts/check_yield_rules.py -- $(LANE_RESULTS)/6_final.odb \
 	  --clocks vclk --trunk-layers M5,M6
+
+lane-cells:
 	openroad -python -exit scripts/check_cells.py -- $(LANE_RESULTS)/6_final.odb
-	scripts/scan_shift.sh --final lane
-	signoff run signoff/vrob.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) top-checks
-	TOP_VARIANT=eco scripts/scan_shift.sh --final top
-	scripts/four_state.sh
 
 # ---------------------------------------------------------------------------
 # Function checks run on every landing

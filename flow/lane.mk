@@ -5,8 +5,10 @@ include flow/common/cells.mk
 
 LANE_WORK    := $(abspath build/lane)
 LANE_VIEWS   := $(LANE_WORK)/views
+# Flow threads, pinned: a run repeats exactly only at the same count
+LANE_CORES   ?= 8
 LANE_FLOW     = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/lane/config.mk) \
-                WORK_HOME=$(LANE_WORK) NUM_CORES=6
+                WORK_HOME=$(LANE_WORK) NUM_CORES=$(LANE_CORES)
 LANE_PR       = $(LANE_FLOW) DONT_USE_CELLS='$(ASAP7_DONT_USE)'
 
 # The routed lane is the database after its ECO stage (variant 'eco'). The
@@ -69,3 +71,12 @@ $(LANE_RESULTS)/6_final.odb: $(LANE_BASE_RESULTS)/6_final.odb flow/lane/eco.tcl 
 	$(LANE_PR) run RUN_SCRIPT=$(abspath flow/lane/eco_route.tcl) RUN_LOG_NAME_STEM=6_eco_route \
 	  ECO_RESULTS_DIR=$(LANE_RESULTS)
 	$(LANE_PR) FLOW_VARIANT=eco do-6_report do-gds
+
+# ---------------------------------------------------------------------------
+# Layout picture
+# ---------------------------------------------------------------------------
+LANE_PICTURE ?= runs/lane_layout.png
+
+.PHONY: lane-picture
+lane-picture: $(LANE_RESULTS)/6_final.gds
+	$(PYTHON_EXE) flow/common/layout_png.py $< $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(LANE_PICTURE) 400

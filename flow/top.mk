@@ -5,7 +5,8 @@ include flow/common/cells.mk
 
 TOP_WORK      := $(abspath build/top)
 TOP_VARIANT   ?= base
-TOP_CORES     ?= 6
+# Flow threads, pinned: a run repeats exactly only at the same count
+TOP_CORES     ?= 8
 TOP_LANE      ?= $(abspath build/lane/views)
 TOP_FLOORPLAN := $(TOP_WORK)/floorplan/$(TOP_VARIANT)
 TOP_RESULTS   := $(TOP_WORK)/results/asap7/vrob/$(TOP_VARIANT)
@@ -55,22 +56,33 @@ top: top-place
 TOP_SIGNOFF  ?= build/signoff/vrob
 LANE_SIGNOFF ?= build/signoff/vrob_lane
 
-.PHONY: top-checks top-bumps
+.PHONY: top-checks top-rules top-cells top-flat top-bumps
 
 top-bumps: $(TOP_FINAL)/6_final.odb
 	openroad -python -exit flow/top/bumps.py -- $< signoff/vrob_power.toml
 
-top-checks: $(TOP_FINAL)/6_final.odb
+top-checks: top-rules top-cells top-flat
+
+# Clock trunk layers, reserved M7 tracks and padding
+top-rules: $(TOP_FINAL)/6_final.odb
 	openroad -python -exit scripts/check_yield_rules.py -- $< \
 	  --clocks vclk,cfg_clk --trunk-layers M6,M7 --partitions vrob_lane --reserve-m7
+
+# SLVT share
+top-cells: $(TOP_FINAL)/6_final.odb
 	openroad -python -exit scripts/check_cells.py -- $<
+
+# Flat timing, skew and insertion over both levels, every corner
+top-flat:
+	status=0; \
 	for corner in SS TT FF; do \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLAT_CORNER=$$corner \
 	  FLAT_TOP=$(TOP_SIGNOFF) FLAT_LANE=$(LANE_SIGNOFF) \
 	  FLAT_SDC="constraints/vrob/func_case.sdc constraints/vrob/func.sdc" \
 	  FLAT_SKEW_PS=100 FLAT_INSERTION="vclk 600 cfg_clk 710" \
-	  sta -exit scripts/flat_timing.tcl || exit 1; \
-	done
+	  sta -exit scripts/flat_timing.tcl || status=1; \
+	done; \
+	exit $$status
 
 # ---------------------------------------------------------------------------
 # Timing ECO on the routed top

@@ -104,7 +104,7 @@ spread [lrange $north_pins $half end] {M3 M5} [expr {$middle + $units}] $span_ma
 # place_pin would push a pin on a horizontal layer to the east or west edge,
 # so this one is placed without -force_to_die_boundary, its M6 shape just
 # inside the north edge.
-set clock_height 0.064
+set clock_height 0.096
 place_pin -pin_name [lindex $clock_pins 0] -layer M6 \
   -location [list [expr {double($middle) / $units}] [expr {$north_y - $clock_height / 2}]] \
   -pin_size [list 0.4 $clock_height]

@@ -94,6 +94,11 @@ export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 # margin of 15 ps there took the repair past its buffer limit
 export HOLD_SLACK_MARGIN = 5
 
+# Slew and load repair keep a margin, as in the lane: routed and extracted
+# nets came out over the limits that the global route's estimate had met
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
+
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------

@@ -28,8 +28,13 @@ foreach inst [$block getInsts] {
 source $::env(FASTROUTE_TCL)
 remove_fillers
 global_route -start_incremental
+# The flow's cell exclusions hold here too, and the repairs keep the same
+# slew and load margins as the flow's stages: without them the ECO of top
+# run 11 left 7 pins over the slew limit at SS once routed and extracted.
+set_dont_use $::env(DONT_USE_CELLS)
 repair_design_helper
 repair_timing_helper -max_buffer_percent 10
+repair_design_helper
 
 # Legalise the new and resized cells alone
 # Unchanged cells are locked around the legaliser, so that it moves only

@@ -43,7 +43,12 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # ---------------------------------------------------------------------------
 # Lanes: their M6 supply pins under the M7 straps
 # ---------------------------------------------------------------------------
+# North and south, the core grid is cut only half a row from the lanes: the
+# strips' outer rails lie on the row halo's edge, and a cut to the full halo
+# left the first row above the lanes with its VSS rail fed from the east
+# column alone (top run 11, VSS drop 259.8%).
+set pdn_halo_y [expr {$::floorplan(row_halo_y) / 2}]
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells vrob_lane \
-  -halo "$::floorplan(row_halo_x) $::floorplan(row_halo_y) $::floorplan(row_halo_x) $::floorplan(row_halo_y)"
+  -halo "$::floorplan(row_halo_x) $pdn_halo_y $::floorplan(row_halo_x) $pdn_halo_y"
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.078 0.078}
 

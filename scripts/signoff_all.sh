@@ -1,0 +1,101 @@
+#!/usr/bin/env bash
+# ===========================================================================
+# signoff_all.sh  Both levels from committed files to GDS, then sign-off
+# ===========================================================================
+# Called by 'make signoff'. Builds the lane and its views, then the top. The
+# lane's sign-off and own checks run while the top is built; the top's
+# sign-off, the flat checks, scan shift and the four-state simulation follow.
+# Every step runs even when an earlier check fails; a step that cannot run
+# fails. Each step's log, return code and time go to build/signoff_all, with
+# the wall time of the whole run in summary.txt. The exit status is 1 when a
+# step failed. 'signoff run' exits 0 on OPEN, so a design with pending items
+# does not fail here; its verdict line is copied into the summary.
+set -uo pipefail
+
+root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
+cd "$root"
+out=build/signoff_all
+rm -rf "$out"
+mkdir -p "$out"
+steps=$out/steps.txt
+: > "$steps"
+start=$(date +%s)
+echo "start $(date -u '+%Y-%m-%d %H:%M:%S UTC') commit $(git rev-parse --short HEAD 2>/dev/null || echo none)" > "$out/summary.txt"
+
+jobs=${SIGNOFF_JOBS:-6}
+record=${SIGNOFF_RECORD---record}
+
+# One step: its log, return code and seconds
+step() {
+  local name=$1
+  shift
+  local t0 rc
+  t0=$(date +%s)
+  echo "signoff_all: $name started $(date -u '+%H:%M:%S')"
+  "$@" > "$out/$name.log" 2>&1
+  rc=$?
+  printf '%-14s rc=%d %6d s\n' "$name" "$rc" "$(( $(date +%s) - t0 ))" >> "$steps"
+  echo "signoff_all: $name ended, rc=$rc"
+  return $rc
+}
+
+finish() {
+  local end
+  end=$(date +%s)
+  {
+    echo "end   $(date -u '+%Y-%m-%d %H:%M:%S UTC')"
+    echo "wall time $(( end - start )) s ($(( (end - start) / 60 )) min)"
+    echo
+    cat "$steps"
+    echo
+    for name in lane-signoff top-signoff; do
+      if [[ -f $out/$name.log ]]; then
+        echo "$name: $(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$out/$name.log" | tail -1 || true)"
+      fi
+    done
+  } >> "$out/summary.txt"
+  cat "$out/summary.txt"
+  if awk '$2 != "rc=0" { bad = 1 } END { exit bad ? 0 : 1 }' "$steps"; then
+    echo "signoff_all: at least one step failed"
+    exit 1
+  fi
+  exit 0
+}
+
+# ---------------------------------------------------------------------------
+# Lane, its views, and its checks beside the top's build
+# ---------------------------------------------------------------------------
+if ! step lane make lane lane-views; then
+  finish
+fi
+
+(
+  step lane-signoff signoff run signoff/vrob_lane.toml -j "$jobs" $record
+  step lane-rules   make lane-rules
+  step lane-cells   make lane-cells
+  step lane-scan    scripts/scan_shift.sh --final lane
+  step lane-picture make lane-picture
+) &
+lane_checks=$!
+
+# ---------------------------------------------------------------------------
+# Top and the hand-off views
+# ---------------------------------------------------------------------------
+step top make top handoff
+top_rc=$?
+wait $lane_checks
+if [[ $top_rc -ne 0 ]]; then
+  finish
+fi
+
+# ---------------------------------------------------------------------------
+# Top's sign-off and own checks
+# ---------------------------------------------------------------------------
+step top-signoff signoff run signoff/vrob.toml -j "$jobs" $record
+step top-rules   make top-rules
+step top-cells   make top-cells
+step top-flat    make top-flat
+step top-picture make top-picture
+step top-scan    env TOP_VARIANT=eco scripts/scan_shift.sh --final top
+step four-state  scripts/four_state.sh
+finish

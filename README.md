@@ -122,7 +122,7 @@ KLayout and Python 3. `make model` also needs Debian's `rumur`.
 | `make lane`, `make lane-views` | the lane partition to GDS, then its abstract and timing views |
 | `make top` | the top level to GDS on the lane's views |
 | `make views` | the hand-off views of both levels in `build/handoff/` |
-| `make signoff` | every level from a clean checkout, then `signoff run` at both levels and the project's own checks |
+| `make signoff` | `scripts/signoff_all.sh`: both levels from committed files to GDS, `signoff run --record` at both levels (the lane's beside the top's build), the project's own checks, scan shift, the four-state run and the layout pictures; each step's log and time and the wall time go to `build/signoff_all/` |
 | `make model` | the Murphi models of the message protocol and the pipeline |
 
 `build/` holds every result and is not committed.
