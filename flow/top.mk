@@ -93,11 +93,13 @@ top-flat:
 TOP_ECO_SPEF_SLOW ?= $(TOP_RESULTS)/6_final.spef
 TOP_ECO_SPEF_FAST ?= $(TOP_RESULTS)/6_final.spef
 
-.PHONY: top-eco
-top-eco:
-	$(TOP_PR) run RUN_SCRIPT=$(abspath flow/top/eco.tcl) RUN_LOG_NAME_STEM=6_eco \
+TOP_ECO = $(TOP_PR) run RUN_SCRIPT=$(abspath flow/top/eco.tcl) RUN_LOG_NAME_STEM=6_eco \
 	  ECO_SPEF_SLOW=$(abspath $(TOP_ECO_SPEF_SLOW)) ECO_SPEF_FAST=$(abspath $(TOP_ECO_SPEF_FAST)) \
 	  ECO_RESULTS_DIR=$(TOP_WORK)/results/asap7/vrob/eco
+
+.PHONY: top-eco
+top-eco:
+	$(TOP_ECO) ECO_REROUTE=touched || $(TOP_ECO) ECO_REROUTE=all
 	$(TOP_PR) FLOW_VARIANT=eco do-6_report do-gds
 
 # ---------------------------------------------------------------------------

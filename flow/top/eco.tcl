@@ -6,6 +6,7 @@
 # The result is written as 6_1_fill of the variant in ECO_RESULTS_DIR, from
 # which the flow's final report and GDS steps run unchanged.
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [file normalize [info script]]] .. common clock_trunk_route.tcl]
 load_design 6_final.odb 6_final.sdc
 
 set ::clock_tree_built 1
@@ -60,7 +61,11 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets of new, resized or moved instances
+# Nets to reroute
+# ECO_REROUTE=touched takes the nets of new, resized or moved instances. A
+# detailed route that stops on a pin without an access point (DRT-1231, a
+# trial on run 11) is run again by make with ECO_REROUTE=all, which clears
+# the stored access points and keeps only the global routes.
 set touched {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -70,12 +75,20 @@ foreach inst $changed {
     }
   }
 }
+if {$::env(ECO_REROUTE) eq "all"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+  clear_access_points $block
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 950 "ECO: [dict size $touched] nets rerouted"
+utl::info FLW 950 "ECO: [dict size $touched] nets rerouted ($::env(ECO_REROUTE))"
 global_route -end_incremental
 
 # Route, fill and connect
