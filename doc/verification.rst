@@ -138,8 +138,9 @@ and are the same for both levels. Each run ends with ``BENCH PASS`` or
    ``test=entries``           one to four uops retired at once with younger uops
                               still pending, then written back in every lane. A
                               first-fault sweep over every tag and lane, and a
-                              writeback to every retired tag in every lane
-                              (section 2.3)
+                              writeback to every retired tag in every lane.
+                              Groups of four and of three retired at every head
+                              position (section 2.3)
    ``test=random +seed=1``    random profiles with limit changes, counter clears,
    ``test=random +seed=2``    writeback probes, resets of either domain and
                               duplicate slots
@@ -221,6 +222,20 @@ tests.
                                       index and wait for that element. The tag
                                       is then retired and written back in every
                                       lane while the next tag is swept.
+   Retire groups at       entries     Four laps of groups of four, each lap
+   every head position                started one tag later, so that every tag
+                                      retires once at each position of a group.
+                                      Each group's head is completed last, and
+                                      the group must retire in one cycle with
+                                      the next group's head pending behind it.
+                                      After each lap the third and fourth uop of
+                                      every group are written back in every
+                                      lane. Each writeback falls on a
+                                      ``cfg_clk`` edge and must set
+                                      WRITEBACK_ERROR for the read 6 edges
+                                      later (interface section 4.3). Then 112
+                                      groups of three in one stream, which
+                                      start at every tag once.
    =====================  ==========  ==========================================
 
 The testbench covers the design review's findings and the model-checking
@@ -344,9 +359,10 @@ not.
                                          abstract. Not run on final netlists
    floorplan check                       runs in CI on the lane's global placement
    coverage and mutants                  run at 112 entries, 100% of 538 lines
-                                         and 157 branches (run ``coverage``),
-                                         28 of 30 and 18 of 20 mutants caught,
-                                         four survivors open (section 7.2)
+                                         and 157 branches (run r5-coverage),
+                                         28 of 30 and 19 of 20 mutants caught
+                                         (run r5-mutants), three survivors that
+                                         no port can show (section 7.2)
    ``signoff --early``                   lane: passes on its placed database
                                          (lane run 06). Top: passes on its
                                          synthesised netlist with early lane views
@@ -362,9 +378,9 @@ not.
 ---------------------
 
 The twelve runs were made on the RTL at 112 entries with
-``signoff run signoff/vrob.toml --only lock,design,bench`` (bench run r3),
-and all pass. The latencies are the worst over each run, in cycles, and the
-rate is in uops per cycle.
+``signoff run signoff/vrob.toml --only lock,design,bench`` at the current
+state (bench run r5), and all pass. The latencies are the worst over each
+run, in cycles, and the rate is in uops per cycle.
 
 .. table:: Testbench results on RTL, 112 entries
 
@@ -381,7 +397,7 @@ rate is in uops per cycle.
    ``test=axi``              PASS     3,916   7
    ``test=backlog``          PASS     1,128   6         4.00
    ``test=reuse``            PASS     3,303   6         4.00      12
-   ``test=entries``          PASS     21,462  7         4.00      12
+   ``test=entries``          PASS     34,418  7         4.00      12
    ``test=random +seed=1``   PASS     3,038   6         4.00      12
    ``test=random +seed=2``   PASS     3,334   7                   12
    ========================  =======  ======  ========  ========  ========
@@ -390,20 +406,32 @@ The workload run retires 4.00 uops per cycle while four are ready at the
 head, and 3.00 per cycle for uops with elements in every lane, the port
 limit of interface section 3.2. The worst restart latency of 12 is the
 head-move path of the design specification, section 4.4. Every directed
-case of section 2.3 passes, and no ``source:`` check fires. The twelve runs
-simulate for 16.7 s together in run r3, and for 19.9 s in run r4 of the same
-sources on a busier machine. Run one after the other on one loaded machine,
-they used 23.1 s and 22.0 s of CPU time, against 25.1 s and 25.7 s for the
-testbench and RTL before the directed cases were added.
+case of section 2.3 passes, and no ``source:`` check fires.
+
+The retire groups at every head position add 12,956 cycles to
+``test=entries``, almost all of them in the 1,792 writebacks to retired
+tags. The twelve runs simulate for 27.0 s together in run r5, on a machine
+that was also running a layout flow. The same command on the testbench
+before the retire groups gave 19.8 s at a lower load. Run one after the
+other on the same loaded machine, the testbench before and after the retire
+groups used 21.6 s and 27.9 s of CPU time.
 
 The lane's configuration runs the same twelve runs through the top, with
-``signoff run signoff/vrob_lane.toml --only lock,design,bench`` (run
-lane-r3), and all pass.
+``signoff run signoff/vrob_lane.toml --only lock,design,bench`` at the
+current state (run lane-r5), and all pass.
+
+Coverage was measured on the same sources with
+``signoff run signoff/vrob.toml --only coverage`` (run r5-coverage). The
+runs reach 100% of 538 lines and of 157 branches, as before the retire
+groups.
 
 The testbench was also built on scratch copies of the RTL with
 ``UOP_ENTRIES`` at 96 and at 128, with the ENTRIES field of the register
 cases changed to match, and all twelve runs pass at both counts. At 128 the
 ``contracts`` run prints that it has no tag at or above ``UOP_ENTRIES``.
+This was not repeated with the retire groups of section 2.3. At 96 entries
+their stream of groups of three would start at only a third of the tags,
+because 3 divides 96.
 
 Each source check of section 2.1 was seen to fire on a scratch copy of the
 testbench that breaks its own rule: an old attempt's writeback at the
@@ -454,28 +482,43 @@ is where seed 3 failed before.
 7.2 Mutants
 -----------
 
-The mutant check was run once on the final testbench with
-``signoff run signoff/vrob.toml --only mutants`` (run ``mutants``, 15 min at
-four cores). It catches 28 of 30 mutants drawn over all modules and 18 of 20
-in control logic, and proved two of each draw equivalent, against bars of 26
-and 14. The draw differs from the earlier one at 128 entries, so the figures
-are compared by kind below.
+The mutant check was run once at the current state, after the testbench
+runs of section 7.1, with ``signoff run signoff/vrob.toml --only mutants``
+(run r5-mutants, 18.4 min at three threads). It catches 28 of 30 mutants
+drawn over all modules and 19 of 20 in control logic, and proved two of each
+draw equivalent, against bars of 26 and 14. The RTL is unchanged, and the
+draw holds the same mutants as run ``mutants``. The figures are as follows.
 
 .. table:: Mutant results
 
-   ==========================  ============  ============
-   Figure                      Earlier run   Run mutants
-   ==========================  ============  ============
-   All modules, caught         26 of 30      28 of 30
-   Control logic, caught       15 of 20      18 of 20
-   Proved equivalent           not recorded  2 and 2
-   Survivors                   9             4
-   ==========================  ============  ============
+   ==========================  =============  ============  ==============
+   Figure                      Earlier run    Run mutants   Run r5-mutants
+                               (128 entries)
+   ==========================  =============  ============  ==============
+   All modules, caught         26 of 30       28 of 30      28 of 30
+   Control logic, caught       15 of 20       18 of 20      19 of 20
+   Proved equivalent           not recorded   2 and 2       2 and 2
+   Survivors                   9              4             3
+   ==========================  =============  ============  ==============
 
 The earlier survivors of the first-fault compare (entries 81 and 68), the
 row-written bit of entry 67, the stuck valid bit of entry 38 and bit 0 of
-the retire-count constant in lane 5 are drawn again and are now caught by
-``test=entries`` and ``test=reuse``. These four survive.
+the retire-count constant in lane 5 have been caught by ``test=entries`` and
+``test=reuse`` since run ``mutants``.
+
+Mutant 90 holds the compare of the retire count with 2 at 0 for entry 42 of
+lane 5, so the entry stays valid in that lane after a retire of three or
+four uops from head 40. A later writeback to tag 42 in lane 5 is then
+counted instead of dropped, and WRITEBACK_ERROR stays clear. The retire
+groups of section 2.3 write back to every tag in every lane after it retired
+third and after it retired fourth, and ``test=entries`` now fails on the
+mutant at the read after that writeback (cycle 24,270). The case was first
+seen to fail at the same cycle on a scratch copy of the RTL with this one
+change, and to pass without it. It also failed on scratch copies that drop
+the retire of other entries at the third or fourth position in other lanes,
+or that retire one entry too many.
+
+The three survivors are listed below.
 
 .. table:: Surviving mutants
 
@@ -486,19 +529,70 @@ the retire-count constant in lane 5 are drawn again and are now caught by
                                           select, lane 4
    20    ``vrob_lane_entries.sv`` 99      constant 6 of the retire-count compare
                                           read as 4, lane 6
-   90    ``vrob_lane_entries.sv`` 99      the compare of the retire count with 2
-                                          stuck at 0 for one entry, lane 5
    103   ``vrob_lane_entries.sv`` 184     flush ignored for entry 48, lane 2
    ====  ===============================  =====================================
 
-Mutant 20 changes the retire select only for a retire count of 5 or 6,
-which the top never sends, so it has no effect at the ports. The proof
-misses it because the count reaches the lane through a register. Mutant 4
-shows entry 9 as valid to lane 4's head report, and mutant 103 keeps a
-flushed entry 48 valid in lane 2. The status of such an entry is masked at
-the top until its tag is dispatched again, and the dispatch reloads it, so
-no test at the ports has been found for them. Mutant 90
-keeps one entry valid in lane 5 after a retire of three or four uops in
-which it is third. A test for it needs retires of three and four uops at
-every head position with a writeback to each retired tag in every lane,
-about 7,000 cycles more, and is not written.
+By the reasoning below, none of the three has an effect at the block's
+ports under any input that the interface specification allows, so no test
+at the ports can catch them and they stay listed as survivors. Line numbers
+are those of the RTL files.
+
+Mutant 20 changes the compare at ``vrob_lane_entries.sv`` line 99 only for a
+lane retire count of 5 or 6, and the count is never above 4. The commit
+unit takes the ready run over a window of four entries and limits it to
+RETIRE_LIMIT, itself limited to 4 (``vrob_commit.sv`` lines 164 to 174). The
+count is registered at line 265, in the spine segment at
+``vrob_spine_segment.sv`` line 83 and in the lane at
+``vrob_lane_entries.sv`` line 50, and each of these registers resets to 0.
+The lane's own configuration (``designs/vrob_lane.json``) runs the same
+twelve runs with the lane in place in the top, so it cannot present 5 or 6
+either. A bench of the lane alone could, but a count above 4 is outside the
+lane's interface (design specification, sections 2 and 4.3), so no such
+test is written. The check's proof leaves the mutant undecided, because the
+bound on the count is held in registers outside the lane.
+
+Mutant 4 takes entry 9 as valid in lane 4's head select
+(``vrob_lane_head.sv`` line 61). The lane then reports the entry's first
+fault while its head tag is 9, also when the entry is not valid. An entry
+can hold a fault while not valid only after a restart removed it, or after a
+tracking reset before its tag is dispatched again, because the fault bit is
+set only while the entry is valid and cleared only at dispatch
+(``vrob_lane_entries.sv`` lines 159 and 176). Until tag 9 is dispatched
+again the top holds the entry invalid, so the head is not eligible and no
+restart can be decided (``vrob_restart.sv`` line 99). For a dispatch
+accepted at edge a, the lane initialises the entry at edge a + 3, its head
+report is clean from a + 4 and R from a + 5. The top makes the entry
+eligible at a + 5 and the head at a + 6 (``vrob_commit.sv`` lines 221 and
+267). The change of R at a + 5 loads the discard counter
+(``vrob_restart.sv`` line 127). The new uop's own R appears at a + 6 at the
+earliest, from a fault transferred at a + 3, and loads the counter again, so
+the first edge at which a restart can be decided is the same with and
+without the mutant. The stale R also reaches the lanes' window checks, whose
+reports the same counter discards.
+
+Mutant 103 keeps entry 48 of lane 2 valid through a flush
+(``vrob_lane_entries.sv`` line 184). The flush still marks the entry flushed
+(line 185), so writebacks of the removed uop raise no WRITEBACK_ERROR with
+or without the mutant (``vrob_lane_writeback.sv`` line 97). In the mutant
+they are counted into the entry and can set its fault
+(``vrob_lane_entries.sv`` lines 139 and 159, ``vrob_lane_writeback.sv``
+line 179), and the entry shows in the lane's ``done_vec``, ``fault_vec``
+and head report. This lasts until tag 48 is dispatched again, which the core
+must do before the head reaches the tag, because tags are dispatched in
+order and the head stays at the faulting tag, or until a tracking reset
+clears the entry. The new dispatch replaces the completion count, the fault
+and the written bits (lines 176, 179 and 181). A writeback of the removed
+uop must be presented before that dispatch (interface section 3.3), so its
+count lands at least two edges before the entry is initialised. The top
+holds tag 48 invalid until the new dispatch, and the lane's status for the
+new dispatch reaches the commit unit at the edge at which the entry becomes
+eligible (design specification, section 4.6). The stale done and fault bits
+and the stale head report therefore never reach a retire or a restart, as
+for mutant 4.
+
+Scratch copies of the RTL with each of the three mutants pass all twelve
+runs, and so do two stronger copies, one in which every lane reports the
+head's fault whatever the valid bit and one that keeps every entry of every
+lane valid through a flush. The stronger copies also pass random seeds 3 to
+8, and the first also passes with every flop starting at 1. This supports
+the reasoning above but does not prove it.

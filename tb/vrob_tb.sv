@@ -263,6 +263,7 @@ module vrob_tb;
   int           accepted_tag       = 0;
   int           accepted_edge      = NEVER;
   int           retire_width_seen  [5];
+  int           group_tags         [$];
 
   // Forced dispatch for the meeting-request cases
   bit              forced_pending  = 1'b0;
@@ -3330,18 +3331,31 @@ module vrob_tb;
     wait_idle();
   endtask
 
-  // Probes queued back to back, each read alone eight edges after its
-  // event and cleared at the edge of the read
+  // Probes queued back to back, each read alone a spacing of edges after
+  // its event and cleared at the edge of the read. Events fall on cfg_clk
+  // edges, where the bit must be readable six edges later. A spacing of six
+  // needs the read response taken at once, or the next read misses its edge.
   task automatic queue_probes(input int count, input int tags [$], input int lanes [$], input int bit_index,
-                              inout int start, input int port = -1);
+                              inout int start, input int port = -1, input int spacing = 8);
     logic [31:0] status_bit;
+    axi_op_t     op;
     status_bit = 32'(1) << bit_index;
     start      = maximum(start, next_config_edge() + 8);
     for (int i = 0; i < count; i++) begin
       send_probe(tags[i], lanes[i], (port < 0) ? i % PORTS : port, start, bit_index == TAG_ERROR);
-      axi_read_expect(REG_ERROR_STATUS, status_bit, status_bit, start + 8);
-      axi_write_at(REG_ERROR_STATUS, status_bit, start + 8);
-      start = start + 8;
+      if (spacing < 8) begin
+        op                = make_op(1'b0, REG_ERROR_STATUS, '0, '0);
+        op.exact          = 1'b1;
+        op.expect_value   = status_bit;
+        op.expect_mask    = status_bit;
+        op.at_edge        = start + spacing;
+        op.response_delay = 4'd0;
+        queue_read(op);
+      end else begin
+        axi_read_expect(REG_ERROR_STATUS, status_bit, status_bit, start + spacing);
+      end
+      axi_write_at(REG_ERROR_STATUS, status_bit, start + spacing);
+      start = start + spacing;
     end
   endtask
 
@@ -3355,6 +3369,56 @@ module vrob_tb;
     wait_axi();
     cycles(16);
     clear_errors();
+  endtask
+
+  // Group behind a head that the test completes
+  task automatic push_group(input int width, input int number);
+    push_uop(manual_request(0, 1, number));
+    for (int k = 1; k < width; k++) begin
+      push_uop(blank_request(0, 0));
+    end
+  endtask
+
+  // Groups of one width over the given laps of tags
+  // Each group must retire in one cycle with the next group's head still
+  // pending behind it. Tags from the given position of their group on are
+  // kept in group_tags for probes.
+  task automatic retire_groups(input int width, input int laps, input int from_position, inout int number);
+    int widths [$];
+    int heads  [$];
+    int tag;
+    int left;
+    int seen;
+    tag  = next_tag();
+    left = laps * ENTRIES;
+    while (left > 0) begin
+      widths.push_back(minimum(width, left));
+      heads.push_back(tag);
+      tag  = (tag + widths[widths.size() - 1]) % ENTRIES;
+      left = left - widths[widths.size() - 1];
+    end
+
+    push_group(widths[0], number + 1);
+    for (int g = 0; g < widths.size(); g++) begin
+      if (g + 1 < widths.size()) begin
+        push_group(widths[g + 1], number + g + 2);
+      end
+      while (dispatch_queue.size() != 0) begin
+        @(posedge vclk);
+      end
+      if (g == 0) begin
+        cycles(6);
+      end
+      seen = retire_width_seen[widths[g]];
+      send_elements(heads[g], g % PORTS, element_range(0, 1), edge_count + 1);
+      wait_resolved(number + g + 1);
+      expect_true(retire_width_seen[widths[g]] == seen + 1,
+                  $sformatf("group of %0d at tag %0d not retired in one cycle", widths[g], heads[g]));
+      for (int k = from_position; k < widths[g]; k++) begin
+        group_tags.push_back((heads[g] + k) % ENTRIES);
+      end
+    end
+    number += widths.size();
   endtask
 
   task automatic test_entries();
@@ -3373,7 +3437,7 @@ module vrob_tb;
     int           start;
     int           seen;
     bit           store;
-    cycle_limit = 24000;
+    cycle_limit = 40000;
     profile.delay_span = 1;
 
     // Retire groups with pending followers
@@ -3465,6 +3529,44 @@ module vrob_tb;
     cycles(16);
     clear_errors();
     replay_none = 1'b0;
+
+    // Retire groups at every head position
+    // Four laps of four-uop groups, each started one tag later, retire every
+    // tag once at each position of a group. After each lap the third and
+    // fourth uop of every group are written back in every lane, so every tag
+    // is probed after it retired third and after it retired fourth. Groups
+    // of three then start at every tag, in one stream of three laps.
+    for (int shift = 0; shift < 4; shift++) begin
+      if (shift != 0) begin
+        push_uop(blank_request(0, 0));
+        wait_idle();
+      end
+      group_tags.delete();
+      retire_groups(4, 1, 2, number);
+      wait_idle();
+      wait_axi();
+      start = 0;
+      for (int i = 0; i < group_tags.size(); i++) begin
+        tags.delete();
+        lanes.delete();
+        for (int l = 0; l < LANES; l++) begin
+          tags.push_back(group_tags[i]);
+          lanes.push_back(l);
+        end
+        queue_probes(LANES, tags, lanes, WRITEBACK_ERROR, start, -1, 6);
+        while (edge_count < start - 6 * LANES) begin
+          @(posedge vclk);
+        end
+      end
+      while (edge_count < start) begin
+        @(posedge vclk);
+      end
+      wait_axi();
+      cycles(16);
+      clear_errors();
+    end
+    retire_groups(3, 3, 3, number);
+    wait_idle();
   endtask
 
   task automatic test_random();
