@@ -90,9 +90,9 @@ export REPO_DIR
 export PRE_CTS_TCL  = $(TOP_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 
-# Hold at the lanes' writeback pins follows the lanes' own clock skew, and a
-# margin of 15 ps there took the repair past its buffer limit
-export HOLD_SLACK_MARGIN = 5
+# Flat timing over both levels reads hold about 4 ps worse than the flow,
+# which times the lanes through their views, so repair keeps 10 ps
+export HOLD_SLACK_MARGIN = 10
 
 # Slew and load repair keep a margin, as in the lane: routed and extracted
 # nets came out over the limits that the global route's estimate had met

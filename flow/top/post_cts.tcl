@@ -16,7 +16,7 @@ set units [$block getDbUnitsPerMicron]
 # plus their latency from the view, with BUFx12 at the root of the register
 # tree (75 ps on every register at the slow corner), which took the top's
 # insertion past 600 ps. Those buffers are taken out, and the balance below
-# lifts the lanes and the early register groups to the latest group instead.
+# delays only the branches that need it.
 set delay_buffers {}
 foreach inst [$block getInsts] {
   if {[string match delaybuf_* [$inst getName]]} { lappend delay_buffers $inst }
@@ -38,34 +38,94 @@ utl::info FLW 919 "$removed delay buffers of the tree builder removed"
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
-# cfg_clk insertion
+# Lane clock tree
 # ---------------------------------------------------------------------------
-# cfg_clk reaches a few dozen registers, so its tree is far shallower than
-# vclk's. The two are crossed by single-cycle paths in both directions, so
-# buffers are added at the cfg_clk root until its mean register arrival at
-# the slow corner is within half a buffer of vclk's.
-set delay_cell BUFx4_ASAP7_75t_L
-set port [[$block findBTerm cfg_clk] getBBox]
-set added 0
-while {$added < 40} {
-  set target [mean_clock_arrival vclk slow]
-  set now [mean_clock_arrival cfg_clk slow]
-  set gap [expr {$target - $now}]
-  utl::info FLW 920 [format "cfg_clk arrival %.1f ps, vclk %.1f ps" $now $target]
-  if {$gap <= 0 || ($added > 0 && $gap < $last_step / 2)} break
+# The tree builder reached the eight lane clock pins through two BUFx8 that
+# each drove four lanes over up to 130 um of wire, so the outer lanes came
+# about 140 ps after the inner ones. That tree is replaced by a binary tree
+# of BUFx12 along the top of the lane row. Each buffer stands midway between
+# the pins that it feeds and each tap beside its pin, so every lane sees the
+# same four buffers and the same wire lengths.
+set lane_buffer BUFx12_ASAP7_75t_L
+set port_net [[$block findBTerm vclk] getNet]
 
-  # Each new buffer takes every load of the port's net
-  set x [expr {([$port xMin] + [$port xMax]) / 2.0 / $units}]
-  set y [expr {double([$port yMin]) / $units - 2.0 - $added * 0.3}]
-  insert_buffer -buffer_cell $delay_cell -net cfg_clk \
-    -location [list $x $y] -buffer_name cfg_clk_delay_$added -net_name cfg_clk_delayed_$added
-  set buffer [[lindex [[$block findNet cfg_clk] getITerms] 0] getInst]
-  [[$buffer findITerm Y] getNet] setSigType CLOCK
-  estimate_parasitics -placement
-  set last_step [expr {[mean_clock_arrival cfg_clk slow] - $now}]
-  incr added
+set lane_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "vrob_lane"} {
+    lassign [[$inst findITerm vclk] getAvgXY] found x y
+    lappend lane_pins [list $x $y [$inst findITerm vclk]]
+  }
 }
-utl::info FLW 921 "$added delay buffers at the cfg_clk root"
+set lane_pins [lsort -integer -index 0 $lane_pins]
+if {[llength $lane_pins] != 8} {
+  utl::error FLW 931 "expected 8 lane clock pins, found [llength $lane_pins]"
+}
+
+# Builder's lane tree removed
+set old_buffers {}
+foreach entry $lane_pins {
+  set net [[lindex $entry 2] getNet]
+  while {$net ne $port_net} {
+    set driver [[$net getFirstOutput] getInst]
+    dict set old_buffers [$driver getName] $driver
+    set net [[$driver findITerm A] getNet]
+  }
+}
+foreach entry $lane_pins {
+  [lindex $entry 2] disconnect
+}
+dict for {name inst} $old_buffers {
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst && ![dict exists $old_buffers [[$iterm getInst] getName]]} {
+      utl::error FLW 932 "lane tree buffer $name also drives [[$iterm getInst] getName]"
+    }
+  }
+}
+dict for {name inst} $old_buffers {
+  set output [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+proc lane_tree_buffer {block master name x y input} {
+  set inst [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+# Root, halves, quarters and one buffer beside each pin
+set master [[ord::get_db] findMaster $lane_buffer]
+set row_y [expr {[lindex $lane_pins 0 1] + int(0.8 * $units)}]
+proc middle {entries} {
+  set sum 0
+  foreach entry $entries { incr sum [lindex $entry 0] }
+  return [expr {$sum / [llength $entries]}]
+}
+set root [lane_tree_buffer $block $master lane_clock_root [middle $lane_pins] $row_y $port_net]
+foreach half {0 1} {
+  set half_pins [lrange $lane_pins [expr {4 * $half}] [expr {4 * $half + 3}]]
+  set half_net [lane_tree_buffer $block $master lane_clock_half_$half [middle $half_pins] $row_y $root]
+  foreach pair {0 1} {
+    set pair_pins [lrange $half_pins [expr {2 * $pair}] [expr {2 * $pair + 1}]]
+    set index [expr {2 * $half + $pair}]
+    set pair_net [lane_tree_buffer $block $master lane_clock_pair_$index [middle $pair_pins] $row_y $half_net]
+    foreach entry $pair_pins {
+      lassign $entry x y iterm
+      set lane [[$iterm getInst] getName]
+      regexp {\[([0-9]+)} $lane -> number
+      set tap [lane_tree_buffer $block $master lane_clock_tap_$number $x $row_y $pair_net]
+      $iterm connect $tap
+    }
+  }
+}
+utl::info FLW 933 "lane clock tree: [dict size $old_buffers] builder buffers replaced by 15"
+estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
 # Trunks apart from leaves
@@ -84,7 +144,7 @@ foreach inst [$block getInsts] {
 }
 
 # ---------------------------------------------------------------------------
-# Leaf groups to one arrival
+# Register groups into the skew window
 # ---------------------------------------------------------------------------
 estimate_parasitics -placement
 source $::env(TOP_DIR)/clock_balance.tcl
