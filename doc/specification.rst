@@ -777,23 +777,29 @@ straps and the lanes' M6 pins. The split is locked in the two levels' limits.
 7.6 Clock trees
 ---------------
 
-Clock trunks run on M5 and M6 in the lanes and on M6 and M7 at the top. The
-top tree runs from ``vclk`` at the middle of the north edge to each lane's
-clock pin, and balances the lanes' registers rather than their clock pins,
-using the lane's routed clock latency from its timing view, so that the
-spine registers and the lane registers that they feed are clocked together.
-The ``cfg_clk`` root is buffered until its mean arrival meets that of
-``vclk`` at the crossing registers. Clock gates drive their registers
-directly, sized by load, and only the clock roots and gates with more than
-16 sinks get trees. The status memories' clock pins hang on the register
-tree behind their clock gates.
+Clock trunks run on M5 and M6 in the lanes and on M6 and M7 at the top. At
+the top, ``vclk`` enters at the middle of the north edge and feeds two
+trees. The lanes' clock pins are reached through a binary tree of four
+BUFx12 levels along the top of the lane row, so that every pin sees the
+same buffers and wire lengths and the eight pins arrive together. The
+top's registers are reached through the tree builder's register tree.
+
+The lane's registers span its routed clock latency, as its slow timing view
+gives it (minimum and maximum clock tree path). Every group of top registers
+that one leaf net drives is delayed into the window that this span leaves
+within the skew limit, with 12 ps kept at each side. Groups that arrive too
+late for the window are driven by an express chain of BUFx12 from the
+port. The ``cfg_clk`` registers are balanced to within 15 ps of the mean
+``vclk`` arrival. Clock gates drive their registers directly, sized by load,
+and only the clock roots and gates with more than 16 sinks get trees. The
+status memories' clock pins hang on the register tree behind their clock
+gates.
 
 The insertion delay limit is 600 ps on ``vclk`` and 710 ps on ``cfg_clk``,
-measured flat, and the skew limit 100 ps. The first split gave about 250 ps
-to the lane and 350 ps to the top. The lane's tree reached 368 ps at its
-latest register at the slow corner (placement parasitics), so the top's tree
-to the lane clock pins must stay within about 230 ps. This is an estimate
-until the flat timing script has run on routed databases of both levels.
+measured flat, and the skew limit 100 ps. Insertion is the lane pins'
+arrival plus the lane's latest register, so the top's tree to the lane
+clock pins must stay within 600 ps less the lane's latency at the slow
+corner.
 
 Scan flops and every cell with four or more inputs get one site of padding
 on each side. The flop arrays use LVT, and SLVT is left to repair on the

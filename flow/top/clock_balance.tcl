@@ -23,6 +23,11 @@ set margin 12e-12
 # groups start no more than 15 ps before vclk's mean arrival
 set cfg_lead 15e-12
 
+# Sign-off holds the block's port registers within 62.5 ps of the mean
+# register arrival. Routed, the earliest came 65.7 ps before it at SS (top
+# run 13), so vclk's groups start here no more than 35 ps before its mean
+set port_lead 35e-12
+
 # ---------------------------------------------------------------------------
 # Lane clock paths from the slow view
 # ---------------------------------------------------------------------------
@@ -335,9 +340,9 @@ for {set round 0} {$round < 6} {incr round} {
   set tree [clock_tree]
   set groups [leaf_groups]
   lassign [lane_span $lane_min $lane_max] lane_early lane_late
-  set ::window_low [expr {$lane_late - $skew_limit + $margin}]
-  set ::window_high [expr {$lane_early + $skew_limit - $margin}]
   set vclk_mean [expr {[mean_clock_arrival vclk slow] * 1e-12}]
+  set ::window_high [expr {$lane_early + $skew_limit - $margin}]
+  set ::window_low [expr {min(max($lane_late - $skew_limit + $margin, $vclk_mean - $port_lead), $::window_high - $step)}]
   set cfg_low [expr {max($::window_low, $vclk_mean - $cfg_lead)}]
   set early 0
   dict for {name time} $groups {
