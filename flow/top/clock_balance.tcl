@@ -19,6 +19,12 @@ set skew_limit 100e-12
 # routing spread the lane pins over 8 ps where placement estimated 1 ps
 set margin 12e-12
 
+# Routed, the top's registers came up to 40 ps earlier than this stage's
+# placement estimate, while the lanes' registers kept their arrival (top
+# run 13: earliest 417.3 ps against a window from 449.8 ps, flat skew 118.7
+# ps at SS), so the window's low edge is raised by that much
+set route_drift 40e-12
+
 # cfg_clk and vclk are crossed by single-cycle paths both ways, so cfg_clk's
 # groups start no more than 15 ps before vclk's mean arrival
 set cfg_lead 15e-12
@@ -342,7 +348,7 @@ for {set round 0} {$round < 6} {incr round} {
   lassign [lane_span $lane_min $lane_max] lane_early lane_late
   set vclk_mean [expr {[mean_clock_arrival vclk slow] * 1e-12}]
   set ::window_high [expr {$lane_early + $skew_limit - $margin}]
-  set ::window_low [expr {min(max($lane_late - $skew_limit + $margin, $vclk_mean - $port_lead), $::window_high - $step)}]
+  set ::window_low [expr {min(max($lane_late - $skew_limit + $margin + $route_drift, $vclk_mean - $port_lead), $::window_high - $step)}]
   set cfg_low [expr {max($::window_low, $vclk_mean - $cfg_lead)}]
   set early 0
   dict for {name time} $groups {
