@@ -60,23 +60,24 @@ budget on one side or the other. If the SoC clocked those registers at the
 block's pin time instead, the block's inputs would lose the insertion delay
 from their hold margin and its outputs from their setup budget.
 
-The latencies measured on top run 11 (routed, flow extraction) are given
-below. The mean is the reference of every port budget. The range is that
-of the block's port registers, and it is held within the specification's
-skew limit of 100 ps.
+The latencies measured on top run 14 (routed, sign-off parasitics, flat
+timing script) are given below. The mean is the reference of every port
+budget. The range is that of the block's port registers. In run 14 the
+earliest ``vclk`` port register lies 72.2 ps before the mean at SS, beyond
+the 62.5 ps that sign-off allows, which is listed as open.
 
-.. table:: Register clock latency at the block's ports, top run 11
+.. table:: Register clock latency at the block's ports, top run 14
 
    ===========  ======  ==========  =================
    Clock        Corner  Mean (ps)   Port registers
                                     (ps)
    ===========  ======  ==========  =================
-   ``vclk``     SS      610.5       549.5 to 634.8
-   ``vclk``     TT      457.0       402.9 to 474.1
-   ``vclk``     FF      368.8       320.7 to 399.2
-   ``cfg_clk``  SS      608.4       593.0 to 614.5
-   ``cfg_clk``  TT      449.9       438.3 to 454.4
-   ``cfg_clk``  FF      355.2       346.0 to 359.1
+   ``vclk``     SS      514.7       442.6 to 527.6
+   ``vclk``     TT      381.9       328.4 to 398.5
+   ``vclk``     FF      305.4       261.5 to 324.4
+   ``cfg_clk``  SS      521.7       519.8 to 525.5
+   ``cfg_clk``  TT      383.3       381.7 to 386.7
+   ``cfg_clk``  FF      301.3       299.8 to 304.6
    ===========  ======  ==========  =================
 
 These figures move with every rebuild of the clock tree, and the Liberty

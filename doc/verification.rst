@@ -353,10 +353,9 @@ not.
    testbench, 12 runs on RTL             run at 112 entries, all 12 pass (section
                                          7.1)
    four-state script                     run, 43 control bits, 5,645 samples, PASS
-   scan shift                            run on the lane's placed netlist (four
-                                         chains of 1,037 and 1,038 flops, PASS) and
-                                         on a top netlist built on a scratch lane
-                                         abstract. Not run on final netlists
+   scan shift                            run on the final netlists of lane run
+                                         11 (four chains) and top run 12 (all 36
+                                         chains), PASS
    floorplan check                       runs in CI on the lane's global placement
    coverage and mutants                  run at 112 entries, 100% of 538 lines
                                          and 157 branches (run r5-coverage),
@@ -366,12 +365,16 @@ not.
    ``signoff --early``                   lane: passes on its placed database
                                          (lane run 06). Top: passes on its
                                          synthesised netlist with early lane views
-   netlist simulation, equivalence,      not run, no routed database of either level
-   timing, layout, IR drop, DRC, LVS
-   yield rule, cell and flat timing      not run, no final database
-   scripts
-   power and macro power                 not run, figures in ``specification.rst`` section 5
-                                         are estimates
+   netlist simulation, equivalence,      run by ``signoff`` on lane run 11 and top
+   timing, layout, IR drop, DRC, LVS     run 12 (``runs/release_r01_clean_rebuild.rst``).
+                                         Every check passes but the lane's setup
+                                         (-12.0 ps at SS) and the top's ``levels``
+   yield rule, cell and flat timing      run on lane run 11 and top runs 12 and
+   scripts                               14. Trunk layers fail at both levels, flat
+                                         timing fails as listed in
+                                         ``signoff/pending``
+   power and macro power                 run by ``signoff`` (lane 9.22 mW, top
+                                         88.7 mW at the workload, run 12)
    ====================================  ===========================================
 
 7.1 Testbench results

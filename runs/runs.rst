@@ -28,6 +28,7 @@ Run  Stage reached      WNS ps  TNS ps  Hold    Overflow  DRC    Area um2   Reco
 08   ECO, sign-off      +10.3   0       +10.9   0         0      5,741      ``lane_r07_aligned_macros.rst``
 09   GDS                -79.1   -363    +8.2    0         0      5,188      ``lane_r09_gate_copies.rst``
 10   ECO, sign-off      +4.6    0       +7.5    0         2      5,198      ``lane_r09_gate_copies.rst``
+11   ECO, sign-off      -12.0   -41     +4.7    0         0      5,193      ``release_r01_clean_rebuild.rst``
 ===  =================  ======  ======  ======  ========  =====  =========  ==============================
 
 Run 06's slacks and area are from global route, and its DRC count is the
@@ -36,6 +37,8 @@ are sign-off's, with extracted parasitics, before the ECO stage. Runs 09 and
 10 have 112 entries and the 55.08 x 172.8 um outline. Run 09's figures are
 the flow's final report, and run 10's are sign-off's. Its DRC count is the
 kit deck's markers beyond a stock block, and its router left none.
+Run 11 is the lane of the clean rebuild from commit ``c6a9b04``, with
+sign-off's figures.
 
 2. Top level
 ============
@@ -60,6 +63,9 @@ Run  Stage reached      WNS ps  TNS ps  Hold    Overflow  DRC    Area um2   Reco
 09   ECO, routed        +11.6   0       +2.6    0         0      4,088      ``top_r09_early_views.rst``
 10   GDS, sign-off      -17.5   -39.5   -10.0   0         0      3,395      ``top_r10_final_views.rst``
 11   GDS, sign-off      -27.2   -213    -18.7   0         0      3,301      ``top_r11_clock_balance.rst``
+12   ECO, sign-off      +5.8    0       +5.1    0         0      3,279      ``release_r01_clean_rebuild.rst``
+13   ECO, sign-off      -12.6   -23     +10.0   0         n/a    n/a        ``top_r13_lane_tree.rst``
+14   ECO, sign-off      +5.6    0       +9.6    0         0      3,074      ``top_r13_lane_tree.rst``
 ===  =================  ======  ======  ======  ========  =====  =========  ==================================
 
 Run 02's slack is with ideal clocks. Run 03's hold figure is the worst left
@@ -74,6 +80,11 @@ detailed router's. Runs 10 and 11 ran on the lane's routed views, and
 their figures are sign-off's, with extracted parasitics. Their DRC count is
 the router's, because the deck was not run. Area is that of the standard
 cells, taps included (sign-off's placed cell area for runs 10 and 11).
+Run 12 is the top of the clean rebuild from commit ``c6a9b04`` on lane run
+11. Runs 13 and 14 are built on lane run 11 with the lanes' own clock tree.
+Run 13's DRC was not run, and its area was not recorded, because its sign-off
+was stopped before writing its report. Figures from run 12 on are sign-off's after the
+ECO stage.
 
 3. RTL freeze
 =============
@@ -82,3 +93,11 @@ RTL freeze is declared at commit ``338d9d0``, the last commit that changed
 ``rtl/``, after lane runs 09 and 10 and top runs 10 and 11 were built on it.
 A later RTL change needs a reason from a report, a review finding or a
 failing test, and is listed here with that reason.
+
+4. Clean rebuild
+================
+
+``make signoff`` was run once on a fresh clone of commit ``c6a9b04`` with
+an empty build folder. It built lane run 11 and top run 12 to GDS and ran
+sign-off and the project's checks at both levels in a wall time of 12,973 s
+(216 min), recorded in ``release_r01_clean_rebuild.rst``.

@@ -10,96 +10,103 @@ cycle in order, and turns the lowest faulting element of the oldest uop into
 a restart point and eight trim masks. Configuration and fault status sit
 behind AXI4-Lite.
 
-![Top level after routing, run 11](runs/top_layout.png)
+![Top level after routing, run 14](runs/top_layout.png)
 
-*Top level after detailed routing and its ECO in run 11: the eight lanes in
+*Top level after detailed routing and its ECO in run 14: the eight lanes in
 a row on the south edge, the spine strip to the north and the fenced commit,
 dispatch and restart units in the east column.*
 
 ## Status
 
-The design is **not signed off**. Both levels were rebuilt from an empty build
-folder at 112 entries, routed and run through the sign-off command. The
-lane's sign-off is OPEN on two DRC markers on its clock pin, and its clock
-trunk layer check fails on 13 short wires. The top level misses the items
-listed in `signoff/pending`, among them flat clock insertion, IR drop on one
-row and slew after its ECO. RTL freeze is declared at commit `338d9d0` (section
-"RTL freeze" below).
+The design is **not signed off**. `make signoff` was run once from a clean
+checkout of commit `c6a9b04` (wall time 216 min, `runs/release_r01_clean_rebuild.rst`).
+It built lane run 11 and top run 12 to GDS and ran `signoff` at both
+levels in both modes. Lane run 11 misses setup by 12.0 ps at SS in six
+paths, and every other sign-off check of both levels passes, DRC and LVS
+included. The top's `levels` check fails only because the lane's run
+failed. The flat `vclk` insertion of run 12 was 610.7 ps against 600 ps.
+
+After that rebuild the top's clock tree was changed: the lanes got their
+own tree and the top's registers are balanced into a skew window (top runs
+13 and 14, `runs/top_r13_lane_tree.rst`). Run 14, built by this commit's
+flow on lane run 11 from run 13's placement, brings flat `vclk` insertion down to
+555.5 ps at SS and passes sign-off's slack at every corner (+5.6 ps setup,
++9.6 ps hold). Its registers on the balance's express branch arrive
+earlier once routed than the placement estimate that placed them, so its
+port skew (72.2 ps at SS against 62.5 ps) fails sign-off's `clocks` check
+and its flat skew is 114.1 ps against 100 ps. Neither top run is closed.
+Run 14 was built stage by stage in the working build folder, from run 13's
+synthesis and placement, which this commit's flow would repeat unchanged.
+It was not made by one `make signoff` from a clean checkout.
 
 Closed at this commit:
 
-- The testbench's twelve runs pass at 112 entries, with coverage of 100% of
-  538 lines and 157 branches and 28 of 30 and 18 of 20 mutants caught. The
-  testbench holds its own stimulus to the core's side of the interface
-  specification, and the second review's five cases (S1 to S5 in
-  `doc/design_review.rst`) are tested and pass. Random seeds 3 to 8 pass
-  outside the list.
-- `UOP_ENTRIES` is 112, chosen by trial synthesis at 96, 112 and 128 entries
-  (`runs/size_r01_entries.rst`). The lane has 26,352 cells at synthesis
-  (23,893 with buffers aside) against an estimate of 24,000.
-- Lane run 10 (`runs/lane_r09_gate_copies.rst`): routed with no router
-  marker, and every sign-off check passes but DRC (two M6.W.3 markers on the
-  `vclk` pin), with its figures in `runs/signoff.csv`. Setup +4.6 ps at SS, hold +7.5 ps at FF,
-  clock pin slew 30.8 ps, skew 59.9 ps, power 9.12 mW, IR drop 0.25%.
-- The scan shift simulation passes through all 36 chains on top run 11's
-  final netlist with the lane's final netlist in each lane
-  (`scripts/scan_shift.sh --final top`), and through the lane's four chains
-  on its own final netlist.
-- Constraints are kept by level and mode in `constraints/`. Sign-off's
-  functional mode holds `scan_en` at 0 by case analysis at both levels, so
-  no sign-off timing rests on the flow's `scan_en` multicycle path.
-- CI passes in 15 minutes on this machine (`bash .ci/run`, trial of the
-  flow files of commit `e4b8385` in a fresh copy), against an aim of 20.
+- Both levels build from committed files to GDS with one `make signoff`,
+  which also runs sign-off at both levels, the project's checks, scan
+  shift, the four-state run and the layout pictures, and records each
+  step's time (`scripts/signoff_all.sh`).
+- Lane run 11: DRC clean (the clock pin's two M6.W.3 markers of run 10
+  are gone), LVS pass, no router marker, hold +4.7 ps at FF, IR drop 0.19%,
+  clock skew 52.5 ps, power 9.22 mW.
+- Top run 12: every sign-off check but `levels` passes, with DRC on the
+  top's GDS (0 markers beyond a stock block), IR drop 0.87% (the strip rows
+  above and below the lanes are now fed, 259.8% in run 11), slack at every
+  corner (+5.8 ps setup, +5.1 ps hold), no slew or load miss.
+- The testbench's twelve runs pass at 112 entries, coverage is 100% of
+  538 lines and 157 branches, and the mutant check catches 28 of 30 and
+  19 of 20. Three mutants survive, with the reason that no port can show
+  them in `doc/verification.rst` section 7.2.
+- Scan shift passes through all 36 chains on the final netlists of both
+  levels, and through the lane's four chains on its own.
+- CI passes (`bash .ci/run`), in 14 min 46 s on a fresh clone of commit
+  `28a2c3e` on this machine, against an aim of 20 minutes.
 
-Open at this commit:
+Open at this commit (`signoff/pending` lists each with its figure):
 
-- The top level (top run 11, `runs/top_r11_clock_balance.rst`) routes with
-  no router marker and its ECO database passes sign-off's slack at every
-  corner, but it misses: 7 slew pins and one load at SS after the ECO,
-  static IR drop on VSS along the strip's first row above the lanes (the
-  straps stop at the lanes' halo), the lane abstract's obstructions (the
-  lane was rewritten after the top's floorplan read it), flat `vclk`
-  insertion of 642.8 ps against 600 ps, flat hold of -10.7 ps at FF, and
-  673 clock trunk wires off M6 and M7. DRC was not run on the top's GDS.
-- The top has 16,164 cells at synthesis against an estimate of 15,000,
+- Lane setup: -12.0 ps at SS, six paths from the head tag register to the
+  enables of entry 2's clock gate copies (lane run 11).
+- Top run 14: port skew 72.2 ps at SS against 62.5 ps (sign-off's
+  `clocks`), flat `vclk` skew 114.1 ps at SS against 100 ps, flat hold
+  -5.9 ps at SS (a `scan_in` port into the commit unit), and `levels` on
+  the lane's setup. Run 12, with the earlier tree, missed flat insertion
+  (610.7 ps against 600 ps) and flat hold (-1.8 ps at SS, -0.2 ps at FF).
+- Clock trunk layers: 14 wires on 9 of 208 lane trunk nets lie off M5 and
+  M6 (lane run 11), and 248 wires on 121 trunk nets (395 in run 12) at the top.
+- The top has 16,168 cells at synthesis against an estimate of 15,000,
   because the spine segments' registers are no longer merged.
-
-- The lane's clock trunk layer check fails on 13 short wires of 11 of its
-  213 trunk nets (0.1 to 2.6 um on M2 and M4), against 107 of 123 nets
-  before the trunks were routed ahead of the other nets.
-- Four mutants survive (listed in `doc/verification.rst`).
-- `make signoff` has not been run from a clean checkout in one piece. The
-  lane and top databases named here were built from an empty build folder
-  by the same make targets, with flow changes made between their stages.
 
 ## Targets and results
 
-The table compares the specification's targets with the latest figures. Lane
-figures are sign-off's on lane run 10 and top figures are from top run 11's ECO database (sign-off's slack, electrical and clocks groups and the project's scripts; its other groups ran on run 11 before the ECO). Figures
-that rest on the typical-only memory model are estimates.
+The table compares the specification's targets with the latest figures.
+Lane figures are sign-off's on lane run 11, from the clean rebuild of
+commit `c6a9b04`. Top figures are given for run 12 (the same rebuild) and
+run 14 (this commit's clock tree on lane run 11). Figures that rest on the
+typical-only memory model are estimates.
 
-| Target | Specification | Lane | Top | Run |
+| Target | Specification | Lane (run 11) | Top run 12 | Top run 14 |
 |---|---|---|---|---|
-| `vclk` setup at SS, 5% OCV | slack >= 0 | +4.6 ps | slack passes at every corner (+10.8 ps, flow extraction) | lane 10, top 11 |
-| Hold at FF and SS | slack >= 0 | +7.5 ps | slack passes; flat hold -10.7 ps at FF | lane 10, top 11 |
-| Skew | 100 ps | 59.9 ps within the lane | 93.4 ps flat at SS | lane 10, top 11 |
-| Insertion, flat | 600 ps `vclk`, 710 ps `cfg_clk` | 282 ps within the lane | 642.8 ps flat at SS (**fails**) | lane 10, top 11 |
-| SLVT share | at most 25% of cells | 0.2% | 1.5% | lane 10, top 11 |
-| Outline | 2.2:1 rectangle | 55.08 x 172.8 um | 532.656 x 242.190 um, 2.199:1 | top 10 |
-| Partition utilization | 52% at start | 52.4% at floorplan, 53.2% final | | lane 09, 10 |
-| Channels between lanes | at most 10 um | | 4.5 to 7.6 um | top 10 |
-| Static IR drop | 3% (2.2% top, 0.8% lane) | 0.25% | VDD passes; VSS **fails** on one strip row | lane 10, top 11 |
-| Retire rate | 4 uops per cycle | | 4.00 | bench `workload` |
-| Retire latency | at most 8 cycles | | 6 | bench |
-| Restart latency | at most 13 cycles | | 12 | bench |
-| Cells at synthesis | about 24,000 a lane, 15,000 top | 26,352 (23,893 without buffers) | 16,172 | size 01, top 10 |
-| Padding rule | one site each side | pass | pass (5,753 cells) | lane 10, top 11 |
-| Clock trunk layers | M5-M6 lane, M6-M7 top | 13 wires on 11 of 213 nets off M5-M6 | 673 wires off M6-M7 (**fails**) | lane 10, top 11 |
-| Reserved M7 tracks | no block shape | | pass (9,698 shapes) | top 11 |
-| DRC, LVS | no error class beyond a stock block | DRC 2 (M6.W.3), LVS pass | DRC not run, LVS pass (run 11) | lane 10, top 11 |
+| `vclk` setup at SS, 5% OCV | slack >= 0 | -12.0 ps (**fails**) | +5.8 ps | +5.6 ps |
+| Hold at every corner | slack >= 0 | +4.7 ps (FF) | +5.1 ps; flat -1.8 ps (SS) | +9.6 ps; flat -5.9 ps (SS) |
+| Skew | 100 ps | 52.5 ps within the lane | 86.4 ps flat (SS) | 114.1 ps flat (SS, **fails**) |
+| Port skew (sign-off) | 62.5 ps | 31.6 ps | 32.9 ps | 72.2 ps (**fails**) |
+| Insertion, flat | 600 ps `vclk`, 710 ps `cfg_clk` | 267.2 ps mean within the lane | 610.7 ps (**fails**), 570.2 ps | 555.5 ps, 525.5 ps |
+| SLVT share | at most 25% of cells | 0.1% | 1.1% | 1.4% |
+| Outline | 2.2:1 rectangle | 55.08 x 172.8 um | 532.656 x 242.190 um, 2.199:1 | same |
+| Partition utilization | 52% at start | 52.4% at floorplan, 53.7% final | | |
+| Channels between lanes | at most 10 um | | 4.5 to 7.6 um | same |
+| Static IR drop | 3% (2.2% top, 0.8% lane) | 0.19% | 0.87% | 0.53% |
+| Retire rate | 4 uops per cycle | | 4.00 | |
+| Retire latency | at most 8 cycles | | 6 | |
+| Restart latency | at most 13 cycles | | 12 | |
+| Cells | about 24,000 a lane, 15,000 top at synthesis | 26,349 (23,889 without buffers) | 16,168; 206,188 over both levels | same synthesis |
+| Padding rule | one site each side | pass | pass (5,753 cells) | pass |
+| Clock trunk layers | M5-M6 lane, M6-M7 top | 14 wires off M5-M6 (**fails**) | 395 wires (**fails**) | 248 wires (**fails**) |
+| Reserved M7 tracks | no block shape | | pass | pass |
+| DRC, LVS | no error class beyond a stock block | 0, pass | 0, pass | 0, pass |
+| Power at the workload | | 9.22 mW | 88.7 mW | 85.5 mW |
 
-The bench figures come from commit `c1fa6a3` and the lane and top figures
-from the runs named, on the RTL of commit `338d9d0`.
+The bench figures come from the sign-off runs of both levels, and every
+layout figure from the runs named, on the RTL of commit `338d9d0`.
 
 ## RTL freeze
 
