@@ -173,3 +173,8 @@ Lane run 11 misses setup by 12.0 ps at SS in six paths, and the top's
 against 600 ps, flat hold misses by 1.8 ps at SS and 0.2 ps at FF, and the
 clock trunk checks of both levels fail. Top runs 13 and 14 (record
 ``top_r13_lane_tree.rst``) change the top's clock tree after this run.
+
+The rebuild's pending list still held the rows of run 10 and 11, so both
+verdicts read FAIL. With the rows of this commit, the lane's ``slack``
+check, run again alone on the same database
+(``signoff run signoff/vrob_lane.toml --only slack``), reads OPEN.

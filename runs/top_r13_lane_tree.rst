@@ -110,7 +110,9 @@ other checks pass, among them DRC (0 markers beyond a stock block), LVS,
 electrical, IR drop (0.53%) and the mutants (28 of 30 and 19 of 20 caught).
 Run 14 has 22,554 placed cells with 3,073.7 um2 of cell area and draws
 85.5 mW at the workload. Its verdict is FAIL on ``clocks`` and ``levels``,
-and its picture is ``top_layout.png``.
+because their pending rows were written while it ran. Run again alone with
+them (``signoff run signoff/vrob.toml --only clocks,levels``), both read
+OPEN. Its picture is ``top_layout.png``.
 
 5. Next
 =======

@@ -55,7 +55,7 @@ Closed at this commit:
 - The testbench's twelve runs pass at 112 entries, coverage is 100% of
   538 lines and 157 branches, and the mutant check catches 28 of 30 and
   19 of 20. Three mutants survive, with the reason that no port can show
-  them in `doc/verification.rst` section 7.2.
+  them in Grison-VROB verification, section 7.2.
 - Scan shift passes through all 36 chains on the final netlists of both
   levels, and through the lane's four chains on its own.
 - CI passes (`bash .ci/run`), in 14 min 46 s on a fresh clone of commit
