@@ -56,7 +56,7 @@ top: top-place
 TOP_SIGNOFF  ?= build/signoff/vrob
 LANE_SIGNOFF ?= build/signoff/vrob_lane
 
-.PHONY: top-checks top-rules top-cells top-flat top-bumps
+.PHONY: top-checks top-rules top-cells top-flat top-bumps top-lane-hold
 
 top-bumps: $(TOP_FINAL)/6_final.odb
 	openroad -python -exit flow/top/bumps.py -- $< signoff/vrob_power.toml
@@ -82,6 +82,20 @@ top-flat:
 	  sta -exit scripts/flat_timing.tcl || status=1; \
 	done; \
 	exit $$status
+
+# Hold at the lanes' inputs through the lane's timing view and flat
+LANE_HOLD := $(BUILD)/checks/lane_hold
+top-lane-hold:
+	mkdir -p $(LANE_HOLD)
+	for corner in SS TT FF; do \
+	  for view in top flat; do \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 HOLD_VIEW=$$view HOLD_CORNER=$$corner \
+	    HOLD_TOP=$(TOP_SIGNOFF) HOLD_LANE=$(LANE_SIGNOFF) HOLD_VIEWS=$(LANE_VIEWS) \
+	    HOLD_OUT=$(LANE_HOLD)/$${view}_$$corner.tsv \
+	    sta -exit scripts/lane_input_hold.tcl > $(LANE_HOLD)/$${view}_$$corner.log || exit 1; \
+	  done; \
+	  scripts/lane_hold_error.py --label $$corner $(LANE_HOLD)/top_$$corner.tsv $(LANE_HOLD)/flat_$$corner.tsv || exit 1; \
+	done
 
 # ---------------------------------------------------------------------------
 # Timing ECO on the routed top

@@ -19,3 +19,11 @@ set_multicycle_path -hold -end 7 -from [get_ports scan_en]
 # only keeps the flow's set-up check from listing them as unconstrained.
 set_input_delay 0 -clock vclk    [get_ports vrst_n]
 set_input_delay 0 -clock cfg_clk [get_ports cfg_rst_n]
+
+# Hold at the lanes' inputs
+# The lane's timing view reads hold at its inputs up to 10.3 ps better than
+# flat timing of both netlists (top run 16 at FF, 2,619 lane inputs under
+# 40 ps), and sign-off times the top with that view. The flow therefore
+# repairs the checks at the lanes' clock pins against 11 ps more hold
+# uncertainty than the clock's own 8 ps. Sign-off keeps func.sdc.
+set_clock_uncertainty -hold 19 [get_pins -of_objects [get_cells -filter "ref_name == vrob_lane" *] -filter "name == vclk"]
