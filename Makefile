@@ -116,7 +116,7 @@ export SIGNOFF_JOBS
 SIGNOFF_RECORD ?= --record
 export SIGNOFF_RECORD
 
-.PHONY: lane-rules lane-cells
+.PHONY: lane-rules lane-cells hold-buffers
 
 signoff:
 	scripts/signoff_all.sh
@@ -129,6 +129,11 @@ lane-rules:
 
 lane-cells:
 	openroad -python -exit scripts/check_cells.py -- $(LANE_RESULTS)/6_final.odb
+
+# Hold buffers of both final databases by endpoint class
+hold-buffers:
+	openroad -python -exit scripts/hold_buffers.py -- $(LANE_RESULTS)/6_final.odb
+	openroad -python -exit scripts/hold_buffers.py -- $(TOP_FINAL)/6_final.odb
 
 # ---------------------------------------------------------------------------
 # Function checks run on every landing
