@@ -46,8 +46,13 @@ lane: lane-place
 	$(MAKE) lane-eco
 
 # One session a corner: with several corners loaded, every view would get
-# the slow corner's clock-to-output.
-lane-views:
+# the slow corner's clock-to-output. The fast view is written last and
+# stands for all four files. The top's synthesis reads the views, so views
+# written again would rebuild the top.
+lane-views: $(LANE_VIEWS)/vrob_lane_fast.lib
+
+$(LANE_VIEWS)/vrob_lane_fast.lib: $(LANE_WORK)/results/asap7/vrob_lane/$(LANE_VIEW_VARIANT)/$(LANE_VIEW_SOURCE).odb \
+                                  flow/lane/views.tcl constraints/vrob_lane/func_flow.sdc constraints/vrob_lane/func.sdc
 	mkdir -p $(LANE_VIEWS)
 	for corner in slow typical fast; do \
 	  $(LANE_PR) FLOW_VARIANT=$(LANE_VIEW_VARIANT) run RUN_SCRIPT=$(abspath flow/lane/views.tcl) RUN_LOG_NAME_STEM=views_$$corner \

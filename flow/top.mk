@@ -110,8 +110,12 @@ TOP_ECO = $(TOP_PR) run RUN_SCRIPT=$(abspath flow/top/eco.tcl) RUN_LOG_NAME_STEM
 	  ECO_SPEF_SLOW=$(abspath $(TOP_ECO_SPEF_SLOW)) ECO_SPEF_FAST=$(abspath $(TOP_ECO_SPEF_FAST)) \
 	  ECO_RESULTS_DIR=$(TOP_WORK)/results/asap7/vrob/eco
 
+# A file target, so that 'make views' after 'make signoff' hands over the
+# database that was signed off instead of running the ECO again.
 .PHONY: top-eco
-top-eco:
+top-eco: $(TOP_FINAL)/6_final.odb
+
+$(TOP_FINAL)/6_final.odb: $(TOP_RESULTS)/6_final.odb flow/top/eco.tcl constraints/vrob/func_flow.sdc
 	$(TOP_ECO) ECO_REROUTE=touched || $(TOP_ECO) ECO_REROUTE=all
 	$(TOP_PR) FLOW_VARIANT=eco do-6_report do-gds
 
