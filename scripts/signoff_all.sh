@@ -96,6 +96,8 @@ step top-signoff signoff run signoff/vrob.toml -j "$jobs" $record
 step top-rules   make top-rules
 step top-cells   make top-cells
 step top-flat    make top-flat
+step lane-hold   make top-lane-hold
+step hold-buffers make hold-buffers
 step top-picture make top-picture
 step top-scan    env TOP_VARIANT=eco scripts/scan_shift.sh --final top
 step four-state  scripts/four_state.sh
