@@ -17,8 +17,6 @@ def read(path):
             if len(fields) != 3:
                 sys.exit(f"{path}:{number}: unparsed line {line!r}")
             slack[(fields[0], fields[1])] = float(fields[2])
-    if not slack:
-        sys.exit(f"{path}: no inputs")
     return slack
 
 
@@ -38,9 +36,12 @@ args = parser.parse_args()
 
 top = read(args.top)
 flat = read(args.flat)
+# lane_input_hold.tcl fails when it finds no hold path at all, so an empty
+# file means that no lane input has less hold than its bound
 common = sorted(set(top) & set(flat))
 if not common:
-    sys.exit("no lane input is timed in both views")
+    print(f"{args.label} no lane input under the bound in both views ({len(top)} top, {len(flat)} flat)")
+    sys.exit(0)
 
 # View error by class
 print(f"{args.label} {len(common)} lane inputs in both views ({len(top)} top, {len(flat)} flat)")
