@@ -20,9 +20,14 @@ The hand-off views of both levels are built by ``make views`` into
 and sign-off folders already in the build folder, without rebuilding a
 level. The reports and the constraints' clock arrivals are taken from each
 level's sign-off folder, which must have judged the GDS that is handed over,
-so ``make signoff`` comes first. A missing input stops the hand-off. The figures in this document come from lane run 11 and top run 14
-(top run 14 stands on lane run 11), and each table names its run. They will
-be replaced by the release run's figures.
+so ``make signoff`` comes first. A missing input stops the hand-off.
+
+The figures in this document come from the release rebuild, one
+``make signoff`` on a clean checkout of commit ``bfc213e``, which gave lane
+run 14 and top run 17 (top run 17 stands on lane run 14). Both levels read
+SIGNOFF PASS, and flat timing over both levels passes at every corner. The
+top's clock trunk layer rule fails and is listed as open (section 11).
+Each table names its run.
 
 The hand-off holds the following files for each level (``LEVEL`` is
 ``vrob`` or ``vrob_lane``).
@@ -63,7 +68,7 @@ and ``trim_valid``, followed by one slice per lane-local element ``j``
 (element ``8j + L`` of a uop) holding, west to east,
 ``wb_arith_mask[64L+j]``, ``wb_load_mask[64L+j]``, ``wb_store_mask[64L+j]``
 and ``trim_mask[64L+j]``, for ``j`` from 0 to 63. The spans lie as follows
-(pin centres, top run 14).
+(pin centres, top run 17).
 
 .. table:: South edge, lane spans, M5
 
@@ -99,12 +104,14 @@ groups, west to east.
                                       ``restart_valid``, ``restart_tag``,
                                       ``restart_element``
    north   5.10 to 252.73      M5     ``scan_in`` and ``scan_out`` of chains 4L to
-                                      4L + 3 over lane L, alternating
+                                      4L + 3 over lane L, alternating, lanes 0 to 4
    north   266.32, 267.34      M7     ``vclk``, ``cfg_clk``
    north   272.41 to 292.96    M5     ``vrst_n``, ``cfg_rst_n``, AXI4-Lite write
                                       address, data and response, then read address
                                       and data
-   north   489.99 to 498.92    M5     ``scan_in`` and ``scan_out`` of chains 32 to 35,
+   north   307.93 to 438.06    M5     ``scan_in`` and ``scan_out`` of chains 4L to
+                                      4L + 3 over lane L, alternating, lanes 5 to 7
+   north   490.00 to 498.92    M5     ``scan_in`` and ``scan_out`` of chains 32 to 35,
                                       ``scan_en``
    ======  ==================  =====  ==================================================
 
@@ -133,25 +140,25 @@ budget. The skew allowed over the block is the specification's 100 ps.
 Sign-off holds the block's own port registers within 62.5 ps of the mean at
 SS (5% of the period), and the range column shows where they stand.
 
-.. table:: Register clock latency, top run 14 (sign-off parasitics)
+.. table:: Register clock latency, top run 17 (sign-off parasitics)
 
    ===========  ======  ==========  =================
    Clock        Corner  Mean (ps)   Port registers
                                     (ps)
    ===========  ======  ==========  =================
-   ``vclk``     SS      514.7       442.6 to 527.6
-   ``vclk``     TT      381.9       328.4 to 398.5
-   ``vclk``     FF      305.4       261.5 to 324.4
-   ``cfg_clk``  SS      521.7       519.8 to 525.5
-   ``cfg_clk``  TT      383.3       381.7 to 386.7
-   ``cfg_clk``  FF      301.3       299.8 to 304.6
+   ``vclk``     SS      517.1       463.3 to 531.5
+   ``vclk``     TT      382.6       350.5 to 403.5
+   ``vclk``     FF      305.3       283.4 to 330.2
+   ``cfg_clk``  SS      520.7       518.9 to 524.6
+   ``cfg_clk``  TT      382.5       381.1 to 386.0
+   ``cfg_clk``  FF      300.8       299.4 to 304.0
    ===========  ======  ==========  =================
 
 The means are sign-off's. The port register ranges come from the flat
-timing script. In run 14 the earliest ``vclk`` port register lies 72.2 ps
-before the mean at SS, beyond sign-off's 62.5 ps, which is listed as open.
-The ``cfg_clk`` registers are balanced to the ``vclk`` mean within 7 ps at
-every corner, so the two clocks' pins must be driven with the same latency.
+timing script. In run 17 the earliest ``vclk`` port register lies 53.8 ps
+before the mean at SS, within sign-off's 62.5 ps. The ``cfg_clk`` registers
+are balanced to the ``vclk`` mean within 5 ps at every corner, so the two
+clocks' pins must be driven with the same latency.
 
 4. Resets
 =========
@@ -219,12 +226,13 @@ Each delay carries its budget and the arrival beside it, and
 arrivals measured in the functional mode, because the clock tree is the same
 in both and OpenSTA passes no clock edge through a clock gate whose test
 enable is held at 1, which would leave the shift mode's mean short (249.9 ps
-against sign-off's 267.2 ps on the lane at SS). The stand-alone SDC was
-compared with the committed SDC in the functional mode at two points, each
-in one OpenROAD session on sign-off's layout and parasitics. The worst
-input and output slacks for setup and hold agreed within 0.05 ps, as the
-following table gives. The other corners and the shift mode were not
-compared.
+against sign-off's 267.2 ps on the lane at SS in lane run 11). The
+stand-alone SDC was compared with the committed SDC in the functional mode
+at two points of lane run 11 and top run 14, each in one OpenROAD session on
+sign-off's layout and parasitics. The worst input and output slacks for
+setup and hold agreed within 0.05 ps, as the following table gives. The
+comparison was not repeated on the release run (lane run 14, top run 17),
+and the other corners and the shift mode were not compared.
 
 .. table:: Worst port slack, committed and stand-alone SDC
 
@@ -254,9 +262,9 @@ obstruction. ``flow/top/views.tcl`` cuts the obstruction, and
 ``scripts/handoff_reports.py`` fails the hand-off if any obstruction
 overlaps a band.
 
-The block's own M7 use is as follows (top run 14).
+The block's own M7 use is as follows (top run 17).
 
-.. table:: Block's own M7 use, top run 14
+.. table:: Block's own M7 use, top run 17
 
    ==============================  ==============================================
    Use                             Figure
@@ -265,9 +273,9 @@ The block's own M7 use is as follows (top run 14).
                                    of every second group
    clock pins                      ``vclk`` and ``cfg_clk`` at the middle of the
                                    north edge
-   signal and clock routing        3,726 um of wire
-   global route demand             0.87% of M7's capacity (5,721 of 654,159)
-   shapes on reserved tracks       0 of 9,642 M7 shapes
+   signal and clock routing        3,391 um of wire
+   global route demand             0.67% of M7's capacity (4,380 of 651,735)
+   shapes on reserved tracks       0 of 9,876 M7 shapes
    ==============================  ==============================================
 
 7. Power
@@ -284,20 +292,20 @@ The power at the workload, at TT, and the static IR drop of each level are
 as follows. The static IR limit of 3% per rail is shared out as 2.2% for the
 top level and 0.8% for each lane, because the drops of the two levels add.
 
-.. table:: Power and static IR drop, top run 14 and lane run 11
+.. table:: Power and static IR drop, top run 17 and lane run 14
 
    =====================  ==================  ==================  ==================
    Figure                 Top level           One lane            Limit
    =====================  ==================  ==================  ==================
-   Power at the workload  85.46 mW, 122 mA    9.22 mW             none
+   Power at the workload  87.10 mW, 124 mA    9.37 mW             none
                           at 0.7 V
-   IR drop, VDD           0.53% (3.69 mV)     0.19% (1.33 mV)     2.2% top, 0.8% lane
-   IR drop, VSS           0.50% (3.51 mV)     0.18% (1.28 mV)     2.2% top, 0.8% lane
+   IR drop, VDD           0.49% (3.44 mV)     0.24% (1.69 mV)     2.2% top, 0.8% lane
+   IR drop, VSS           0.61% (4.30 mV)     0.21% (1.50 mV)     2.2% top, 0.8% lane
    =====================  ==================  ==================  ==================
 
-The top's power counts each lane with the 9.22 mW of the lane's own
+The top's power counts each lane with the 9.37 mW of the lane's own
 sign-off run. Activity comes from a zero-delay run, so glitch power is left
-out. The sum of the two levels' drops is 0.72% on VDD.
+out. The sum of the two levels' drops is 0.73% on VDD and 0.83% on VSS.
 
 8. Scan
 =======
@@ -308,7 +316,7 @@ with ``scan_en`` at 1, and ``scan_en`` must be 0 in the functional mode.
 The chains never mix clock domains and do not include the reset
 synchronisers. The scan flops have only an inverted output, so a chain may
 invert its data. The chains are as follows, traced on the final netlists of
-top run 16 and lane run 13 by ``scripts/scan_chains.py``.
+top run 17 and lane run 14 by ``scripts/scan_chains.py``.
 
 .. table:: Scan chains
 
@@ -322,8 +330,9 @@ top run 16 and lane run 13 by ``scripts/scan_chains.py``.
    35                1,050         not inverted
    ================  ============  ==================
 
-Shift-mode sign-off of top run 16 gave +1.23 ns setup at SS and +2.7 ps
-hold at FF.
+In the shift mode, sign-off of top run 17 gave +10.0 ps of hold at FF.
+Its tightest late check at SS is the recovery check of the ``vrst_n``
+synchroniser (+1.23 ns), and the worst shift setup path keeps 5.42 ns.
 
 9. Memories
 ===========
@@ -332,11 +341,11 @@ Each lane holds three ``fakeregfile_128x64`` status memories, one for each
 writeback port, 24 in the block. Their Liberty view is typical only, so
 every figure below is an estimate. The specification budgets 1.5 mW per
 macro, also an estimate. The following table gives each memory's power at
-the workload, from the lane's sign-off power report (lane run 11, TT). The
+the workload, from the lane's sign-off power report (lane run 14, TT). The
 top counts every lane with the lane's own run, so the three figures hold for
 each of the eight lanes.
 
-.. table:: Status memory power at the workload, lane run 11 (estimate)
+.. table:: Status memory power at the workload, lane run 14 (estimate)
 
    =================  =========  ===========  ===========  ===========  =========
    Memory             Lanes      Clock and    Leakage      Total        Budget
@@ -362,25 +371,25 @@ met and the figure that shows it.
    ====================  ========================================  ====================================
    Risk                  How it was met                            Figure
    ====================  ========================================  ====================================
-   Commit scan           head pointer, window of eight, find-      head update +23.1 ps, retire valid
-                         first-not-ready and head update in one    +86.6 ps setup at SS (top run 14)
-                         cycle, with the window's tags held in
-                         registers
+   Commit scan           head pointer, window of eight, find-      entry state update +13.0 ps (the
+                         first-not-ready and head update in one    block's worst path), head update
+                         cycle, with the window's tags held in     +85.0 ps, retire valid +137.1 ps
+                         registers                                 setup at SS (top run 17)
    Retire bound          six stages from the writeback handshake   6 to 7 cycles against 8 in the bench
-                         to ``retire_valid``                       runs, 4.00 uops a cycle (top run 14
+                         to ``retire_valid``                       runs, 4.00 uops a cycle (top run 17
                                                                    sign-off bench)
    Restart bound         eleven stages from the fault report to    11 to 12 cycles against 13 in the
-                         ``restart_valid``                         bench runs (top run 14 sign-off
+                         ``restart_valid``                         bench runs (top run 17 sign-off
                                                                    bench)
    Done and fault wires  chains along the strip carry 256 status   global route overflow 0 on every
-                         wires a cut instead of 2,048, and M7      layer, M7 at 0.87% of capacity,
+                         wires a cut instead of 2,048, and M7      layer, M7 at 0.67% of capacity,
                          keeps three quarters of its tracks        0 router violations, 0 shapes on
-                                                                   reserved tracks (top run 14)
-   Padding and SLVT      one site each side of every scan flop     padding clean on 8,747 lane and
-                         and four-input cell, LVT arrays, SLVT     5,753 top instances, SLVT 0.1% in
-                         left to repair                            the lane and 1.4% at the top, lane
-                                                                   setup -12.0 ps at SS in 6 paths,
-                                                                   open (lane run 11)
+                                                                   reserved tracks (top run 17)
+   Padding and SLVT      one site each side of every scan flop     padding clean on 8,054 lane and
+                         and four-input cell, LVT arrays, SLVT     5,753 top instances, SLVT 0.3% in
+                         left to repair                            the lane and 1.3% at the top, lane
+                                                                   setup +15.7 ps at SS (lane run 14,
+                                                                   top run 17)
    ====================  ========================================  ====================================
 
 11. Yield rule set-up
@@ -415,7 +424,8 @@ database of the same levels.
 
 ``scripts/check_yield_rules.py`` measures the three rules on a final
 database (``make lane-rules``, ``make top-rules``), and the hand-off's
-``reports/yield_rules.txt`` holds its result for each level. In lane run 11
-and top run 14 the padding and the reserved tracks pass, and the trunk
-layer rule fails: 14 wires on 9 of 208 lane trunk nets and 248 wires on 121
-top trunk nets lie off their layers. Both are listed as open.
+``reports/yield_rules.txt`` holds its result for each level. In lane run 14
+and top run 17 the padding and the reserved tracks pass. The trunk layer
+rule passes in the lane, where all 224 trunk nets lie on M5 and M6, and
+fails at the top, where 79 wires of its 134 trunk nets lie off M6 and M7.
+The top's miss is listed as open.

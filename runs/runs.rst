@@ -31,6 +31,7 @@ Run  Stage reached      WNS ps  TNS ps  Hold    Overflow  DRC    Area um2   Reco
 11   ECO, sign-off      -12.0   -41     +4.7    0         0      5,193      ``release_r01_clean_rebuild.rst``
 12   ECO, timing        -13.1   -172    +12.0   0         n/a    n/a        ``lane_r13_eco_margins.rst``
 13   ECO, sign-off      +15.7   0       +2.3    0         0      5,154      ``lane_r13_eco_margins.rst``
+14   ECO, sign-off      +15.7   0       +2.3    0         0      5,154      ``release_r02_rebuild.rst``
 ===  =================  ======  ======  ======  ========  =====  =========  ==============================
 
 Run 06's slacks and area are from global route, and its DRC count is the
@@ -43,7 +44,8 @@ Run 11 is the lane of the clean rebuild from commit ``c6a9b04``, with
 sign-off's figures. Runs 12 and 13 carry the head select and mask clear of
 commit ``c0cab60``. Run 12's figures are sign-off's timing alone, and run 13
 is run 12's routed database through the ECO with wider margins, with every
-sign-off check run (SIGNOFF PASS).
+sign-off check run (SIGNOFF PASS). Run 14 is the lane of the release
+rebuild from commit ``bfc213e``, which repeats run 13 to the last digit.
 
 2. Top level
 ============
@@ -73,6 +75,8 @@ Run  Stage reached      WNS ps  TNS ps  Hold    Overflow  DRC    Area um2   Reco
 14   ECO, sign-off      +5.6    0       +9.6    0         0      3,074      ``top_r13_lane_tree.rst``
 15   ECO, timing        +1.1    0       +9.3    0         n/a    n/a        ``top_r15_clock_eco.rst``
 16   ECO, sign-off      +10.0   0       +2.7    0         0      3,127      ``top_r16_integration.rst``
+17   ECO, sign-off      +13.0   0       +10.0   0         0      3,211      ``release_r02_rebuild.rst``
+18   ECO, stopped       n/a     n/a     n/a     0         n/a    n/a        ``trunk_r02_top_pass.rst``
 ===  =================  ======  ======  ======  ========  =====  =========  ==================================
 
 Run 02's slack is with ideal clocks. Run 03's hold figure is the worst left
@@ -93,7 +97,10 @@ Run 13's DRC was not run, and its area was not recorded, because its sign-off
 was stopped before writing its report. Figures from run 12 on are sign-off's after the
 ECO stage. Run 15 is run 14's placement through the new clock tree and the
 ECO's clock step, with sign-off's timing and clock checks alone. Run 16 is
-built whole on lane run 12's views and signed off on lane run 13's.
+built whole on lane run 12's views and signed off on lane run 13's. Run 17
+is the top of the release rebuild from commit ``bfc213e`` on lane run 14.
+Run 18 is the trunk pass of ``trunk_r02_top_pass.rst`` on lane run 14,
+stopped in its ECO stage, so it has no timing figure that counts.
 
 3. RTL freeze
 =============
@@ -134,3 +141,8 @@ The changes after the freeze are listed below with their reasons.
 an empty build folder. It built lane run 11 and top run 12 to GDS and ran
 sign-off and the project's checks at both levels in a wall time of 12,973 s
 (216 min), recorded in ``release_r01_clean_rebuild.rst``.
+
+The release rebuild ran ``make signoff`` and ``make views`` once on a fresh
+clone of commit ``bfc213e`` beside the working checkout. It built lane run
+14 and top run 17, both read SIGNOFF PASS, and ``make signoff`` took
+13,410 s (224 min) of wall time, recorded in ``release_r02_rebuild.rst``.

@@ -4,19 +4,19 @@ vrob,bench_full_uop_rate,3
 vrob,bench_restart_latency,12
 vrob,bench_retire_latency,6
 vrob,bench_retire_rate,4
-vrob,cell_area_um2,3126.77
+vrob,cell_area_um2,3210.6
 vrob,core_area_um2,127335
 vrob,die_area_um2,129004
 vrob,excepted_endpoints,16
 vrob,exceptions,6
-vrob,hold_slack_ns,0.002706
+vrob,hold_slack_ns,0.010011
 vrob,max_delays_ns,1.25
 vrob,period_ns,1.25
-vrob,power_mw,11.9441
-vrob,setup_slack_ns,0.010006
+vrob,power_mw,87.096
+vrob,setup_slack_ns,0.012992
 vrob,synth_cells,16168
 vrob,timed_endpoints,21224
-vrob,wire_length_um,432896
+vrob,wire_length_um,428035
 vrob_lane,bench_cycles,3173
 vrob_lane,bench_full_uop_rate,3
 vrob_lane,bench_restart_latency,12

@@ -10,102 +10,122 @@ cycle in order, and turns the lowest faulting element of the oldest uop into
 a restart point and eight trim masks. Configuration and fault status sit
 behind AXI4-Lite.
 
-![Top level after routing, run 16](runs/top_layout.png)
+![Top level after routing, run 17](runs/top_layout.png)
 
-*Top level after detailed routing and its ECO in run 16: the eight lanes in
-a row on the south edge, the spine strip to the north and the fenced commit,
-dispatch and restart units in the east column.*
-
-## Status
-
-The design is **not signed off**. The lane partition passes sign-off
-(SIGNOFF PASS, lane run 13), and the top level does not yet (top run 16).
-Both runs were built in a working build folder from the flow of this
-commit, not by one `make signoff` from a clean checkout. The last clean
-rebuild is that of commit `c6a9b04` (`runs/release_r01_clean_rebuild.rst`).
-Release 1.0 has not been made.
-
-Closed at this commit:
-
-- Lane setup. The head tag is registered as two one-hot fields in the
-  entry arrays (commit `c0cab60`, `runs/lane_r13_eco_margins.rst`), and the
-  lane's ECO repairs to 40 ps of setup and 30% of slew ahead of its final
-  reroute. Lane run 13: SIGNOFF PASS, 27 checks passed, setup +15.7 ps at
-  SS, hold +2.3 ps at FF, DRC 0 markers beyond a stock block, LVS pass.
-- Top clocks. The express chain is replaced by an east foot branch, and the
-  ECO times every `vclk` group on routed parasitics before its repair
-  (`runs/top_r15_clock_eco.rst`). Top run 16: port skew 27.4 ps at SS
-  against 62.5 ps, flat `vclk` skew 83.0 ps at SS against 100 ps, flat
-  insertion 565.8 ps against 600 ps.
-- Lane clock trunk layers: 0 wires off M5 and M6 (14 in lane run 11).
-- Lane hold buffers: 2,047 against 3,358, from scan chains stitched by
-  clock group and a writeback hold margin derived from flat timing
-  (`runs/lane_r12_hold_volume.rst`).
-- A faulting element's own mask bit is cleared by the lane, and the bench
-  drives faults that set it (review finding S2, Grison-VROB verification,
-  section 7.1.2).
-- `make views` writes GDS, LEF, Liberty per corner, netlist, SPEF,
-  stand-alone SDCs per mode and corner, reports and a manifest of both
-  levels into `build/handoff/` (`make handoff` after `make signoff`). On
-  lane run 13 and top run 16 it wrote 67 files and the manifest in 176 s.
-- Scan shift passes through all 36 chains on the final netlists of lane
-  run 13 and top run 16, and the four-state reset run passes.
-- CI passes (`bash .ci/run`), in 13 min on a fresh clone of commit
-  `7e7b5d3` on this machine, against an aim of 20 minutes. The sign-off
-  runs of lanes 13 and top 16 ran in a working clone with no locked limits
-  beside it, so their `lock` check reads N/A there. CI compares the lock on
-  every landing.
-
-Open at this commit (`signoff/pending` lists each with its figure):
-
-- Top run 16's first sign-off run failed `macros` and `levels`. The top was
-  routed on lane run 12's abstract and signed off with lane run 13's, whose
-  obstructions start 36 nm further west, and `levels` found no lane report
-  because the lane's own run was being repeated. A second whole run
-  (`--out build/signoff/vrob_r2`, without `--record`), with the `macros` row
-  in the pending list and the lane's PASS in place, passed 27 checks,
-  `levels` and DRC included, read `macros` as open and failed `record`:
-  the first run had recorded 11.9 mW of power, because with `levels`
-  failed it did not count the lanes, and the second run read 86.9 mW.
-  `runs/signoff.csv` keeps the first run's figures as `signoff` wrote them,
-  so the next run with `--record` replaces them.
-- Flat hold at FF: -3.1 ps from a spine segment register into a lane's
-  dispatch register. The lane no longer repairs its spine inputs to a hold
-  margin, and run 16's tree delays the lanes.
-- Top clock trunk layers: 54 wires off M6 and M7 (248 in run 14).
-- The top has 16,168 cells at synthesis against an estimate of 15,000.
+*Top level of the release rebuild (top run 17) after detailed routing and
+its ECO: the eight lanes in a row on the south edge, the spine strip to
+the north and the fenced commit, dispatch and restart units in the east
+column.*
 
 ## Targets and results
 
 The table compares the specification's targets with sign-off's figures of
-lane run 13 and top run 16 (flow of commit `105784c`), and with the
-project's flat check over both levels. Figures that rest on the
+the release rebuild (commit `bfc213e`, lane run 14 and top run 17) and
+with the project's own checks in the same run. Figures that rest on the
 typical-only memory model are estimates.
 
-| Target | Specification | Lane run 13 | Top run 16 |
+| Target | Specification | Lane run 14 | Top run 17 |
 |---|---|---|---|
-| `vclk` setup at SS, 5% OCV | slack >= 0 | +15.7 ps | +10.0 ps; flat +8.0 ps |
-| Setup at TT and FF | slack >= 0 | +127.7, +183.9 ps | +197.2, +264.5 ps |
-| Hold at SS, TT, FF | slack >= 0 | +17.6, +7.9, +2.3 ps | +21.1, +13.2, +2.7 ps; flat +17.6, +7.9, -3.1 ps (**fails at FF**) |
-| Skew | 100 ps | 55.6 ps within the lane | 83.0 ps flat (SS) |
-| Port skew (sign-off) | 62.5 ps | 31.9 ps | 27.4 ps (SS) |
-| Insertion, flat | 600 ps `vclk`, 710 ps `cfg_clk` | | 565.8 ps, 524.9 ps (SS) |
-| SLVT share | at most 25% of cells | 0.3% | 1.7% |
+| `vclk` setup at SS, 5% OCV | slack >= 0 | +15.7 ps | +13.0 ps; flat +13.0 ps |
+| Setup at TT and FF | slack >= 0 | +127.7, +183.9 ps | +209.1, +283.5 ps |
+| Hold at SS, TT, FF | slack >= 0 | +17.6, +7.9, +2.3 ps | +21.6, +15.7, +10.0 ps; flat +17.6, +7.9, +2.3 ps |
+| Skew | 100 ps | 55.6 ps within the lane | flat 92.6, 64.1, 57.0 ps (SS, TT, FF) |
+| Port skew (sign-off) | 62.5 ps | 31.9, 24.2, 19.8 ps | 27.6, 23.0, 21.9 ps (`vclk`, SS, TT, FF) |
+| Insertion, flat at SS | 600 ps `vclk`, 710 ps `cfg_clk` | | 553.2 ps, 524.6 ps |
+| SLVT share | at most 25% of cells | 0.3% | 1.3% |
 | Outline | 2.2:1 rectangle | 55.08 x 172.8 um | 532.656 x 242.190 um, 2.199:1 |
 | Partition utilization | 52% at start | 53.3% final | |
-| Static IR drop | 3% (2.2% top, 0.8% lane) | 0.24% | 0.49% |
+| Static IR drop | 3% (2.2% top, 0.8% lane) | 0.24% VDD, 0.21% VSS | 0.49% VDD, 0.61% VSS |
 | Retire rate | 4 uops per cycle | | 4 |
-| Retire latency | at most 8 cycles | | 6 |
+| Retire latency | at most 8 cycles | | 6 (7 at most in the bench) |
 | Restart latency | at most 13 cycles | | 12 |
 | Cells | about 24,000 a lane, 15,000 top at synthesis | 26,346 | 16,168 |
-| Padding rule | one site each side | pass | pass (5,753 cells) |
-| Clock trunk layers | M5-M6 lane, M6-M7 top | pass, 0 wires | 54 wires (**fails**) |
-| Reserved M7 tracks | no block shape | | pass |
+| Padding rule | one site each side | pass (8,054 cells) | pass (5,753 cells) |
+| Clock trunk layers | M5-M6 lane, M6-M7 top | pass, 0 wires | 79 wires (**fails**) |
+| Reserved M7 tracks | no block shape | | pass (9,876 M7 shapes) |
 | DRC, LVS | no error class beyond a stock block | 0, pass | 0, pass |
-| Power at the workload | | 9.37 mW | 86.9 mW, the eight lanes included (second run) |
+| Power at the workload (TT) | | 9.37 mW | 87.1 mW, the eight lanes included |
 
-The bench figures come from the sign-off runs of both levels on the RTL of
-commit `c0cab60`, and every layout figure from the runs named.
+## Status
+
+Release 1.0 is commit `bfc213e`. One `make signoff` on a clean clone of
+that commit, beside the working checkout and with an empty build folder,
+built both levels from committed files and gave **SIGNOFF PASS at
+`vrob_lane` (lane run 14) and at `vrob` (top run 17)**, the `lock` check
+comparing the locked limits at both. Only SIGNOFF PASS is signed off. The
+run took 224 min of wall time to the end of `make signoff`, and `make
+views` then wrote the hand-off in 11 min without rebuilding anything
+(`runs/release_r02_rebuild.rst`, which gives every step, figure and miss).
+`signoff run signoff/vrob_lane.toml --release` read SIGNOFF PASS. The
+top's release run had not finished at this commit.
+
+The release is not clean in one respect. The project's own clock trunk
+layer check fails at the top, with 79 wires off M6 and M7 on the top's 134
+trunk nets, after three attempts (`runs/trunk_r01_layers.rst`,
+`runs/trunk_r02_top_pass.rst`). It stays in `signoff/pending` with its
+figure and cause. Flat timing, skew and insertion at every corner, the
+padding and reserved M7 rules, the SLVT share, utilization, scan shift
+through all 36 chains and the four-state reset run pass. Two faults of the
+project's own scripts at commit `bfc213e` showed in the release run and are
+corrected after it: the comparison of hold at the lane inputs stopped at
+SS on an empty list, and CI's early top step asked for the lane's final
+database. The record gives both, and the comparison's figures from the
+corrected script. CI (`bash .ci/run`) passed all 6 steps in 15 min on a
+fresh clone of commit `7c0ef0d`, with an empty HOME.
+
+Closed in this release:
+
+- Flat hold at FF. The top's flow now repairs the hold checks at the lanes'
+  clock pins against 11 ps more uncertainty, the largest error of the
+  lane's timing view against flat timing in top run 16
+  (`runs/top_r16_lane_hold_view.rst`). Flat hold at FF went from -3.1 ps
+  (top run 16) to +2.3 ps, which is the lane's own worst scan path. The
+  top's hold buffers rose from 2,153 to 3,455, 1,740 of them on the paths
+  into the lanes.
+- Lane setup. Lane run 14 repeats lane run 13 exactly (+15.7 ps at SS).
+- `macros`. The top is placed and routed on the lane views that it is
+  signed off with.
+- `make views` after `make signoff` rebuilds nothing. The lane views and
+  the top's ECO are file targets, so the hand-off carries the databases
+  that sign-off judged.
+
+Open:
+
+- Top clock trunk layers: 79 wires off M6 and M7. In run 16 the wires
+  were pin escapes beside the M6 supply pairs north of the lane row and
+  short jogs between M6 tracks. A pass that routes the trunks alone and holds them
+  after the tree left 14 wires in a trial and 20 in top run 18 before its
+  ECO, but no top with it was signed off, so it is kept as a patch beside
+  `runs/trunk_r02_top_pass.rst` and is not part of the flow.
+- Top hold buffers: the lane-pin margin is uniform and conservative, so
+  3,455 hold buffers stand at the top. A margin per input class would need
+  fewer.
+- Mutants: the top's bench catches 28 of 30 mutants and 19 of 20 control
+  mutants, and the lane's 30 of 30 and 19 of 20. The survivors are listed
+  in `doc/verification.rst`.
+- The top has 16,168 cells at synthesis against an estimate of 15,000.
+
+## Hand-off views
+
+`make views` (after `make signoff`) writes both levels' views into
+`build/handoff/vrob_lane/` and `build/handoff/vrob/`, with a manifest that
+lists every file with its checksum, commit and run. None of them is
+committed. For each level they are:
+
+- GDS of the routed database after its ECO, the final netlist and its SPEF;
+- LEF with outline, pins and obstructions (the top's leaves the SoC's
+  reserved M7 tracks free);
+- Liberty at SS, TT and FF, each written in its own session from
+  constraints without a driving cell;
+- stand-alone SDCs of the `func` and `shift` modes at each corner, with
+  every budget's reference resolved to numbers;
+- reports: setup and hold per mode and corner, static IR drop per rail,
+  DRC and LVS summaries, the three yield rules, the SLVT share and
+  utilization.
+
+`doc/integration.rst` is the datasheet for the SoC team: pins, clocks,
+resets, port budgets, the M7 reservation, power, scan, the memories, the
+known risks and the yield rule scripts.
 
 ## RTL freeze
 
@@ -129,6 +149,7 @@ KLayout and Python 3. `make model` also needs Debian's `rumur`.
 | `make top` | the top level to GDS on the lane's views |
 | `make views` | both levels and their hand-off views in `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDCs per mode and corner, reports and a manifest; the reports come from each level's sign-off folder, so it follows `make signoff` |
 | `make signoff` | `scripts/signoff_all.sh`: both levels from committed files to GDS, `signoff run --record` at both levels (the lane's beside the top's build), the project's own checks, scan shift, the four-state run, the layout pictures and the hand-off views; each step's log and time and the wall time go to `build/signoff_all/` |
+| `make hold-buffers`, `make top-lane-hold` | hold buffers of both final databases by endpoint class, and hold at each lane input through the lane's timing view against flat timing |
 | `make model` | the Murphi models of the message protocol and the pipeline |
 
 `build/` holds every result and is not committed.
