@@ -214,7 +214,10 @@ Both levels read SIGNOFF PASS, so ``signoff run signoff/NAME.toml
 .. code-block:: text
 
    SIGNOFF PASS vrob_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vrob: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The lane's run took 1,885 s. The top's release run had not finished when
-this record was written.
+The release runs add the ``record`` check, which compared every figure
+with ``runs/signoff.csv`` as the rebuild's ``--record`` runs wrote it and
+passed (19 of 19 items at the lane, 20 of 20 at the top). The lane's run took 1,885 s and the
+top's 5,557 s, in parallel, with the top's mutants taking 4,843 s of it.
 

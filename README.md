@@ -56,8 +56,9 @@ comparing the locked limits at both. Only SIGNOFF PASS is signed off. The
 run took 224 min of wall time to the end of `make signoff`, and `make
 views` then wrote the hand-off in 11 min without rebuilding anything
 (`runs/release_r02_rebuild.rst`, which gives every step, figure and miss).
-`signoff run signoff/vrob_lane.toml --release` read SIGNOFF PASS. The
-top's release run had not finished at this commit.
+The release bars (`signoff run signoff/NAME.toml --release`) then read
+SIGNOFF PASS at both levels, with 29 checks passed at the lane and 30 at
+the top.
 
 The release is not clean in one respect. The project's own clock trunk
 layer check fails at the top, with 79 wires off M6 and M7 on the top's 134
