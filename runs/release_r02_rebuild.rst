@@ -218,6 +218,7 @@ Both levels read SIGNOFF PASS, so ``signoff run signoff/NAME.toml
 
 The release runs add the ``record`` check, which compared every figure
 with ``runs/signoff.csv`` as the rebuild's ``--record`` runs wrote it and
-passed (19 of 19 items at the lane, 20 of 20 at the top). The lane's run took 1,885 s and the
-top's 5,557 s, in parallel, with the top's mutants taking 4,843 s of it.
+passed (19 of 19 items at the lane, 20 of 20 at the top). The lane's run
+took 1,885 s and the top's 5,557 s, in parallel, with the top's mutants
+taking 4,843 s of it.
 
