@@ -48,22 +48,26 @@ typical-only memory model are estimates.
 
 ## Status
 
-Release 1.0 is commit `bfc213e`. One `make signoff` on a clean clone of
-that commit, beside the working checkout and with an empty build folder,
-built both levels from committed files and gave **SIGNOFF PASS at
-`vrob_lane` (lane run 14) and at `vrob` (top run 17)**, the `lock` check
-comparing the locked limits at both. Only SIGNOFF PASS is signed off. The
-run took 224 min of wall time to the end of `make signoff`, and `make
+Release 1.0 is commit `bfc213e`, and it is **not signed off in full**.
+Both levels pass the sign-off command, but the specification's clock trunk
+layer rule, which the command does not measure, fails at the top after
+three attempts. The hand-off goes on from the release rebuild's routed
+databases.
+
+One `make signoff` on a clean clone of that commit, beside the working
+checkout and with an empty build folder, built both levels from committed
+files and gave **SIGNOFF PASS at `vrob_lane` (lane run 14) and at `vrob`
+(top run 17)**, the `lock` check comparing the locked limits at both. Only
+SIGNOFF PASS is signed off. The run took 224 min of wall time to the end of `make signoff`, and `make
 views` then wrote the hand-off in 11 min without rebuilding anything
 (`runs/release_r02_rebuild.rst`, which gives every step, figure and miss).
 The release bars (`signoff run signoff/NAME.toml --release`) then read
 SIGNOFF PASS at both levels, with 29 checks passed at the lane and 30 at
 the top.
 
-The release is not clean in one respect. The project's own clock trunk
-layer check fails at the top, with 79 wires off M6 and M7 on the top's 134
-trunk nets, after three attempts (`runs/trunk_r01_layers.rst`,
-`runs/trunk_r02_top_pass.rst`). It stays in `signoff/pending` with its
+The project's own clock trunk layer check fails at the top, with 79 wires
+off M6 and M7 on the top's 134 trunk nets, after three attempts
+(`runs/trunk_r01_layers.rst`, `runs/trunk_r02_top_pass.rst`). It stays in `signoff/pending` with its
 figure and cause. Flat timing, skew and insertion at every corner, the
 padding and reserved M7 rules, the SLVT share, utilization, scan shift
 through all 36 chains and the four-state reset run pass. Two faults of the
