@@ -222,3 +222,8 @@ passed (19 of 19 items at the lane, 20 of 20 at the top). The lane's run
 took 1,885 s and the top's 5,557 s, in parallel, with the top's mutants
 taking 4,843 s of it.
 
+
+Release 1.0 is commit ``bfc213e``. It is not signed off in full, because
+the specification's clock trunk layer rule, which the sign-off command does
+not measure, fails at the top after three attempts. The hand-off goes on
+from this rebuild's routed databases.
