@@ -39,7 +39,7 @@ lane-place: lane-synth
 lane: lane-place
 	$(LANE_PR) cts
 	for round in 1 2 3; do \
-	  $(LANE_PR) run RUN_SCRIPT=$(abspath flow/lane/trunk_escapes.tcl) RUN_LOG_NAME_STEM=4_2_trunk_escapes_$$round || exit 1; \
+	  $(LANE_PR) run RUN_SCRIPT=$(abspath flow/common/trunk_escapes.tcl) RUN_LOG_NAME_STEM=4_2_trunk_escapes_$$round || exit 1; \
 	done
 	$(LANE_PR) route
 	$(LANE_PR) finish
@@ -82,7 +82,7 @@ $(LANE_RESULTS)/6_final.odb: $(LANE_BASE_RESULTS)/6_final.odb flow/lane/eco.tcl 
 	$(LANE_ECO) ECO_REROUTE=touched || $(LANE_ECO) ECO_REROUTE=all
 	$(LANE_PR) run RUN_SCRIPT=$(abspath flow/lane/eco_route.tcl) RUN_LOG_NAME_STEM=6_eco_route \
 	  ECO_RESULTS_DIR=$(LANE_RESULTS)
-	$(LANE_PR) FLOW_VARIANT=eco do-6_report do-gds
+	$(LANE_PR) FLOW_VARIANT=eco do-6_report do-gds || { rm -f $@; exit 1; }
 
 # ---------------------------------------------------------------------------
 # Layout picture

@@ -43,11 +43,22 @@ top-place: top-synth
 	$(TOP_PR) run RUN_SCRIPT=$(abspath flow/common/check_placed.tcl) \
 	  RUN_LOG_NAME_STEM=3_check_placed CHECK_STAGE=3_place
 
+# The clock trunks are routed alone and held after the tree stage, and
+# those whose pin escapes run past the yield rule's 1 um are routed again,
+# a round a session, since the router reads the database once a session.
 top: top-place
 	$(TOP_PR) cts
+	$(MAKE) top-trunks
 	$(TOP_PR) route
 	$(TOP_PR) finish
 	$(MAKE) top-eco
+
+.PHONY: top-trunks
+top-trunks:
+	$(TOP_PR) run RUN_SCRIPT=$(abspath flow/top/trunk_route.tcl) RUN_LOG_NAME_STEM=4_2_trunk_route
+	for round in 1 2 3; do \
+	  $(TOP_PR) run RUN_SCRIPT=$(abspath flow/common/trunk_escapes.tcl) RUN_LOG_NAME_STEM=4_3_trunk_escapes_$$round || exit 1; \
+	done
 
 # ---------------------------------------------------------------------------
 # Own checks on the final top
@@ -111,13 +122,15 @@ TOP_ECO = $(TOP_PR) run RUN_SCRIPT=$(abspath flow/top/eco.tcl) RUN_LOG_NAME_STEM
 	  ECO_RESULTS_DIR=$(TOP_WORK)/results/asap7/vrob/eco
 
 # A file target, so that 'make views' after 'make signoff' hands over the
-# database that was signed off instead of running the ECO again.
+# database that was signed off instead of running the ECO again. The final
+# report writes the target before its pictures and the GDS, so a report that
+# stops removes it again.
 .PHONY: top-eco
 top-eco: $(TOP_FINAL)/6_final.odb
 
 $(TOP_FINAL)/6_final.odb: $(TOP_RESULTS)/6_final.odb flow/top/eco.tcl constraints/vrob/func_flow.sdc
 	$(TOP_ECO) ECO_REROUTE=touched || $(TOP_ECO) ECO_REROUTE=all
-	$(TOP_PR) FLOW_VARIANT=eco do-6_report do-gds
+	$(TOP_PR) FLOW_VARIANT=eco do-6_report do-gds || { rm -f $@; exit 1; }
 
 # ---------------------------------------------------------------------------
 # Layout picture

@@ -17,8 +17,9 @@
 
 # Trunk nets
 # A clock net from a clock port through buffers, inverters and clock gates
-# that reaches no register or memory clock pin.
-proc clock_trunk_nets {block} {
+# that reaches no register or memory clock pin. The clock pins of the
+# partitions named end a trunk.
+proc clock_trunk_nets {block {partitions {}}} {
   set pending {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -45,7 +46,9 @@ proc clock_trunk_nets {block} {
       set inst [$iterm getInst]
       set master [$inst getMaster]
       set name [$master getName]
-      if {[$master isBlock] || (![string match ICG* $name] && [$master isSequential])} {
+      if {$name in $partitions} {
+        continue
+      } elseif {[$master isBlock] || (![string match ICG* $name] && [$master isSequential])} {
         set register 1
       } elseif {[regexp {^(BUF|INV|HB|CKINV|ICG)} $name]} {
         foreach out [$inst getITerms] {
@@ -95,9 +98,14 @@ proc route_clock_trunks {block trunks report} {
   # run 11 lay 14 wires of up to 1.6 um on M2 and M4, along a long pin or
   # across the windows of neighbouring pins, where the yield rule allows
   # escapes of 1 um. A window is therefore at most 0.9 um on a side.
+  # CLOCK_TRUNK_WINDOW can give another margin and side (um).
+  lassign {0.3 0.9} margin side
+  if {[info exists ::env(CLOCK_TRUNK_WINDOW)]} {
+    lassign $::env(CLOCK_TRUNK_WINDOW) margin side
+  }
   set units [$block getDbUnitsPerMicron]
-  set margin [expr {int(0.3 * $units)}]
-  set reach [expr {int(0.45 * $units)}]
+  set reach [expr {int($side * $units / 2)}]
+  set margin [expr {int($margin * $units)}]
   set windows {}
   foreach net $trunks {
     foreach iterm [$net getITerms] {
@@ -118,8 +126,14 @@ proc route_clock_trunks {block trunks report} {
   }
   utl::info FLW 945 "[llength $windows] pin windows, [llength $blocked] obstructions below the trunk layers"
 
+  # The router's memory grows with every pass, so CLOCK_TRUNK_ITERATIONS
+  # can stop it earlier.
+  set iterations 30
+  if {[info exists ::env(CLOCK_TRUNK_ITERATIONS)]} {
+    set iterations $::env(CLOCK_TRUNK_ITERATIONS)
+  }
   global_route
-  detailed_route -output_drc $report -droute_end_iter 30 -verbose 1
+  detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1
   foreach obstruction $blocked {
     odb::dbObstruction_destroy $obstruction
   }
@@ -357,4 +371,155 @@ proc release_clock_trunks {block} {
     incr released
   }
   utl::info FLW 944 "$released clock trunk nets released"
+}
+
+# Trunk pins clear of the supply pairs
+# A trunk pin under a supply pair of the lowest trunk layer reaches a free
+# track of that layer only at the edge of its window, and the router left
+# markers there against the blockage (top run 18: all 15 markers of the
+# trunk pass, on 11 trunks, sat at pins under the M6 pairs). Each cell with
+# such a pin moves to the nearest row that puts every one of its trunk pins
+# at least the clearance (um) beyond the pair, and is then fixed for the
+# legaliser, which moves its neighbours instead. The partitions named are
+# left alone. Returns the cells moved.
+proc supply_pair_bands {block layer_name gap} {
+  set bands {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer_name} continue
+        if {[$wire getDX] <= [$wire getDY]} continue
+        lappend bands [list [$wire yMin] [$wire yMax]]
+      }
+    }
+  }
+  set merged {}
+  foreach band [lsort -integer -index 0 $bands] {
+    lassign $band y0 y1
+    if {[llength $merged] && $y0 - [lindex $merged end 1] <= $gap} {
+      lset merged end 1 [expr {max($y1, [lindex $merged end 1])}]
+    } else {
+      lappend merged [list $y0 $y1]
+    }
+  }
+  return $merged
+}
+
+proc pin_in_bands {iterm bands clearance} {
+  set box [$iterm getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach band $bands {
+    lassign $band y0 y1
+    if {$y > $y0 - $clearance && $y < $y1 + $clearance} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc clear_trunk_pins {block trunks clearance {partitions {}}} {
+  set units [$block getDbUnitsPerMicron]
+  set clearance [expr {int($clearance * $units)}]
+  set layer [lindex [split $::env(CLOCK_TRUNK_LAYERS) -] 0]
+  set bands [supply_pair_bands $block $layer [expr {int(0.2 * $units)}]]
+
+  # Cells with a trunk pin under a pair
+  set trunk_names {}
+  foreach net $trunks {
+    dict set trunk_names [$net getName] 1
+  }
+  set cells {}
+  foreach net $trunks {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] in $partitions || [[$inst getMaster] isBlock]} continue
+      if {[pin_in_bands $iterm $bands $clearance]} {
+        dict set cells [$inst getName] $inst
+      }
+    }
+  }
+
+  # Rows by height
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+  }
+  set blocks {}
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend blocks [$inst getBBox]
+    } elseif {[$inst isFixed]} {
+      set box [$inst getBBox]
+      dict lappend fixed [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+
+  set moved {}
+  set stuck {}
+  dict for {name inst} $cells {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [dict exists $trunk_names [[$iterm getNet] getName]]} {
+        lappend pins $iterm
+      }
+    }
+    lassign [$inst getLocation] x y
+    set orient [$inst getOrient]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set placed 0
+    foreach step {1 -1 2 -2 3 -3 4 -4 5 -5} {
+      set ny [expr {$y + $step * $height}]
+      if {![dict exists $rows $ny]} continue
+      set inside ""
+      foreach span [dict get $rows $ny] {
+        lassign $span x0 x1 row_orient
+        if {$x >= $x0 && $x + $width <= $x1} {
+          set inside $row_orient
+        }
+      }
+      if {$inside eq ""} continue
+      set over 0
+      foreach box $blocks {
+        if {$x < [$box xMax] && $x + $width > [$box xMin] && $ny < [$box yMax] && $ny + $height > [$box yMin]} {
+          set over 1
+        }
+      }
+      if {[dict exists $fixed $ny]} {
+        foreach span [dict get $fixed $ny] {
+          lassign $span x0 x1
+          if {$x < $x1 && $x + $width > $x0} {
+            set over 1
+          }
+        }
+      }
+      if {$over} continue
+      $inst setOrient $inside
+      $inst setLocation $x $ny
+      set clear 1
+      foreach iterm $pins {
+        if {[pin_in_bands $iterm $bands $clearance]} {
+          set clear 0
+        }
+      }
+      if {$clear} {
+        set placed 1
+        break
+      }
+    }
+    if {$placed} {
+      $inst setPlacementStatus FIRM
+      dict lappend fixed [lindex [$inst getLocation] 1] [list $x [expr {$x + $width}]]
+      lappend moved $inst
+    } else {
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      lappend stuck $name
+    }
+  }
+  utl::info FLW 955 "[llength $bands] supply pairs on $layer, [dict size $cells] trunk cells with a pin under one, [llength $moved] moved, [llength $stuck] not moved: $stuck"
+  return $moved
 }

@@ -102,10 +102,26 @@ export CAP_MARGIN  = 20
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
-export MAX_ROUTING_LAYER    = M7
-export CLOCK_TRUNK_LAYERS   = M6-M7
-export PRE_DETAIL_ROUTE_TCL = $(TOP_DIR)/trunk_guides.tcl
-export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_rc.tcl
+export MAX_ROUTING_LAYER      = M7
+export CLOCK_TRUNK_LAYERS     = M6-M7
+export PRE_DETAIL_ROUTE_TCL   = $(TOP_DIR)/trunk_guides.tcl
+export POST_DETAIL_ROUTE_TCL  = $(REPO_DIR)/flow/common/post_detail_route.tcl
+export PRE_FINAL_REPORT_TCL   = $(TOP_DIR)/final_rc.tcl
+
+# Trunk pin windows of 1 um square
+# Within the lane's windows (the pin and 0.3 um, 0.9 um at most) the trunks
+# alone kept 27 markers, mostly M5 wires at a window's edge below an M6
+# supply pair. With 1 um windows, which the escape rule still allows, 10
+# were left.
+export CLOCK_TRUNK_WINDOW     = 0.5 1.0
+
+# Those 10 stayed from the fourth pass on while the router grew past 8 GB,
+# so the trunks alone stop after ten passes.
+export CLOCK_TRUNK_ITERATIONS = 10
+
+# The kit has no antenna rules or diode, and the repair step's placement
+# check fails on every cell under the held trunks (DPL-0010).
+export SKIP_ANTENNA_REPAIR    = 1
 
 # The stock repair of this stage legalises with no hook in between, so a
 # repair buffer that lands over a lane finds no row. The same repair runs in

@@ -239,8 +239,14 @@ foreach inst $changed {
   }
 }
 if {$::env(ECO_REROUTE) eq "all"} {
+  # The trunks routed alone lost their guides when they were held, so the
+  # router would leave them open: they keep their wires
+  set trunks {}
+  foreach net [clock_trunk_nets $block vrob_lane] {
+    dict set trunks [$net getName] 1
+  }
   foreach net [$block getNets] {
-    if {![$net isSpecial]} {
+    if {![$net isSpecial] && !([dict exists $trunks [$net getName]] && [$net getWire] ne "NULL")} {
       dict set touched [$net getName] $net
     }
   }

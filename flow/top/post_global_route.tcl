@@ -3,7 +3,9 @@
 # ===========================================================================
 # The stock repair of this stage legalises straight after it, and repair
 # buffers over the lanes then find no row, so the same steps run here with
-# the lane overlap cleared ahead of each legalisation.
+# the lane overlap cleared ahead of each legalisation. A cell under the held
+# clock trunks fails the placement check (DPL-0010), so placement is checked
+# in the ECO, once the trunks are ordinary wires again.
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max
@@ -24,7 +26,6 @@ global_route -start_incremental
 source $::env(TOP_DIR)/pre_detail_place.tcl
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
-check_placement -verbose
 global_connect
 
 estimate_parasitics -global_routing

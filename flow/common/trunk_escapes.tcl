@@ -8,7 +8,7 @@
 # trunk with such a wire is routed again alone here, with windows round its
 # own pins only, while the other trunks stay held.
 source $::env(SCRIPTS_DIR)/util.tcl
-source [file join [file dirname [file normalize [info script]]] .. common clock_trunk_route.tcl]
+source [file join [file dirname [file normalize [info script]]] clock_trunk_route.tcl]
 read_db $::env(RESULTS_DIR)/4_cts.odb
 set block [ord::get_db_block]
 
