@@ -22,12 +22,11 @@ level. The reports and the constraints' clock arrivals are taken from each
 level's sign-off folder, which must have judged the GDS that is handed over,
 so ``make signoff`` comes first. A missing input stops the hand-off.
 
-The figures in this document come from the release rebuild, one
-``make signoff`` on a clean checkout of commit ``bfc213e``, which gave lane
-run 14 and top run 17 (top run 17 stands on lane run 14). Both levels read
-SIGNOFF PASS, and flat timing over both levels passes at every corner. The
-top's clock trunk layer rule fails and is listed as open (section 11).
-Each table names its run.
+The figures in this document come from one ``make signoff`` on a clean
+checkout of commit ``f7a43b0``, which gave lane run 15 and top run 20 (top
+run 20 stands on lane run 15). Both levels read SIGNOFF PASS, flat timing
+over both levels passes at every corner, and the yield rules pass
+(section 11). Each table names its run.
 
 The hand-off holds the following files for each level (``LEVEL`` is
 ``vrob`` or ``vrob_lane``).
@@ -68,7 +67,7 @@ and ``trim_valid``, followed by one slice per lane-local element ``j``
 (element ``8j + L`` of a uop) holding, west to east,
 ``wb_arith_mask[64L+j]``, ``wb_load_mask[64L+j]``, ``wb_store_mask[64L+j]``
 and ``trim_mask[64L+j]``, for ``j`` from 0 to 63. The spans lie as follows
-(pin centres, top run 17).
+(pin centres, top run 20).
 
 .. table:: South edge, lane spans, M5
 
@@ -140,24 +139,24 @@ budget. The skew allowed over the block is the specification's 100 ps.
 Sign-off holds the block's own port registers within 62.5 ps of the mean at
 SS (5% of the period), and the range column shows where they stand.
 
-.. table:: Register clock latency, top run 17 (sign-off parasitics)
+.. table:: Register clock latency, top run 20 (sign-off parasitics)
 
    ===========  ======  ==========  =================
    Clock        Corner  Mean (ps)   Port registers
                                     (ps)
    ===========  ======  ==========  =================
-   ``vclk``     SS      517.1       463.3 to 531.5
-   ``vclk``     TT      382.6       350.5 to 403.5
-   ``vclk``     FF      305.3       283.4 to 330.2
-   ``cfg_clk``  SS      520.7       518.9 to 524.6
-   ``cfg_clk``  TT      382.5       381.1 to 386.0
-   ``cfg_clk``  FF      300.8       299.4 to 304.0
+   ``vclk``     SS      507.5       468.9 to 520.7
+   ``vclk``     TT      374.9       354.9 to 389.8
+   ``vclk``     FF      298.4       283.2 to 317.8
+   ``cfg_clk``  SS      499.4       497.5 to 503.5
+   ``cfg_clk``  TT      367.8       366.3 to 371.3
+   ``cfg_clk``  FF      289.5       288.1 to 292.8
    ===========  ======  ==========  =================
 
 The means are sign-off's. The port register ranges come from the flat
-timing script. In run 17 the earliest ``vclk`` port register lies 53.8 ps
+timing script. In run 20 the earliest ``vclk`` port register lies 38.6 ps
 before the mean at SS, within sign-off's 62.5 ps. The ``cfg_clk`` registers
-are balanced to the ``vclk`` mean within 5 ps at every corner, so the two
+are balanced to the ``vclk`` mean within 9 ps at every corner, so the two
 clocks' pins must be driven with the same latency.
 
 4. Resets
@@ -224,30 +223,29 @@ its budget plus that arrival, and an output delay as its budget less it.
 Each delay carries its budget and the arrival beside it, and
 ``reports/clock_arrivals.tsv`` lists the arrivals. Both modes take the
 arrivals measured in the functional mode, because the clock tree is the same
-in both and OpenSTA passes no clock edge through a clock gate whose test
-enable is held at 1, which would leave the shift mode's mean short (249.9 ps
-against sign-off's 267.2 ps on the lane at SS in lane run 11). The
-stand-alone SDC was compared with the committed SDC in the functional mode
-at two points of lane run 11 and top run 14, each in one OpenROAD session on
+in both. Measured in the shift mode at SS, the ``vclk`` mean is the same
+(281.44 ps on lane run 15, 507.51 ps on top run 20). The stand-alone SDC was
+compared with the committed SDC in the functional mode at two points, lane
+run 15 at FF and top run 20 at SS, each in one OpenROAD session on
 sign-off's layout and parasitics. The worst input and output slacks for
-setup and hold agreed within 0.05 ps, as the following table gives. The
-comparison was not repeated on the release run (lane run 14, top run 17),
-and the other corners and the shift mode were not compared.
+setup and hold agreed within 0.04 ps, as the following table gives. The
+other corners and the shift mode were not compared.
 
 .. table:: Worst port slack, committed and stand-alone SDC
 
-   ============================  =========  =========  ==========  ==========
-   Level and corner              Input      Input      Output      Output
-                                 setup      hold       setup       hold
-   ============================  =========  =========  ==========  ==========
-   lane run 11, FF, committed    213.37 ps  30.45 ps   303.75 ps   34.53 ps
-   lane run 11, FF, stand-alone  213.40 ps  30.44 ps   303.72 ps   34.54 ps
-   top run 14, SS, committed     67.31 ps   91.55 ps   129.95 ps   47.31 ps
-   top run 14, SS, stand-alone   67.36 ps   91.56 ps   129.90 ps   47.30 ps
-   ============================  =========  =========  ==========  ==========
+   ============================  ==========  ==========  ==========  ==========
+   Level and corner              Input       Input       Output      Output
+                                 setup       hold        setup       hold
+   ============================  ==========  ==========  ==========  ==========
+   lane run 15, FF, committed    183.906 ps  14.173 ps   306.652 ps  33.455 ps
+   lane run 15, FF, stand-alone  183.923 ps  14.155 ps   306.635 ps  33.474 ps
+   top run 20, SS, committed     61.168 ps   93.211 ps   126.659 ps  93.168 ps
+   top run 20, SS, stand-alone   61.201 ps   93.217 ps   126.627 ps  93.162 ps
+   ============================  ==========  ==========  ==========  ==========
 
-The top's figures are for the ``wb_*`` and ``disp_*`` inputs and the
-``retire_*``, ``restart_*``, ``trim_*`` and ``wb_*`` outputs.
+The lane's figures cover every port but the clock. The top's figures are
+for the ``wb_*`` and ``disp_*`` inputs and the ``retire_*``, ``restart_*``,
+``trim_*`` and ``wb_*`` outputs.
 
 6. M7 reservation
 =================
@@ -262,9 +260,9 @@ obstruction. ``flow/top/views.tcl`` cuts the obstruction, and
 ``scripts/handoff_reports.py`` fails the hand-off if any obstruction
 overlaps a band.
 
-The block's own M7 use is as follows (top run 17).
+The block's own M7 use is as follows (top run 20).
 
-.. table:: Block's own M7 use, top run 17
+.. table:: Block's own M7 use, top run 20
 
    ==============================  ==============================================
    Use                             Figure
@@ -273,9 +271,9 @@ The block's own M7 use is as follows (top run 17).
                                    of every second group
    clock pins                      ``vclk`` and ``cfg_clk`` at the middle of the
                                    north edge
-   signal and clock routing        3,391 um of wire
-   global route demand             0.67% of M7's capacity (4,380 of 651,735)
-   shapes on reserved tracks       0 of 9,876 M7 shapes
+   signal and clock routing        3,586 um of wire
+   global route demand             0.35% of M7's capacity (2,258 of 651,735)
+   shapes on reserved tracks       0 of 9,971 M7 shapes
    ==============================  ==============================================
 
 7. Power
@@ -292,20 +290,20 @@ The power at the workload, at TT, and the static IR drop of each level are
 as follows. The static IR limit of 3% per rail is shared out as 2.2% for the
 top level and 0.8% for each lane, because the drops of the two levels add.
 
-.. table:: Power and static IR drop, top run 17 and lane run 14
+.. table:: Power and static IR drop, top run 20 and lane run 15
 
    =====================  ==================  ==================  ==================
    Figure                 Top level           One lane            Limit
    =====================  ==================  ==================  ==================
-   Power at the workload  87.10 mW, 124 mA    9.37 mW             none
+   Power at the workload  87.03 mW, 124 mA    9.37 mW             none
                           at 0.7 V
-   IR drop, VDD           0.49% (3.44 mV)     0.24% (1.69 mV)     2.2% top, 0.8% lane
-   IR drop, VSS           0.61% (4.30 mV)     0.21% (1.50 mV)     2.2% top, 0.8% lane
+   IR drop, VDD           0.50% (3.50 mV)     0.24% (1.69 mV)     2.2% top, 0.8% lane
+   IR drop, VSS           0.65% (4.53 mV)     0.21% (1.50 mV)     2.2% top, 0.8% lane
    =====================  ==================  ==================  ==================
 
 The top's power counts each lane with the 9.37 mW of the lane's own
 sign-off run. Activity comes from a zero-delay run, so glitch power is left
-out. The sum of the two levels' drops is 0.73% on VDD and 0.83% on VSS.
+out. The sum of the two levels' drops is 0.74% on VDD and 0.86% on VSS.
 
 8. Scan
 =======
@@ -316,7 +314,7 @@ with ``scan_en`` at 1, and ``scan_en`` must be 0 in the functional mode.
 The chains never mix clock domains and do not include the reset
 synchronisers. The scan flops have only an inverted output, so a chain may
 invert its data. The chains are as follows, traced on the final netlists of
-top run 17 and lane run 14 by ``scripts/scan_chains.py``.
+top run 20 and lane run 15 by ``scripts/scan_chains.py``.
 
 .. table:: Scan chains
 
@@ -330,9 +328,9 @@ top run 17 and lane run 14 by ``scripts/scan_chains.py``.
    35                1,050         not inverted
    ================  ============  ==================
 
-In the shift mode, sign-off of top run 17 gave +10.0 ps of hold at FF.
+In the shift mode, sign-off of top run 20 gave +10.0 ps of hold at FF.
 Its tightest late check at SS is the recovery check of the ``vrst_n``
-synchroniser (+1.23 ns), and the worst shift setup path keeps 5.42 ns.
+synchroniser (+1.23 ns), and the worst shift setup path keeps 5.37 ns.
 
 9. Memories
 ===========
@@ -341,11 +339,11 @@ Each lane holds three ``fakeregfile_128x64`` status memories, one for each
 writeback port, 24 in the block. Their Liberty view is typical only, so
 every figure below is an estimate. The specification budgets 1.5 mW per
 macro, also an estimate. The following table gives each memory's power at
-the workload, from the lane's sign-off power report (lane run 14, TT). The
+the workload, from the lane's sign-off power report (lane run 15, TT). The
 top counts every lane with the lane's own run, so the three figures hold for
 each of the eight lanes.
 
-.. table:: Status memory power at the workload, lane run 14 (estimate)
+.. table:: Status memory power at the workload, lane run 15 (estimate)
 
    =================  =========  ===========  ===========  ===========  =========
    Memory             Lanes      Clock and    Leakage      Total        Budget
@@ -371,25 +369,25 @@ met and the figure that shows it.
    ====================  ========================================  ====================================
    Risk                  How it was met                            Figure
    ====================  ========================================  ====================================
-   Commit scan           head pointer, window of eight, find-      entry state update +13.0 ps (the
-                         first-not-ready and head update in one    block's worst path), head update
-                         cycle, with the window's tags held in     +85.0 ps, retire valid +137.1 ps
-                         registers                                 setup at SS (top run 17)
+   Commit scan           head pointer, window of eight, find-      entry state update +20.8 ps, head
+                         first-not-ready and head update in one    update +86.7 ps, retire valid
+                         cycle, with the window's tags held in     +150.1 ps setup at SS (top run 20)
+                         registers
    Retire bound          six stages from the writeback handshake   6 to 7 cycles against 8 in the bench
-                         to ``retire_valid``                       runs, 4.00 uops a cycle (top run 17
+                         to ``retire_valid``                       runs, 4.00 uops a cycle (top run 20
                                                                    sign-off bench)
    Restart bound         eleven stages from the fault report to    11 to 12 cycles against 13 in the
-                         ``restart_valid``                         bench runs (top run 17 sign-off
+                         ``restart_valid``                         bench runs (top run 20 sign-off
                                                                    bench)
    Done and fault wires  chains along the strip carry 256 status   global route overflow 0 on every
-                         wires a cut instead of 2,048, and M7      layer, M7 at 0.67% of capacity,
+                         wires a cut instead of 2,048, and M7      layer, M7 at 0.35% of capacity,
                          keeps three quarters of its tracks        0 router violations, 0 shapes on
-                                                                   reserved tracks (top run 17)
+                                                                   reserved tracks (top run 20)
    Padding and SLVT      one site each side of every scan flop     padding clean on 8,054 lane and
                          and four-input cell, LVT arrays, SLVT     5,753 top instances, SLVT 0.3% in
                          left to repair                            the lane and 1.3% at the top, lane
-                                                                   setup +15.7 ps at SS (lane run 14,
-                                                                   top run 17)
+                                                                   setup +15.7 ps at SS (lane run 15,
+                                                                   top run 20)
    ====================  ========================================  ====================================
 
 11. Yield rule set-up
@@ -413,10 +411,12 @@ database of the same levels.
                            clock tree, global route, ECO)              four or more inputs, held in the session
    Clock trunk layers      ``CLOCK_TRUNK_LAYERS`` (M5-M6 in the lane,  ``set_routing_layers -clock`` for clock
                            M6-M7 at the top), read by                  nets with no register sink, trunks routed
-                           ``flow/common/fastroute.tcl`` and           alone and held, and at the top their
-                           ``flow/common/clock_trunk_route.tcl``,      guides moved to M6 and M7
-                           with ``flow/top/trunk_guides.tcl`` at the
-                           top
+                           ``flow/common/fastroute.tcl`` and           alone and held until detailed routing
+                           ``flow/common/clock_trunk_route.tcl``, at   ends, and at the top every trunk cell
+                           the top in ``flow/top/trunk_route.tcl``     with a pin under an M6 supply pair first
+                           (``make top-trunks``) after the tree,       moved to a free row nearby
+                           with ``flow/top/trunk_guides.tcl`` for any  (``CLOCK_TRUNK_PIN_CLEARANCE``, 0.1 um)
+                           trunk left to the main route
    Reserved M7 tracks      ``flow/top/m7_reserve.tcl`` after the       a routing obstruction over tracks 48 to
                            power grid, bands from                      63 of every 64-track group, the extent of
                            ``flow/top/floorplan.py``                   a minimum-width wire on them
@@ -424,8 +424,7 @@ database of the same levels.
 
 ``scripts/check_yield_rules.py`` measures the three rules on a final
 database (``make lane-rules``, ``make top-rules``), and the hand-off's
-``reports/yield_rules.txt`` holds its result for each level. In lane run 14
-and top run 17 the padding and the reserved tracks pass. The trunk layer
-rule passes in the lane, where all 224 trunk nets lie on M5 and M6, and
-fails at the top, where 79 wires of its 134 trunk nets lie off M6 and M7.
-The top's miss is listed as open.
+``reports/yield_rules.txt`` holds its result for each level. In lane run 15
+and top run 20 every rule passes at each level. The lane's 224 trunk
+nets lie on M5 and M6, and the top's 134 trunk nets on M6 and M7
+(5,706 um), with no wire on another layer.

@@ -32,6 +32,7 @@ Run  Stage reached      WNS ps  TNS ps  Hold    Overflow  DRC    Area um2   Reco
 12   ECO, timing        -13.1   -172    +12.0   0         n/a    n/a        ``lane_r13_eco_margins.rst``
 13   ECO, sign-off      +15.7   0       +2.3    0         0      5,154      ``lane_r13_eco_margins.rst``
 14   ECO, sign-off      +15.7   0       +2.3    0         0      5,154      ``release_r02_rebuild.rst``
+15   ECO, sign-off      +15.7   0       +2.3    0         0      5,154      ``release_r03_rebuild.rst``
 ===  =================  ======  ======  ======  ========  =====  =========  ==============================
 
 Run 06's slacks and area are from global route, and its DRC count is the
@@ -46,6 +47,8 @@ commit ``c0cab60``. Run 12's figures are sign-off's timing alone, and run 13
 is run 12's routed database through the ECO with wider margins, with every
 sign-off check run (SIGNOFF PASS). Run 14 is the lane of the release
 rebuild from commit ``bfc213e``, which repeats run 13 to the last digit.
+Run 15 is the lane of the rebuild of commit ``f7a43b0``, whose routed
+database and timing views are run 14's to the byte.
 
 2. Top level
 ============
@@ -76,7 +79,9 @@ Run  Stage reached      WNS ps  TNS ps  Hold    Overflow  DRC    Area um2   Reco
 15   ECO, timing        +1.1    0       +9.3    0         n/a    n/a        ``top_r15_clock_eco.rst``
 16   ECO, sign-off      +10.0   0       +2.7    0         0      3,127      ``top_r16_integration.rst``
 17   ECO, sign-off      +13.0   0       +10.0   0         0      3,211      ``release_r02_rebuild.rst``
-18   ECO, stopped       n/a     n/a     n/a     0         n/a    n/a        ``trunk_r02_top_pass.rst``
+18   ECO, sign-off      +0.1    0       +7.0    0         0      3,171      ``trunk_r02_top_pass.rst``
+19   ECO, sign-off      +11.7   0       +10.0   0         0      3,214      ``trunk_r03_pin_clearance.rst``
+20   ECO, sign-off      +11.7   0       +10.0   0         0      3,214      ``release_r03_rebuild.rst``
 ===  =================  ======  ======  ======  ========  =====  =========  ==================================
 
 Run 02's slack is with ideal clocks. Run 03's hold figure is the worst left
@@ -99,8 +104,13 @@ ECO stage. Run 15 is run 14's placement through the new clock tree and the
 ECO's clock step, with sign-off's timing and clock checks alone. Run 16 is
 built whole on lane run 12's views and signed off on lane run 13's. Run 17
 is the top of the release rebuild from commit ``bfc213e`` on lane run 14.
-Run 18 is the trunk pass of ``trunk_r02_top_pass.rst`` on lane run 14,
-stopped in its ECO stage, so it has no timing figure that counts.
+Run 18 is the trunk pass of ``trunk_r02_top_pass.rst`` on lane run 14. Its
+ECO stage was stopped and later completed, and it was signed off without
+the lane's sign-off folder beside it. Run 19 adds the trunk pins' clearance
+of the supply pairs (``trunk_r03_pin_clearance.rst``) on run 18's
+placement, signed off the same way. Run 20 is the top of the rebuild of
+commit ``f7a43b0`` on lane run 15, and its ECO database is run 19's to the
+byte.
 
 3. RTL freeze
 =============
@@ -146,3 +156,7 @@ The release rebuild ran ``make signoff`` and ``make views`` once on a fresh
 clone of commit ``bfc213e`` beside the working checkout. It built lane run
 14 and top run 17, both read SIGNOFF PASS, and ``make signoff`` took
 13,410 s (224 min) of wall time, recorded in ``release_r02_rebuild.rst``.
+
+The rebuild of commit ``f7a43b0`` ran ``make signoff`` and ``make views``
+once on a fresh clone beside the working checkout. It built lane run 15 and
+top run 20, recorded in ``release_r03_rebuild.rst``.

@@ -4,19 +4,19 @@ vrob,bench_full_uop_rate,3
 vrob,bench_restart_latency,12
 vrob,bench_retire_latency,6
 vrob,bench_retire_rate,4
-vrob,cell_area_um2,3210.6
+vrob,cell_area_um2,3213.78
 vrob,core_area_um2,127335
 vrob,die_area_um2,129004
 vrob,excepted_endpoints,16
 vrob,exceptions,6
-vrob,hold_slack_ns,0.010011
+vrob,hold_slack_ns,0.010013
 vrob,max_delays_ns,1.25
 vrob,period_ns,1.25
-vrob,power_mw,87.096
-vrob,setup_slack_ns,0.012992
+vrob,power_mw,87.0299
+vrob,setup_slack_ns,0.011713
 vrob,synth_cells,16168
 vrob,timed_endpoints,21224
-vrob,wire_length_um,428035
+vrob,wire_length_um,427783
 vrob_lane,bench_cycles,3173
 vrob_lane,bench_full_uop_rate,3
 vrob_lane,bench_restart_latency,12

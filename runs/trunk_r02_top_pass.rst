@@ -141,9 +141,29 @@ Three attempts have not brought the top to 0 wires: 248 (run 14), 54 and
 79 (runs 16 and 17), and 14 and 20 with the trunk pass (trial and run 18
 before its ECO). The wires that the trunk pass leaves are all on the
 trunks that it hands to the main route, whose pins lie beside the M6
-supply pairs. The pass is not part of the flow, because no run with it was
-signed off. The change, including the ECO's fix, is kept beside this
-record as ``trunk_r02_top_pass.patch`` (``git apply`` from the
-repository's root). Its antenna and placement check changes, the held
-trunks against the end-of-line rules, and its timing are unproven until a
-top with it is signed off.
+supply pairs. The pass was kept out of the flow at first, because no run with it was
+signed off. It is part of the flow since commit ``f7a43b0``, together with
+the fix of ``trunk_r03_pin_clearance.rst``, which clears the trunk pins of
+the supply pairs before the pass.
+
+6. Top run 18 completed
+=======================
+
+The ECO of top run 18 was later completed on its build folder (its second
+attempt, which keeps the routed trunks, reached 0 markers) and the final
+report and GDS written. The rule check on its ECO database reads the same
+20 wires as its base database. Sign-off ran on it at 4 jobs, from a
+checkout without the locked limits beside it, and every check but
+``record`` passed, ``drc`` included (5,816 s), so the held trunks meet the
+deck. ``record`` failed because the figures committed in
+``runs/signoff.csv`` at that checkout were not this run's (power 86.917 mW
+against 11.944 mW recorded). Setup slack at SS was +0.078 ps and hold
++7.0 ps:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 296 s
+   PASS  drc          3 of 3 items passed, 5816 s
+   FAIL  record       19 of 20 items passed, 0 s
+           fail power_mw: 86.917, recorded as 11.944 (within 0.239)
+   SIGNOFF FAIL vrob (not signed off): 28 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, faults
