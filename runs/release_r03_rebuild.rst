@@ -201,6 +201,7 @@ passed (19 of 19 items at the lane, 20 of 20 at the top). The top's
 ``--record`` run had written its figures 11 minutes before the top's release run
 compared its figures.
 
-Release 1.1 is commit ``f7a43b0``, signed off in full: both levels read
+Release 1.1 is commit ``f7a43b0``, tagged ``release-1.1``, and it is signed
+off in full: both levels read
 SIGNOFF PASS in one clean ``make signoff``, every own check passed, and
 ``signoff/pending`` is empty.

@@ -49,7 +49,8 @@ estimates.
 
 ## Status
 
-Release 1.1 is commit `f7a43b0`, and it is signed off in full. One `make
+Release 1.1 is commit `f7a43b0` (tag `release-1.1`), and it is signed off
+in full. One `make
 signoff` on a clean clone of that commit, beside the working checkout and
 with an empty build folder, built both levels from committed files and
 gave **SIGNOFF PASS at `vrob_lane` (lane run 15) and at `vrob` (top run
