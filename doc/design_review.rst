@@ -89,7 +89,7 @@ The findings are listed below with the failing case that showed each one.
      - The top tree balances to the lanes' clock pins and leaves 200 ps of skew into the lanes
      - high
      - The lane's latency is in its timing view and the top tree balances the lanes' registers
-     - flat timing script over top run 16 and lane run 13's routed netlist and parasitics: flat ``vclk`` skew 83.0 ps at SS and 63.3 ps at FF against 100 ps, flat hold -3.1 ps at FF on a spine input of lane 5 (open)
+     - flat timing script over top run 20 and lane run 15's routed netlists and parasitics: flat ``vclk`` skew 71.0 ps at SS and 45.3 ps at FF against 100 ps, flat hold +2.3 ps at FF (a scan path inside the lane), +19.9 ps at the worst lane input (``runs/release_r03_rebuild.rst``)
    * - R13
      - A lane clock pin on M5 breaks the trunk layer rule at the top
      - medium

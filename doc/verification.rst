@@ -400,7 +400,7 @@ not.
                                          7.1)
    four-state script                     run, 43 control bits, 5,645 samples, PASS
    scan shift                            run on the final netlists of lane run
-                                         11 (four chains) and top run 12 (all 36
+                                         15 (four chains) and top run 20 (all 36
                                          chains), PASS
    floorplan check                       runs in CI on the lane's global placement
    coverage and mutants                  run at 112 entries for both levels
@@ -413,21 +413,18 @@ not.
    ``signoff --early``                   lane: passes on its placed database
                                          (lane run 06). Top: passes on its
                                          synthesised netlist with early lane views
-   netlist simulation, equivalence,      run by ``signoff`` on lane run 11 and top
-   timing, layout, IR drop, DRC, LVS     run 12 (``runs/release_r01_clean_rebuild.rst``).
-                                         Every check passes but the lane's setup
-                                         (-12.0 ps at SS) and the top's ``levels``
-   yield rule, cell and flat timing      run on lane run 11 and top runs 12 and
-   scripts                               14. Trunk layers fail at both levels, flat
-                                         timing fails as listed in
-                                         ``signoff/pending``
-   power and macro power                 run by ``signoff`` (lane 9.22 mW, top
-                                         88.7 mW at the workload, run 12)
+   netlist simulation, equivalence,      run by ``signoff`` on lane run 15 and top
+   timing, layout, IR drop, DRC, LVS     run 20 (``runs/release_r03_rebuild.rst``),
+                                         SIGNOFF PASS at both levels and with
+                                         ``--release``
+   yield rule, cell and flat timing      run on lane run 15 and top run 20, every
+   scripts                               rule and corner passes, the top's clock
+                                         trunks included
+   power and macro power                 run by ``signoff`` (lane 9.37 mW, top
+                                         87.0 mW at the workload, run 20)
    ====================================  ===========================================
 
-The rows from netlist simulation onward were run on the RTL before the lane
-registered the head tag as one-hot fields and cleared a faulting element's
-own mask bit. The rows above them were run on the current RTL.
+Every row was run on the current RTL.
 
 7.1 Testbench results
 ---------------------
