@@ -65,8 +65,9 @@ without rebuilding anything. The release bars (`signoff run
 signoff/NAME.toml --release`) then read SIGNOFF PASS at both levels, with
 29 checks passed at the lane and 30 at the top
 (`runs/release_r03_rebuild.rst`, which gives every step, figure and miss).
-CI (`bash .ci/run`) passed all 6 steps in 17 min on a fresh clone of
-commit `f7a43b0`, with an empty HOME.
+CI (`bash .ci/run`) passed all 6 steps with an empty HOME on fresh clones
+of commit `f7a43b0` (17 min) and of commit `1a0fd87` (13 min), which
+changes only documents after it.
 
 Release 1.0 (commit `bfc213e`, lane run 14 and top run 17) read SIGNOFF
 PASS at both levels but was not signed off in full, because the top's
