@@ -43,6 +43,7 @@ lane: lane-place
 	done
 	$(LANE_PR) route
 	$(LANE_PR) finish
+	scripts/gds_timestamps.py $(LANE_BASE_RESULTS)/6_final.gds
 	$(MAKE) lane-eco
 
 # One session a corner: with several corners loaded, every view would get
@@ -68,7 +69,8 @@ $(LANE_VIEWS)/vrob_lane_fast.lib: $(LANE_WORK)/results/asap7/vrob_lane/$(LANE_VI
 # stops on a pin without an access point (DRT-1231), the second attempt
 # reroutes every net but the clock trunks on the kept global routes. A last
 # session routes every net again beside the trunks as ordinary wires
-# (eco_route.tcl).
+# (eco_route.tcl). KLayout dates the library and every cell when it writes
+# the GDS, so the dates are cleared to give equal files from equal databases.
 LANE_ECO_SPEF_SLOW ?= $(LANE_BASE_RESULTS)/6_final.spef
 LANE_ECO_SPEF_FAST ?= $(LANE_BASE_RESULTS)/6_final.spef
 LANE_ECO           = $(LANE_PR) run RUN_SCRIPT=$(abspath flow/lane/eco.tcl) RUN_LOG_NAME_STEM=6_eco \
@@ -83,6 +85,7 @@ $(LANE_RESULTS)/6_final.odb: $(LANE_BASE_RESULTS)/6_final.odb flow/lane/eco.tcl 
 	$(LANE_PR) run RUN_SCRIPT=$(abspath flow/lane/eco_route.tcl) RUN_LOG_NAME_STEM=6_eco_route \
 	  ECO_RESULTS_DIR=$(LANE_RESULTS)
 	$(LANE_PR) FLOW_VARIANT=eco do-6_report do-gds || { rm -f $@; exit 1; }
+	scripts/gds_timestamps.py $(LANE_RESULTS)/6_final.gds || { rm -f $@; exit 1; }
 
 # ---------------------------------------------------------------------------
 # Layout picture

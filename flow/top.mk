@@ -51,6 +51,7 @@ top: top-place
 	$(MAKE) top-trunks
 	$(TOP_PR) route
 	$(TOP_PR) finish
+	scripts/gds_timestamps.py $(TOP_RESULTS)/6_final.gds
 	$(MAKE) top-eco
 
 .PHONY: top-trunks
@@ -124,13 +125,14 @@ TOP_ECO = $(TOP_PR) run RUN_SCRIPT=$(abspath flow/top/eco.tcl) RUN_LOG_NAME_STEM
 # A file target, so that 'make views' after 'make signoff' hands over the
 # database that was signed off instead of running the ECO again. The final
 # report writes the target before its pictures and the GDS, so a report that
-# stops removes it again.
+# stops removes it again. The GDS dates are cleared as at the lane.
 .PHONY: top-eco
 top-eco: $(TOP_FINAL)/6_final.odb
 
 $(TOP_FINAL)/6_final.odb: $(TOP_RESULTS)/6_final.odb flow/top/eco.tcl constraints/vrob/func_flow.sdc
 	$(TOP_ECO) ECO_REROUTE=touched || $(TOP_ECO) ECO_REROUTE=all
 	$(TOP_PR) FLOW_VARIANT=eco do-6_report do-gds || { rm -f $@; exit 1; }
+	scripts/gds_timestamps.py $(TOP_FINAL)/6_final.gds || { rm -f $@; exit 1; }
 
 # ---------------------------------------------------------------------------
 # Layout picture
