@@ -1,14 +1,20 @@
 # ===========================================================================
-# hold_buffers.py  Hold buffers of a database by endpoint class
+# hold_buffers.py  Delay cells of a database by endpoint class
 # ===========================================================================
-"""Counts the hold buffers of a routed database by the endpoints they delay.
+"""Counts every cell of a database that is there only to add delay.
 
     openroad -python -exit scripts/hold_buffers.py -- ODB [--expect-min N]
+        [--endpoints TSV]
 
-A hold buffer is an instance named holdN, as the resizer names them. Each
-is followed forward through buffers and inverters to the pins that it
-feeds, and its chain back to the driver. Classes, in this order:
+Every buffer, delay cell and inverter is given an origin from its name (the
+stage that inserts such names), and a name of no known origin stops the
+count, so that a repair under a new name cannot pass unseen. Delay cells
+(HB*) count whatever their name, as do the resizer's hold buffers (holdN)
+and the top ECO's clock delay buffers. Each counted data cell is followed
+forward through buffers and inverters to the pins it feeds, and back to
+the driver of its chain. Classes, in this order:
 
+    clock       a delay cell on a clock net
     scan        a scan-in pin (SI) or a scan port's path
     memory      a status memory pin
     lane        a hardened lane's input pin (top level)
@@ -16,8 +22,8 @@ feeds, and its chain back to the driver. Classes, in this order:
     spine       from any other input port
     other       register to register
 
-Prints one FIGURE line a class and exits 1 when no hold buffer is found
-below --expect-min.
+Prints one FIGURE line a class and the total, and exits 1 below
+--expect-min or on a name of no known origin.
 """
 
 import argparse
@@ -27,13 +33,35 @@ import sys
 
 import odb
 
-HOLD = re.compile(r"(^|/)hold\d+$")
+# Origins of buffer and inverter names, and whether they only add delay
+ORIGINS = (
+    (r"_\d+_",                   "synthesis",          False),
+    (r"place\d+",                "placement repair",   False),
+    (r"(input|output)\d+",       "port buffer",        False),
+    (r"scan_(in|out)_buffer_\d+", "scan port buffer",  False),
+    (r"(rebuffer|split|wire|max_length|max_cap|load_slew|fanout|clone|gate_clone)\d+",
+                                 "timing repair",      False),
+    (r"clk(buf|load|inv)_?\S*",  "clock tree",         False),
+    (r"(delaybuf|cts_buf)\S*",   "clock tree",         False),
+    (r"clock_split_\S+",         "clock split",        False),
+    (r"hold\d+",                 "hold repair",        True),
+    (r"clock_eco_buffer_\d+",    "clock delay",        True),
+)
 PASSING = ("BUF", "INV", "HB", "CKINV")
+DELAY_MASTER = ("HB",)
 
 
 def passes(inst):
     name = inst.getMaster().getName()
     return name.startswith(PASSING) and not name.startswith("ICG")
+
+
+def origin(inst):
+    leaf = inst.getName().split("/")[-1]
+    for pattern, name, delay in ORIGINS:
+        if re.fullmatch(pattern, leaf):
+            return name, delay
+    return None, False
 
 
 def sinks(buffer):
@@ -76,8 +104,23 @@ def source(buffer):
     return None
 
 
-def classify(buffer):
-    ends = sinks(buffer)
+def on_clock(inst):
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if net is not None and iterm.isInputSignal() and net.getSigType() == "CLOCK":
+            return True
+    return False
+
+
+def pin_name(end):
+    if isinstance(end, odb.dbBTerm):
+        return end.getName()
+    return f"{end.getInst().getName()}/{end.getMTerm().getName()}"
+
+
+def classify(buffer, ends):
+    if on_clock(buffer):
+        return "clock"
     port = source(buffer) or ""
     for end in ends:
         if isinstance(end, odb.dbITerm) and end.getMTerm().getName() == "SI":
@@ -102,6 +145,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("odb")
     parser.add_argument("--expect-min", type=int, default=1)
+    parser.add_argument("--endpoints", help="TSV of class, cell and the pins that each counted cell feeds")
     args = parser.parse_args(arguments)
 
     database = odb.read_db(odb.dbDatabase.create(), args.odb)
@@ -110,15 +154,43 @@ def main():
     block = database.getChip().getBlock()
 
     counts = collections.Counter()
+    masters = collections.Counter()
+    unknown = []
+    rows = []
     for inst in block.getInsts():
-        if HOLD.search(inst.getName()):
-            counts[classify(inst)] += 1
+        master = inst.getMaster().getName()
+        if not passes(inst):
+            continue
+        name, delay = origin(inst)
+        if master.startswith(DELAY_MASTER):
+            delay = True
+        elif name is None:
+            unknown.append(f"{inst.getName()} ({master})")
+            continue
+        if delay:
+            ends = sinks(inst)
+            group = classify(inst, ends)
+            counts[group] += 1
+            masters[master] += 1
+            rows.append((group, inst.getName(), " ".join(pin_name(end) for end in ends)))
+    if unknown:
+        print(f"hold_buffers: {len(unknown)} buffers or inverters of no known origin, for example "
+              + ", ".join(unknown[:5]))
+        sys.exit(1)
+
+    if args.endpoints:
+        with open(args.endpoints, "w") as stream:
+            for row in rows:
+                stream.write("\t".join(row) + "\n")
+
     total = sum(counts.values())
-    for group in ("scan", "memory", "lane", "writeback", "spine", "other"):
+    for group in ("clock", "scan", "memory", "lane", "writeback", "spine", "other"):
         print(f"FIGURE hold_buffers/{group}: {counts[group]}")
+    for master, count in sorted(masters.items()):
+        print(f"FIGURE hold_buffers/cell/{master}: {count}")
     print(f"FIGURE hold_buffers/total: {total} in {block.getName()}")
     if total < args.expect_min:
-        print(f"hold_buffers: {total} hold buffers, expected at least {args.expect_min}")
+        print(f"hold_buffers: {total} delay cells, expected at least {args.expect_min}")
         sys.exit(1)
 
 
