@@ -130,10 +130,16 @@ lane-rules:
 lane-cells:
 	openroad -python -exit scripts/check_cells.py -- $(LANE_RESULTS)/6_final.odb
 
-# Hold buffers of both final databases by endpoint class
+# Delay cells of both final databases by endpoint class, and over the block
+# with its eight lanes
+HOLD_REPORTS := $(BUILD)/hold_buffers
+
 hold-buffers:
-	openroad -python -exit scripts/hold_buffers.py -- $(LANE_RESULTS)/6_final.odb
-	openroad -python -exit scripts/hold_buffers.py -- $(TOP_FINAL)/6_final.odb
+	mkdir -p $(HOLD_REPORTS)
+	openroad -python -exit scripts/hold_buffers.py -- $(LANE_RESULTS)/6_final.odb > $(HOLD_REPORTS)/vrob_lane.txt
+	openroad -python -exit scripts/hold_buffers.py -- $(TOP_FINAL)/6_final.odb > $(HOLD_REPORTS)/vrob.txt
+	grep FIGURE $(HOLD_REPORTS)/vrob_lane.txt $(HOLD_REPORTS)/vrob.txt
+	python3 scripts/hold_buffers.py --block $(HOLD_REPORTS)/vrob_lane.txt $(HOLD_REPORTS)/vrob.txt
 
 # ---------------------------------------------------------------------------
 # Function checks run on every landing

@@ -5,12 +5,15 @@
 
     openroad -python -exit scripts/hold_buffers.py -- ODB [--expect-min N]
         [--endpoints TSV]
+    python3 scripts/hold_buffers.py --block LANE_REPORT TOP_REPORT
+        [--copies 8] [--target 10000]
 
 Every buffer, delay cell and inverter is given an origin from its name (the
 stage that inserts such names), and a name of no known origin stops the
 count, so that a repair under a new name cannot pass unseen. Delay cells
 (HB*) count whatever their name, as do the resizer's hold buffers (holdN)
-and the top ECO's clock delay buffers. Each counted data cell is followed
+and the top's clock delay buffers, which delay one group of registers to
+balance it (clock_balance_buffer_N, clock_eco_buffer_N). Each counted data cell is followed
 forward through buffers and inverters to the pins it feeds, and back to
 the driver of its chain. Classes, in this order:
 
@@ -23,7 +26,10 @@ the driver of its chain. Classes, in this order:
     other       register to register
 
 Prints one FIGURE line a class and the total, and exits 1 below
---expect-min or on a name of no known origin.
+--expect-min or on a name of no known origin. With --block it reads the
+printed reports of both levels instead, counts the lane once for each
+copy, and exits 1 when the block's total is over the target or a report
+lacks its total.
 """
 
 import argparse
@@ -31,7 +37,10 @@ import collections
 import re
 import sys
 
-import odb
+try:
+    import odb
+except ImportError:
+    odb = None
 
 # Origins of buffer and inverter names, and whether they only add delay
 ORIGINS = (
@@ -43,8 +52,11 @@ ORIGINS = (
                                  "timing repair",      False),
     (r"clk(buf|load|inv)_?\S*",  "clock tree",         False),
     (r"(delaybuf|cts_buf)\S*",   "clock tree",         False),
-    (r"clock_split_\S+",         "clock split",        False),
+    (r"split_\w+_\d+",           "clock trunk split",  False),
+    (r"lane_clock_\w+",          "lane clock tree",    False),
+    (r"east_branch_\d+",         "east clock branch",  False),
     (r"hold\d+",                 "hold repair",        True),
+    (r"clock_balance_buffer_\d+", "clock delay",       True),
     (r"clock_eco_buffer_\d+",    "clock delay",        True),
 )
 PASSING = ("BUF", "INV", "HB", "CKINV")
@@ -140,13 +152,43 @@ def classify(buffer, ends):
     return "other"
 
 
+def report_total(path):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        sys.exit(f"hold_buffers: cannot read {path} ({error})")
+    found = re.findall(r"^FIGURE hold_buffers/total: (\d+) in (\S+)$", text, re.MULTILINE)
+    if len(found) != 1:
+        sys.exit(f"hold_buffers: {path} holds no single total")
+    return int(found[0][0]), found[0][1]
+
+
+def block_total(args):
+    lane, lane_name = report_total(args.block[0])
+    top, top_name = report_total(args.block[1])
+    total = lane * args.copies + top
+    print(f"FIGURE hold_buffers/block: {total} ({args.copies} x {lane} in {lane_name}, {top} in {top_name})")
+    if total > args.target:
+        print(f"CHECK FAIL hold_buffers: {total} delay cells over the block, target at most {args.target}")
+        sys.exit(1)
+    print(f"CHECK PASS hold_buffers: {total} delay cells over the block, target at most {args.target}")
+
+
 def main():
     arguments = sys.argv[sys.argv.index("--") + 1:] if "--" in sys.argv else sys.argv[1:]
     parser = argparse.ArgumentParser()
-    parser.add_argument("odb")
+    parser.add_argument("odb", nargs="?")
+    parser.add_argument("--block", nargs=2, metavar=("LANE_REPORT", "TOP_REPORT"))
+    parser.add_argument("--copies", type=int, default=8)
+    parser.add_argument("--target", type=int, default=10000)
     parser.add_argument("--expect-min", type=int, default=1)
     parser.add_argument("--endpoints", help="TSV of class, cell and the pins that each counted cell feeds")
     args = parser.parse_args(arguments)
+    if args.block:
+        block_total(args)
+        return
+    if args.odb is None or odb is None:
+        sys.exit("hold_buffers: a database and OpenROAD's Python are needed")
 
     database = odb.read_db(odb.dbDatabase.create(), args.odb)
     if database is None or database.getChip() is None:
