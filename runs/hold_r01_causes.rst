@@ -146,6 +146,18 @@ here, so the margin stays.
 The memory class is the status memories' 50 ps hold time on their write
 pins, which no placement of the drivers avoids.
 
+Crossing direction does not drive the scan class. A trial of the tree step
+on the same placement, with the delay cells freed, reordered each chain
+after the tree so that runs of registers on one clock net follow latest
+clock first within groups of four runs (a script kept outside the flow).
+Rising changes of branch fell from 477 to 223, while the scan class fell
+only from 494 to 460 cells. In that trial 634 shift paths still join two
+different clock gates, and 447 of the 460 repaired scan endpoints are
+captured more than 2 ps after their launch once reconvergence credit is
+taken. Most of these cross between the gated tree and the tree of the free
+registers, which share only the clock port, so the whole 5% derate on both
+clock paths counts against them.
+
 2.4 Worst endpoints at FF
 -------------------------
 
@@ -275,3 +287,186 @@ g_port[2].u_writeback.write_data[56]$_DFF_P_    87.0    23.2   103.4     0.0    
 g_port[1].u_writeback.write_data[18]$_DFF_P_    87.0    24.0   103.6     0.0    5.4     8.0    25.0   4  50.3    34.4
 ============================================  ======  ======  ======  ======  =====  ======  ======  =====  ======
 
+3. Top
+======
+
+3.1 Counts
+----------
+
+Top run 21 is the top of release 1.1's flow rebuilt on lane run 16's
+views at 8 flow threads (``make top``). Its tree step inserted 1,502 hold
+buffers, as top run 20's did. The extended count adds the clock delay
+buffers that the clock balance puts ahead of register groups
+(``clock_balance_buffer_N``, ``BUFx4_ASAP7_75t_L``), which top run 20 also
+held. The table counts the delay cells of top run 21 after the tree step
+and after global routing, and those of top run 20's final database by the
+previous count.
+
+==========================  ===========  ============  ============
+Class                       Tree step    Global route  Run 20 final
+==========================  ===========  ============  ============
+Clock delay buffers         48           48            not counted
+Scan shift                  739          776           848
+Lane inputs                 0            220           1,689
+Other input ports (spine)   727          727           727
+Register to register        36           241           241
+Total                       1,550        2,012         3,505
+==========================  ===========  ============  ============
+
+3.2 Terms at the tree step
+--------------------------
+
+The median terms at FF after the tree step follow, with the flow's repair
+margin of 10 ps. The top's flow constraints add 11 ps of hold uncertainty
+at the lanes' clock pins, which counts only for the lane inputs.
+
+   =============  =========  ======  ======  ======  ======  ======  ======  ======  ======  ======
+   Class          Endpoints  Launch  Data    Capture CRPR    Library Uncert. Flow    Bare    Cells
+   =============  =========  ======  ======  ======  ======  ======  ======  ======  ======  ======
+   scan                 620   177.2    30.9   201.7   -20.0     5.0     8.0    10.0    13.7    16.2
+   spine                128   185.2    13.2   195.2     0.0     4.7     8.0    10.0   -11.5    71.1
+   other                 32   242.3    26.8   272.6     0.0     5.0     8.0    10.0   -19.6    46.5
+   =============  =========  ======  ======  ======  ======  ======  ======  ======  ======  ======
+
+
+3.3 Causes
+----------
+
+The spine class is the dispatch input registers (``u_dispatch_input``).
+Their data leaves at the reference register's early arrival (185.2 ps at
+FF) and is captured up to 56 ps later (241.4 ps on ``slot_vstart``).
+These registers hang on the east foot branch of the top's tree, which
+``flow/top/clock_balance.tcl`` brings to the middle of the skew window with
+eight clock delay buffers at its root (541.9 ps at SS against a vclk mean
+of about 507 ps). The window is set by the lanes' own clock paths, so its
+middle lies after the mean. With 11 to 13 ps of data path, the 8 ps
+uncertainty, 5 ps of library hold time and the 10 ps margin, the worst
+dispatch inputs took eight ``BUFx2`` each. The hold repair here undoes a
+delay that the tree's own balance put in.
+
+The scan class at the top is shift paths between branches of the tree. In
+the worst rows the launching register is on an early branch (172 ps) and
+the capturing register on the east foot branch (242 ps), with no common
+clock path to give back. At the median the bare slack (+13.7 ps) covers
+the 10 ps margin, and most scan endpoints take one buffer.
+
+The register-to-register class at the tree step is the ``cfg_clk``
+registers of the configuration slave, launched at 242 ps and captured up
+to 31 ps later. Global routing adds 205 cells to this class.
+
+The lane inputs need no repair at the tree step. The class appears at
+global routing (220 cells in run 21, 462 buffers were added in total at
+that stage in run 20) and takes most of its cells in the ECO (1,541 hold
+buffers in run 20). The clock balance raises the low edge of the window by
+40 ps because routed, the top's registers came up to 40 ps earlier than
+the placement estimate while the lanes' registers kept their arrival (the
+comment in ``clock_balance.tcl`` gives top run 13's figures). Data from
+the top's registers into the lanes then arrives earlier after routing than
+the tree step saw, and the 19 ps hold uncertainty at the lanes' clock pins
+(8 ps plus the 11 ps margin for the lane view's error) comes on top. Each
+such input takes several ``BUFx2``.
+
+As at the lane, every hold buffer of the top is a ``BUFx2_ASAP7_75t_R``,
+so each class that needs more than 18 ps of delay takes a chain.
+
+3.4 Worst endpoints at the tree step
+------------------------------------
+
+The tables give the 20 endpoints of each class with the most delay cells
+on their worst hold path after the tree step, at FF. The clock class is
+charged to no data path.
+scan, worst 20 by delay cells
+
+============================================  ======  ======  ======  ======  =====  ======  ======  =====  ======
+Endpoint                                      Launch  Data    Capture CRPR    Lib.   Uncert. Flow    Cells  Slack
+============================================  ======  ======  ======  ======  =====  ======  ======  =====  ======
+u_commit/entry_vstart_q[13][2]$_DFFE_PP_       171.9    32.6   241.6     0.0    4.8     8.0    10.0   5  63.5    13.6
+u_commit/entry_vstart_q[12][8]$_DFFE_PP_       172.0    33.4   242.6     0.0    5.1     8.0    10.0   5  62.8    12.6
+u_dispatch_input/slot_vstart[24]$_DFF_P_       171.8    30.2   241.6     0.0    4.8     8.0    10.0   5  62.6    10.2
+u_commit/entry_vstart_q[14][8]$_DFFE_PP_       171.9    32.5   242.7     0.0    5.1     8.0    10.0   5  62.1    10.8
+u_commit/entry_vstart_q[12][5]$_DFFE_PP_       172.0    32.3   242.2     0.0    4.9     8.0    10.0   5  62.1    11.3
+u_dispatch_input/slot_vstart[8]$_DFF_P_        172.4    32.9   242.3     0.0    5.0     8.0    10.0   5  61.5    11.4
+u_restart/restart_element[7]$_SDFFE_PP0P_      185.2   570.7   272.8     0.0   -4.2     8.0    10.0   2  54.9    38.6
+g_lane[6].u_segment/head_vstart[4]$_DFF_P_     178.7    34.7   189.9    -5.5    4.8     8.0    10.0   3  52.2    68.3
+u_dispatch_input/slot_vstart[35]$_DFF_P_       171.8    33.5   241.4     0.0    4.8     8.0    10.0   4  51.8     2.8
+u_commit/entry_vstart_q[6][2]$_DFFE_PP_        171.5    33.1   242.4     0.0    5.0     8.0    10.0   4  51.3     0.4
+u_commit/entry_vstart_q[5][0]$_DFFE_PP_        171.9    33.8   242.0     0.0    5.0     8.0    10.0   4  51.1     1.8
+u_commit/entry_vstart_q[7][7]$_DFFE_PP_        171.4    32.0   242.1     0.0    4.9     8.0    10.0   4  51.0    -0.6
+u_commit/entry_vstart_q[6][5]$_DFFE_PP_        172.0    33.5   242.2     0.0    5.0     8.0    10.0   4  51.0     1.3
+u_commit/entry_vstart_q[9][1]$_DFFE_PP_        167.1    33.7   240.6     0.0    4.5     8.0    10.0   3  41.1   -11.3
+u_commit/entry_vstart_q[30][0]$_DFFE_PP_       214.7    34.4   190.1     0.0    4.8     8.0    10.0   3  40.8    87.1
+u_commit/entry_vstart_q[35][3]$_DFFE_PP_       189.6    31.3   190.1   -13.1    5.0     8.0    10.0   3  40.7    71.7
+u_commit/entry_vstart_q[1][6]$_DFFE_PP_        172.4    33.3   189.8   -16.3    4.8     8.0    10.0   3  40.6    60.1
+u_commit/entry_vstart_q[8][6]$_DFFE_PP_        166.9    33.5   241.8     0.0    5.0     8.0    10.0   3  40.5   -13.9
+u_commit/entry_vstart_q[29][2]$_DFFE_PP_       215.0    33.4   189.8     0.0    4.8     8.0    10.0   3  40.5    86.3
+u_commit/entry_vstart_q[26][0]$_DFFE_PP_       214.8    32.7   189.9     0.0    4.8     8.0    10.0   3  40.2    85.0
+============================================  ======  ======  ======  ======  =====  ======  ======  =====  ======
+
+Other input ports (spine):
+
+============================================  ======  ======  ======  ======  =====  ======  ======  =====  ======
+Endpoint                                      Launch  Data    Capture CRPR    Lib.   Uncert. Flow    Cells  Slack
+============================================  ======  ======  ======  ======  =====  ======  ======  =====  ======
+u_dispatch_input/slot_vstart[29]$_DFF_P_       185.2    11.0   241.4     0.0    4.6     8.0    10.0   8  95.8    37.9
+u_dispatch_input/slot_vstart[27]$_DFF_P_       185.2    10.9   241.4     0.0    4.6     8.0    10.0   8  95.7    37.8
+u_dispatch_input/slot_vstart[31]$_DFF_P_       185.2    10.8   241.4     0.0    4.6     8.0    10.0   8  95.6    37.6
+u_dispatch_input/slot_vstart[35]$_DFF_P_       185.2    10.6   241.4     0.0    4.7     8.0    10.0   8  94.7    36.4
+u_dispatch_input/slot_vstart[24]$_DFF_P_       185.2    10.8   241.6     0.0    4.6     8.0    10.0   8  94.5    36.4
+u_dispatch_input/slot_vl[31]$_DFF_P_           185.2    10.6   242.8     0.0    5.0     8.0    10.0   8  94.4    34.5
+u_dispatch_input/slot_vl[32]$_DFF_P_           185.2    10.8   242.7     0.0    5.0     8.0    10.0   8  94.3    34.7
+u_dispatch_input/slot_vstart[10]$_DFF_P_       185.2    10.7   241.7     0.0    4.7     8.0    10.0   8  94.1    35.8
+u_dispatch_input/slot_vl[33]$_DFF_P_           185.2    10.6   242.8     0.0    5.0     8.0    10.0   8  94.1    34.1
+u_dispatch_input/slot_vl[27]$_DFF_P_           185.2    10.5   242.8     0.0    5.0     8.0    10.0   8  94.1    34.0
+u_dispatch_input/slot_vl[28]$_DFF_P_           185.2    10.5   242.8     0.0    5.0     8.0    10.0   8  93.9    33.9
+u_dispatch_input/slot_vl[37]$_DFF_P_           185.2    10.6   242.2     0.0    4.9     8.0    10.0   8  93.9    34.6
+u_dispatch_input/slot_vl[26]$_DFF_P_           185.2    10.5   241.9     0.0    4.8     8.0    10.0   8  93.9    35.0
+u_dispatch_input/slot_vl[29]$_DFF_P_           185.2    10.6   242.6     0.0    5.0     8.0    10.0   8  93.7    33.9
+u_dispatch_input/slot_vl[25]$_DFF_P_           185.2    10.5   241.9     0.0    4.8     8.0    10.0   8  93.6    34.6
+u_dispatch_input/slot_vl[34]$_DFF_P_           185.2    10.6   242.5     0.0    5.0     8.0    10.0   8  93.6    34.0
+u_dispatch_input/slot_vstart[18]$_DFF_P_       185.2    10.5   241.7     0.0    4.7     8.0    10.0   8  93.4    34.8
+u_dispatch_input/slot_vl[30]$_DFF_P_           185.2    10.5   242.6     0.0    5.0     8.0    10.0   8  93.4    33.6
+u_dispatch_input/slot_vl[36]$_DFF_P_           185.2    10.5   242.2     0.0    5.0     8.0    10.0   8  93.3    33.9
+u_dispatch_input/slot_vstart[6]$_DFF_P_        185.2    10.5   241.7     0.0    4.7     8.0    10.0   8  93.3    34.7
+============================================  ======  ======  ======  ======  =====  ======  ======  =====  ======
+
+Register to register:
+
+============================================  ======  ======  ======  ======  =====  ======  ======  =====  ======
+Endpoint                                      Launch  Data    Capture CRPR    Lib.   Uncert. Flow    Cells  Slack
+============================================  ======  ======  ======  ======  =====  ======  ======  =====  ======
+u_dispatch_input/slot_valid[2]$_SDFF_PP0_      185.2    35.2   194.4     0.0    4.2     8.0    10.0   4  49.2    62.9
+u_config.write_word_q[2]$_DFFE_PP_             242.3    23.6   273.6     0.0    5.4     8.0    10.0   4  47.4    26.3
+u_config.address_held_q$_SDFFE_PP0P_           242.3    23.4   272.2     0.0    5.0     8.0    10.0   4  47.4    27.8
+u_config.data_held_q$_SDFFE_PP0P_              242.3    22.6   273.4     0.0    5.3     8.0    10.0   4  47.3    25.5
+u_config.write_data_q[2]$_DFFE_PP_             242.3    23.8   273.2     0.0    5.3     8.0    10.0   4  47.1    26.8
+u_config.write_word_q[9]$_DFFE_PP_             242.3    23.7   273.8     0.0    5.4     8.0    10.0   4  46.9    25.7
+u_config.write_data_q[1]$_DFFE_PP_             242.3    23.6   272.0     0.0    4.9     8.0    10.0   4  46.8    27.9
+u_config.write_word_q[0]$_DFFE_PP_             242.3    23.6   272.5     0.0    5.0     8.0    10.0   4  46.8    27.2
+u_config.write_word_q[8]$_DFFE_PP_             242.3    23.2   272.6     0.0    5.0     8.0    10.0   4  46.8    26.7
+u_config.write_word_q[4]$_DFFE_PP_             242.3    23.2   273.9     0.0    5.4     8.0    10.0   4  46.7    25.0
+u_config.write_word_q[7]$_DFFE_PP_             242.3    23.3   273.8     0.0    5.4     8.0    10.0   4  46.7    25.2
+u_config.write_word_q[5]$_DFFE_PP_             242.3    23.3   272.6     0.0    5.1     8.0    10.0   4  46.7    26.7
+u_config.write_data_q[0]$_DFFE_PP_             242.3    23.7   273.3     0.0    5.3     8.0    10.0   4  46.7    26.0
+u_config.write_word_q[6]$_DFFE_PP_             242.3    23.3   272.6     0.0    5.0     8.0    10.0   4  46.6    26.6
+u_config.write_strobe_q$_DFFE_PP_              242.3    23.3   272.2     0.0    5.0     8.0    10.0   4  46.6    27.0
+u_config.write_word_q[1]$_DFFE_PP_             242.3    23.4   273.7     0.0    5.4     8.0    10.0   4  46.5    25.2
+u_config.write_word_q[3]$_DFFE_PP_             242.3    23.1   272.7     0.0    5.1     8.0    10.0   4  46.5    26.1
+u_dispatch_input/duplicate_event$_SDFF_PP0_    185.2    39.7   194.6     0.0    4.7     8.0    10.0   3  39.5    57.1
+u_config.bvalid_q$_SDFFE_PP0P_                 242.3    29.8   273.3     0.0    5.3     8.0    10.0   3  33.8    19.4
+u_counters.clear_seen_q$_DFF_P_                241.5    45.3   213.6     0.0    4.9     8.0    10.0   2  30.4    90.8
+============================================  ======  ======  ======  ======  =====  ======  ======  =====  ======
+
+4. Fixes that follow
+====================
+
+The first attempt takes two fixes from these causes:
+
+* hold repair with the HB delay cells at both levels, in every stage that
+  repairs hold (``flow/common/delay_cells.tcl``), for the chains of the
+  writeback, spine, register and lane input classes,
+* the top's east foot branch brought to the vclk mean instead of the middle
+  of the skew window, so that the dispatch input registers are clocked at
+  the mean.
+
+The scan class and the lane inputs' margin are left as they are in this
+attempt.
