@@ -43,9 +43,11 @@ TOP_FUNC_SDC   := constraints/vrob/func_case.sdc constraints/vrob/func.sdc
 TOP_SHIFT_SDC  := constraints/vrob/shift.sdc
 
 # Clock arrivals behind the budgets, per corner
-# Both modes take the functional mode's arrivals. The shift mode's vclk mean
-# at SS was measured equal to the functional one (281.44 ps on lane run 15,
-# 507.51 ps on top run 20).
+# Both modes take the functional mode's arrivals. Sign-off's shift-mode mean
+# equals the functional one, which handoff_sdc.py checks within 0.5 ps. With
+# scan_en held at 1, OpenSTA on the kit's Liberty passes no rising clock edge
+# through the clock gates and measured a shift-mode vclk mean of 260.25 ps at
+# SS on lane run 16, against 281.44 ps in the functional mode.
 # Arguments: flow command, sign-off folder, functional SDC, hand-off folder.
 define handoff-arrivals
 for corner in SS TT FF; do \
@@ -54,6 +56,46 @@ for corner in SS TT FF; do \
     ARRIVAL_SIGNOFF=$(abspath $(2)) ARRIVAL_SDC="$(abspath $(3))" \
     ARRIVAL_TABLE=$(abspath $(4))/reports/clock_arrivals.tsv || exit 1; \
 done
+endef
+
+# Each hand-off SDC against the committed SDC of its mode, at every corner,
+# on the same layout and parasitics: one single-threaded session for each
+# SDC, mode and corner, HANDOFF_JOBS at a time, then every port's worst
+# setup and hold slack compared.
+# Arguments: flow command, sign-off folder, functional SDC, shift SDC,
+# hand-off folder, level.
+HANDOFF_SLACKS := $(BUILD)/checks/handoff_sdc
+HANDOFF_JOBS   ?= 4
+
+define handoff-compare
+rm -rf $(HANDOFF_SLACKS)/$(6)
+mkdir -p $(HANDOFF_SLACKS)/$(6)
+sessions=""; \
+for corner in SS TT FF; do \
+  for mode in func shift; do \
+    for source in committed handoff; do \
+      case $$mode,$$source in \
+        func,committed)  sdc="$(abspath $(3))" ;; \
+        shift,committed) sdc="$(abspath $(4))" ;; \
+        *)               sdc=$(abspath $(5))/sdc/$(6)_$${mode}_$$corner.sdc ;; \
+      esac; \
+      while [ $$(jobs -rp | wc -l) -ge $(HANDOFF_JOBS) ]; do wait -n; done; \
+      session=$${mode}_$${corner}_$$source; \
+      $(1) FLOW_VARIANT=eco NUM_CORES=1 run RUN_SCRIPT=$(abspath scripts/handoff_port_slack.tcl) \
+        RUN_LOG_NAME_STEM=port_slack_$$session SLACK_MODE=$$mode SLACK_CORNER=$$corner \
+        SLACK_SOURCE=$$source SLACK_SIGNOFF=$(abspath $(2)) SLACK_SDC="$$sdc" \
+        SLACK_TABLE=$(abspath $(HANDOFF_SLACKS))/$(6)/$$session.tsv \
+        > $(HANDOFF_SLACKS)/$(6)/$$session.log 2>&1 & \
+      sessions="$$sessions $$!:$$session"; \
+    done; \
+  done; \
+done; \
+failed=0; \
+for entry in $$sessions; do \
+  wait $${entry%%:*} || { echo "handoff: port slack session $${entry#*:} failed, see $(HANDOFF_SLACKS)/$(6)/$${entry#*:}.log"; failed=1; }; \
+done; \
+exit $$failed
+scripts/handoff_sdc_compare.py --level $(6) --slacks $(HANDOFF_SLACKS)/$(6)/*.tsv --out $(5)/reports/sdc_compare.tsv
 endef
 
 .PHONY: handoff handoff-lane handoff-top
@@ -81,6 +123,7 @@ handoff-lane:
 	scripts/handoff_sdc.py --level vrob_lane --mode shift --arrival-mode func --report $(LANE_SIGNOFF)/report.json \
 	  --arrivals $(HANDOFF_LANE)/reports/clock_arrivals.tsv --run "$(LANE_RUN)" --out $(HANDOFF_LANE)/sdc \
 	  $(LANE_SHIFT_SDC)
+	$(call handoff-compare,$(LANE_PR),$(LANE_SIGNOFF),$(LANE_FUNC_SDC),$(LANE_SHIFT_SDC),$(HANDOFF_LANE),vrob_lane)
 	scripts/handoff_reports.py --level vrob_lane --run "$(LANE_RUN)" --signoff $(LANE_SIGNOFF) \
 	  --gds $(HANDOFF_LANE)/vrob_lane.gds --odb $(LANE_RESULTS)/6_final.odb --out $(HANDOFF_LANE)/reports \
 	  --rules-args "--clocks vclk --trunk-layers M5,M6"
@@ -100,6 +143,7 @@ handoff-top:
 	scripts/handoff_sdc.py --level vrob --mode shift --arrival-mode func --report $(TOP_SIGNOFF)/report.json \
 	  --arrivals $(HANDOFF_TOP)/reports/clock_arrivals.tsv --run "$(TOP_RUN)" --out $(HANDOFF_TOP)/sdc \
 	  $(TOP_SHIFT_SDC)
+	$(call handoff-compare,$(TOP_PR),$(TOP_SIGNOFF),$(TOP_FUNC_SDC),$(TOP_SHIFT_SDC),$(HANDOFF_TOP),vrob)
 	scripts/handoff_reports.py --level vrob --run "$(TOP_RUN)" --signoff $(TOP_SIGNOFF) \
 	  --gds $(HANDOFF_TOP)/vrob.gds --odb $(TOP_FINAL)/6_final.odb --out $(HANDOFF_TOP)/reports \
 	  --rules-args "--clocks vclk,cfg_clk --trunk-layers M6,M7 --partitions vrob_lane --reserve-m7" \

@@ -48,7 +48,7 @@ The hand-off holds the following files for each level (``LEVEL`` is
                                           ``shift`` at SS, TT and FF
    ``reports/``                           sign-off summary, timing, IR drop, DRC,
                                           LVS, yield rules, cell counts, clock
-                                          arrivals
+                                          arrivals, SDC comparison
    ``../manifest.tsv``                    every file with its checksum, commit and
                                           run
    =====================================  ==========================================
@@ -222,14 +222,33 @@ at its early arrival for ``-min``. An input delay is therefore written as
 its budget plus that arrival, and an output delay as its budget less it.
 Each delay carries its budget and the arrival beside it, and
 ``reports/clock_arrivals.tsv`` lists the arrivals. Both modes take the
-arrivals measured in the functional mode, because the clock tree is the same
-in both. Measured in the shift mode at SS, the ``vclk`` mean is the same
-(281.44 ps on lane run 15, 507.51 ps on top run 20). The stand-alone SDC was
-compared with the committed SDC in the functional mode at two points, lane
-run 15 at FF and top run 20 at SS, each in one OpenROAD session on
-sign-off's layout and parasitics. The worst input and output slacks for
-setup and hold agreed within 0.04 ps, as the following table gives. The
-other corners and the shift mode were not compared.
+arrivals measured in the functional mode, because sign-off's shift-mode mean
+equals the functional one, which ``scripts/handoff_sdc.py`` checks within
+0.5 ps. OpenSTA on the kit's Liberty passes no rising clock edge through a
+clock gate while ``scan_en`` is held at 1, so it leaves the gated registers
+out of the shift-mode mean (260.25 ps against 281.44 ps at SS on lane run 16).
+
+``make views`` holds every hand-off SDC to the committed SDC of its mode at
+each corner. ``scripts/handoff_port_slack.tcl`` times each of the two SDCs
+in a session of its own, with propagated clocks, on the layout and
+parasitics that the arrivals were measured on and with sign-off's copies of
+the kit's Liberty, and lists the worst setup and hold slack of the paths
+that start or end at each port. Sign-off's copy of the clock gate view
+passes the clock through an open gate, so the committed shift SDC counts
+from the same register as in sign-off.
+``scripts/handoff_sdc_compare.py`` stops the hand-off when the two slacks of
+a port differ by more than 0.06 ps, or when a port has a slack under one SDC
+and none under the other. The limit is the rounding of the hand-off SDC,
+which writes each delay to 0.1 ps from arrivals written to 0.01 ps.
+``reports/sdc_compare.tsv`` gives the worst slacks of each port group under
+both SDCs and the largest difference within the group.
+
+Before that check existed, the stand-alone SDC was compared with the
+committed SDC in the functional mode at two points, lane run 15 at FF and
+top run 20 at SS, each in one OpenROAD session on sign-off's layout and
+parasitics. The worst input and output slacks for setup and hold agreed
+within 0.04 ps, as the following table gives. The check has not yet run on
+a sign-off folder.
 
 .. table:: Worst port slack, committed and stand-alone SDC
 

@@ -19,7 +19,7 @@ import sys
 CORNERS = ("SS", "TT", "FF")
 LIBERTY_CORNERS = ("slow", "typical", "fast")
 MODES = ("func", "shift")
-REPORTS = ("clock_arrivals.tsv", "signoff.txt", "timing.txt", "ir.txt", "drc.txt", "lvs.txt", "yield_rules.txt", "cells.txt")
+REPORTS = ("clock_arrivals.tsv", "sdc_compare.tsv", "signoff.txt", "timing.txt", "ir.txt", "drc.txt", "lvs.txt", "yield_rules.txt", "cells.txt")
 
 
 def fail(message):
