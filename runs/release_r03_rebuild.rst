@@ -94,14 +94,18 @@ read SIGNOFF PASS, 29 checks passed, ``lock`` and ``levels`` included:
 
    SIGNOFF PASS vrob: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The figures per corner are given below. TNS is 0 at every corner. The flat
-figures come from ``scripts/flat_timing.tcl`` over both levels' netlists and
-parasitics.
+The figures per corner are given below. TNS is 0 at every corner. Setup
+WNS is the ``report.json`` figure ``setup_slack_func_CORNER_ns`` of the
+top's sign-off folder. This record first gave +219.3 and +309.0 ps at TT
+and FF, which were not sign-off's figures. Sign-off's timing of top run 21,
+which rebuilds this flow on the same machine, reads +218.9 and +273.3 ps,
+equal to the flat figures. The flat figures come from
+``scripts/flat_timing.tcl`` over both levels' netlists and parasitics.
 
 ==========================  ============  ============  ============
 Figure                      SS            TT            FF
 ==========================  ============  ============  ============
-Setup WNS                   +11.7 ps      +219.3 ps     +309.0 ps
+Setup WNS                   +11.7 ps      +218.9 ps     +273.3 ps
 Hold WNS                    +29.0 ps      +17.4 ps      +10.0 ps
 Port skew, ``vclk``         20.8 ps       14.4 ps       15.2 ps
 Port skew, ``cfg_clk``      4.1 ps        3.5 ps        3.3 ps
@@ -201,7 +205,6 @@ passed (19 of 19 items at the lane, 20 of 20 at the top). The top's
 ``--record`` run had written its figures 11 minutes before the top's release run
 compared its figures.
 
-Release 1.1 is commit ``f7a43b0``, tagged ``release-1.1``, and it is signed
-off in full: both levels read
-SIGNOFF PASS in one clean ``make signoff``, every own check passed, and
-``signoff/pending`` is empty.
+Release 1.1 is commit ``f7a43b0``, and it is signed off in full: both
+levels read SIGNOFF PASS in one clean ``make signoff``, every own check
+passed, and ``signoff/pending`` is empty.

@@ -27,9 +27,11 @@ estimates.
 
 | Target | Specification | Lane run 15 | Top run 20 |
 |---|---|---|---|
-| `vclk` setup at SS, 5% OCV | slack >= 0 | +15.7 ps | +11.7 ps; flat +11.7 ps |
-| Setup at TT and FF | slack >= 0 | +127.7, +183.9 ps | +219.3, +309.0 ps |
-| Hold at SS, TT, FF | slack >= 0 | +17.6, +7.9, +2.3 ps | +29.0, +17.4, +10.0 ps; flat +17.6, +7.9, +2.3 ps |
+| `vclk` setup at SS, 5% OCV | slack >= 0 | +15.7 ps | +11.7 ps |
+| Setup at TT and FF | slack >= 0 | +127.7, +183.9 ps | +218.9, +273.3 ps |
+| Hold at SS, TT, FF | slack >= 0 | +17.6, +7.9, +2.3 ps | +29.0, +17.4, +10.0 ps |
+| Flat setup at SS, TT, FF | slack >= 0 | | +11.7, +218.9, +273.3 ps |
+| Flat hold at SS, TT, FF | slack >= 0 | | +17.6, +7.9, +2.3 ps |
 | Skew | 100 ps | 55.6 ps within the lane | flat 71.0, 46.0, 45.3 ps (SS, TT, FF) |
 | Port skew (sign-off) | 62.5 ps | 31.9, 24.2, 19.8 ps | 20.8, 14.4, 15.2 ps (`vclk`, SS, TT, FF) |
 | Insertion, flat at SS | 600 ps `vclk`, 710 ps `cfg_clk` | | 537.2 ps, 503.5 ps |
@@ -47,10 +49,32 @@ estimates.
 | DRC, LVS | no error class beyond a stock block | 0, pass | 0, pass |
 | Power at the workload (TT) | | 9.37 mW | 87.0 mW, the eight lanes included |
 
+Each sign-off figure is a `report.json` figure of the level's sign-off
+folder (`build/signoff/vrob_lane/`, `build/signoff/vrob/`). Setup is
+`setup_slack_func_CORNER_ns`, hold is the lower of
+`hold_slack_func_CORNER_ns` and `hold_slack_shift_CORNER_ns`, and cells
+are `synth_cells`. `scripts/readme_targets.py --lane DIR --top DIR` prints
+those four rows from the two folders. The flat rows come from
+`scripts/flat_timing.tcl` (`make top-flat`). The top's setup at TT and FF
+was given here as +219.3 and +309.0 ps before; sign-off's timing of top
+run 21, which rebuilds top run 20's flow on this machine, reads +218.9 and
++273.3 ps (`signoff run signoff/vrob.toml --only slack`).
+
+## Releases
+
+Each release is one commit, built by one `make signoff` on a clean clone
+and then judged by `signoff run signoff/NAME.toml --release` at both
+levels. The following table gives the releases, whose records are
+`runs/release_r02_rebuild.rst` and `runs/release_r03_rebuild.rst`.
+
+| Version | Commit | Runs | Verdict | What changed |
+|---|---|---|---|---|
+| 1.0 | `bfc213e` | lane 14, top 17 | SIGNOFF PASS at both levels, also with `--release`. Not signed off in full, because the top's clock trunk layer rule failed with 79 wires. | First release. Since the clean rebuild of commit `c6a9b04`, the lane meets setup with its registered head select and wider ECO margins, and the top repairs hold at the lane inputs with 11 ps for the lane view's error. |
+| 1.1 | `f7a43b0` | lane 15, top 20 | SIGNOFF PASS at both levels, also with `--release`. Signed off in full. | The top's clock trunks are routed alone and held after the tree, with their pins clear of the M6 supply pairs, so no trunk wire lies off M6 and M7. |
+
 ## Status
 
-Release 1.1 is commit `f7a43b0` (tag `release-1.1`), and it is signed off
-in full. One `make
+Release 1.1 is commit `f7a43b0`, and it is signed off in full. One `make
 signoff` on a clean clone of that commit, beside the working checkout and
 with an empty build folder, built both levels from committed files and
 gave **SIGNOFF PASS at `vrob_lane` (lane run 15) and at `vrob` (top run
@@ -68,10 +92,6 @@ signoff/NAME.toml --release`) then read SIGNOFF PASS at both levels, with
 CI (`bash .ci/run`) passed all 6 steps with an empty HOME on fresh clones
 of commit `f7a43b0` (17 min) and of commit `1a0fd87` (13 min), which
 changes only documents after it.
-
-Release 1.0 (commit `bfc213e`, lane run 14 and top run 17) read SIGNOFF
-PASS at both levels but was not signed off in full, because the top's
-clock trunk layer rule failed with 79 wires (`runs/release_r02_rebuild.rst`).
 
 Closed in this release:
 
