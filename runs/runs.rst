@@ -33,6 +33,8 @@ Run  Stage reached      WNS ps  TNS ps  Hold    Overflow  DRC    Area um2   Reco
 13   ECO, sign-off      +15.7   0       +2.3    0         0      5,154      ``lane_r13_eco_margins.rst``
 14   ECO, sign-off      +15.7   0       +2.3    0         0      5,154      ``release_r02_rebuild.rst``
 15   ECO, sign-off      +15.7   0       +2.3    0         0      5,154      ``release_r03_rebuild.rst``
+16   ECO, views         +8.3    0       +2.3    0         n/a    5,154      ``hold_r01_causes.rst``
+17   ECO, sign-off      +15.1   0       +11.7   0         0      5,109      ``hold_r02_delay_cells.rst``
 ===  =================  ======  ======  ======  ========  =====  =========  ==============================
 
 Run 06's slacks and area are from global route, and its DRC count is the
@@ -48,7 +50,11 @@ is run 12's routed database through the ECO with wider margins, with every
 sign-off check run (SIGNOFF PASS). Run 14 is the lane of the release
 rebuild from commit ``bfc213e``, which repeats run 13 to the last digit.
 Run 15 is the lane of the rebuild of commit ``f7a43b0``, whose routed
-database and timing views are run 14's to the byte.
+database and timing views are run 14's to the byte. Run 16 rebuilds the
+flow of commit ``638d8a8`` on a new machine, with the same delay cells as
+run 15 in every class, and its figures are the flow's final report. Run
+17 takes run 16's placement through the hold repair with delay cells, with
+every sign-off check run outside the checkout.
 
 2. Top level
 ============
@@ -82,6 +88,7 @@ Run  Stage reached      WNS ps  TNS ps  Hold    Overflow  DRC    Area um2   Reco
 18   ECO, sign-off      +0.1    0       +7.0    0         0      3,171      ``trunk_r02_top_pass.rst``
 19   ECO, sign-off      +11.7   0       +10.0   0         0      3,214      ``trunk_r03_pin_clearance.rst``
 20   ECO, sign-off      +11.7   0       +10.0   0         0      3,214      ``release_r03_rebuild.rst``
+21   ECO, timing        +11.7   0       +10.0   0         n/a    3,214      ``hold_r01_causes.rst``
 ===  =================  ======  ======  ======  ========  =====  =========  ==================================
 
 Run 02's slack is with ideal clocks. Run 03's hold figure is the worst left
@@ -110,7 +117,9 @@ the lane's sign-off folder beside it. Run 19 adds the trunk pins' clearance
 of the supply pairs (``trunk_r03_pin_clearance.rst``) on run 18's
 placement, signed off the same way. Run 20 is the top of the rebuild of
 commit ``f7a43b0`` on lane run 15, and its ECO database is run 19's to the
-byte.
+byte. Run 21 rebuilds the flow of commit ``638d8a8`` on lane run 16's views,
+with the delay cells and cell area of run 20, and its figures are
+sign-off's timing alone.
 
 3. RTL freeze
 =============

@@ -16,6 +16,7 @@ read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
+source [file join [file dirname [info script]] delay_cells.tcl]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -3,3 +3,4 @@
 # ===========================================================================
 source [file join [file dirname [info script]] yield_rules.tcl]
 source [file join [file dirname [info script]] fastroute.tcl]
+source [file join [file dirname [info script]] delay_cells.tcl]

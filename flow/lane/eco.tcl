@@ -7,6 +7,7 @@
 # the flow's final report and GDS steps run unchanged.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [file normalize [info script]]] .. common clock_trunk_route.tcl]
+source [file join [file dirname [file normalize [info script]]] .. common delay_cells.tcl]
 load_design 6_final.odb 6_final.sdc
 
 # Clock trunks held

@@ -249,8 +249,10 @@ set east_last_small [$db findMaster BUFx8_ASAP7_75t_L]
 # estimate. Run 14's express chain on the same placement read 507.8 ps here
 # and 441.1 ps routed, 9.5 ps a stage, and M6 in place of M5 for the
 # estimate took off only 3 ps a stage. The branch is timed with that
-# correction and brought to the middle of the window by delay buffers at
-# its root.
+# correction and brought by delay buffers at its root to the vclk mean,
+# within the window. The branch carries the dispatch input registers, and
+# at the window's middle they were clocked up to 56 ps after the mean at FF
+# in top run 21, which took 727 hold buffers on the dispatch inputs.
 set trunk_correction 9.5e-12
 
 estimate_parasitics -placement
@@ -324,13 +326,13 @@ if {[llength $late]} {
   set vclk_mean [expr {[mean_clock_arrival vclk slow] * 1e-12}]
   set high [expr {$lane_early + $skew_limit - $margin}]
   set low [expr {min(max($lane_late - $skew_limit + $margin + $route_drift, $vclk_mean - $port_lead), $high - $step)}]
-  set target [expr {($low + $high) / 2}]
+  set target [expr {min(max($vclk_mean, $low), $high)}]
   set steps [expr {max(0, int(round(($target - $east_time) / $step)))}]
   if {$steps} {
     delay_pin [[$block findInst east_branch_1] findITerm A] $steps $step_cell
     estimate_parasitics -placement
   }
-  utl::info FLW 936 [format "east foot branch %.1f ps estimated, %.1f ps corrected, %d delay buffers for the window middle %.1f ps" \
+  utl::info FLW 936 [format "east foot branch %.1f ps estimated, %.1f ps corrected, %d delay buffers for the target %.1f ps" \
     [expr {$estimate * 1e12}] [expr {$east_time * 1e12}] $steps [expr {$target * 1e12}]]
 }
 

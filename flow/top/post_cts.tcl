@@ -159,6 +159,7 @@ set_propagated_clock [all_clocks]
 source $::env(TOP_DIR)/pre_detail_place.tcl
 detailed_placement
 estimate_parasitics -placement
+source $::env(COMMON_DIR)/delay_cells.tcl
 repair_timing_helper -max_buffer_percent 40
 source $::env(TOP_DIR)/pre_detail_place.tcl
 detailed_placement

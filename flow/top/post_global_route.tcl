@@ -21,6 +21,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 # Setup and hold
 estimate_parasitics -global_routing
+source $::env(COMMON_DIR)/delay_cells.tcl
 repair_timing_helper -max_buffer_percent 10
 global_route -start_incremental
 source $::env(TOP_DIR)/pre_detail_place.tcl
