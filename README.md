@@ -112,16 +112,54 @@ Closed in this release:
 
 Open:
 
-- Top hold buffers: 3,505 in top run 20 (scan 848, lane inputs 1,689,
-  other input ports 727, register to register 241). The 11 ps lane-pin
-  margin is uniform over the input classes, although the lane view's error
-  at the spine inputs is about 3 ps smaller than at the writeback inputs
-  (`runs/release_r03_rebuild.rst`, section 4). A margin per class would
-  need fewer.
 - Mutants: the top's bench catches 28 of 30 mutants and 19 of 20 control
   mutants, and the lane's 30 of 30 and 19 of 20. The survivors are listed
   in `doc/verification.rst`.
 - The top has 16,168 cells at synthesis against an estimate of 15,000.
+
+## Work after release 1.1
+
+The commits after release 1.1 recover hold repair, which held 2,055 delay
+cells in each lane and 3,553 in the top, 19,993 over the block by
+`make hold-buffers` (which now counts every cell that only adds delay,
+clock delay buffers included). The project's target is at most 10,000,
+with no loss of timing margin, cells, cell area or power. No release has
+been built from these commits yet, so release 1.1 stays the released
+design, and the targets table above gives its figures.
+
+- Causes: `runs/hold_r01_causes.rst` splits every repaired hold check of
+  lane run 16 and top run 21 (release 1.1's flow rebuilt) into its terms.
+  Every hold buffer was a `BUFx2` (17.7 ps at FF), because the platform's
+  cell bar takes the HB delay cells with it, and the top's dispatch input
+  registers were clocked up to 56 ps after the mean on the east foot
+  branch.
+- Attempt 1 (commit `1b7a99c`, `runs/hold_r02_delay_cells.rst`): hold
+  repair with `HB4xp67` delay cells at both levels, and the east foot
+  branch at the vclk mean. Lane run 17 holds 1,036 delay cells, with 1,030
+  fewer cells, 45 um2 less cell area and 9.12 mW (9.37 mW before); every
+  design check of its sign-off passed, with setup +15.1 ps at SS and hold
+  +11.7 ps at FF. Top run 22 holds 1,872, with 1,672 fewer cells and
+  63 um2 less cell area. The block holds 10,160, so the target is missed
+  by 160 cells.
+- Not yet done: the next attempts (the scan chains reordered after the
+  tree, and the lanes' writeback registers, which are clocked after the
+  top's mean), the clean rebuild and sign-off of release 1.2, and the
+  flat checks, scan shift and yield rule scripts on the new databases.
+
+Also changed after release 1.1:
+
+- Equal databases now give equal GDS files. KLayout stamps the library
+  and every cell with the time of writing, and those dates were the only
+  difference between the GDS files of equal databases.
+  `scripts/gds_timestamps.py` clears them after each GDS step.
+- `make views` compares every hand-off SDC with the committed SDC of its
+  mode at SS, TT and FF at both levels, port by port, within 0.06 ps
+  (`doc/integration.rst`, section 5). On lane run 16 every mode and corner
+  agreed within 0.054 ps.
+- The Makefile and the datasheet give both measured shift-mode means.
+  Sign-off's equals the functional one, while OpenSTA on the kit's clock
+  gate view leaves the gated registers out (260.25 against 281.44 ps at
+  SS on lane run 16).
 
 ## Hand-off views
 
@@ -167,7 +205,7 @@ KLayout and Python 3. `make model` also needs Debian's `rumur`.
 | `make top` | the top level to GDS on the lane's views, with its clock trunks routed alone and held after the tree (`make top-trunks`) |
 | `make views` | both levels and their hand-off views in `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDCs per mode and corner, reports and a manifest; the reports come from each level's sign-off folder, so it follows `make signoff` |
 | `make signoff` | `scripts/signoff_all.sh`: both levels from committed files to GDS, `signoff run --record` at both levels (the lane's beside the top's build), the project's own checks, scan shift, the four-state run, the layout pictures and the hand-off views; each step's log and time and the wall time go to `build/signoff_all/` |
-| `make hold-buffers`, `make top-lane-hold` | hold buffers of both final databases by endpoint class, and hold at each lane input through the lane's timing view against flat timing |
+| `make hold-buffers`, `make top-lane-hold` | every delay cell of both final databases by endpoint class, with the block's total against the target of 10,000, and hold at each lane input through the lane's timing view against flat timing |
 | `make model` | the Murphi models of the message protocol and the pipeline |
 
 `build/` holds every result and is not committed.
