@@ -112,7 +112,36 @@ the following, with no clock delay buffer added in either run:
    run 22: clock round 0: lanes 475.3 to 542.9 ps, top 468.4 to 546.0 ps, mean 514.3 ps, port registers 496.3 to 536.9 ps, flat skew 77.6 ps
 
 The flow's final report of run 22 reads +8.9 ps of setup at SS and +9.4 ps
-of hold.
+of hold. The top's sign-off ran on run 22's final database outside the
+checkout, with lane run 17's sign-off folder beside it. At landing it had
+passed 24 checks, ``slack``, ``clocks``, ``lvs``, ``ir``, ``equiv``,
+``gatesim`` and ``coverage`` among them, with no failure, and ``drc``,
+``power``, ``bench`` and ``mutants`` had not ended. Its timing reports
+give the following worst slacks.
+
+======  ==========  ==========  ==========
+Mode    Figure      Run 21      Run 22
+======  ==========  ==========  ==========
+func    Setup SS    +11.7 ps    +8.9 ps
+func    Setup TT    +218.9 ps   +202.0 ps
+func    Setup FF    +273.3 ps   +280.8 ps
+func    Hold SS     +29.0 ps    +29.7 ps
+func    Hold TT     +17.4 ps    +16.5 ps
+func    Hold FF     +10.0 ps    +9.8 ps
+======  ==========  ==========  ==========
+
+Setup at SS misses the job's own floor of +10 ps by 1.1 ps, where release
+1.1 had +11.7 ps. The worst paths stay inside the east column and end at
+its registers, which the east foot branch now clocks earlier:
+
+.. code-block:: text
+
+   0.0089 u_commit/window_q[0][2]$_SDFF_PP0_ -> u_commit/broadcast_vstart[8]$_SDFF_PP0_
+   0.0107 u_dispatch_input/slot_valid[3]$_SDFF_PP0_ -> u_commit/entry_vstart_q[101][8]$_DFFE_PP_
+   0.0111 u_dispatch_input/slot_tag[21]$_DFF_P_ -> u_counters.dispatch_count_q[1]$_SDFF_PP0_
+
+So attempt 1 gives away 2.8 ps of setup at the top's slow corner, and the
+east branch change cannot stand as it is.
 
 The table compares top run 22's final database with release 1.1's top
 (top run 20 from ``runs/signoff.csv``; top run 21's database has the same
@@ -174,3 +203,13 @@ buffers, so the registers were not clocked earlier. It was dropped.
 * The flat checks, scan shift, the four-state run and the yield rule
   scripts were not run on attempt 1's databases.
 * Top run 22's sign-off had not ended when this record was written.
+
+7. Next attempt
+===============
+
+Lane run 18 is attempt 1 with the scan chains reordered after the tree
+(``scan_order.tcl``, window of four runs), on lane run 16's placement. At
+landing its base flow had ended with 966 delay cells (scan 466, memory 43,
+writeback 296, spine 131, other 30) against lane run 17's 1,006, and its
+ECO stage's repair had reported 36 more hold buffers. Its ECO route, views
+and sign-off had not ended, and the script is not in the committed flow.

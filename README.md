@@ -139,12 +139,21 @@ design, and the targets table above gives its figures.
   fewer cells, 45 um2 less cell area and 9.12 mW (9.37 mW before); every
   design check of its sign-off passed, with setup +15.1 ps at SS and hold
   +11.7 ps at FF. Top run 22 holds 1,872, with 1,672 fewer cells and
-  63 um2 less cell area. The block holds 10,160, so the target is missed
-  by 160 cells.
+  63 um2 less cell area, but its setup at SS is +8.9 ps against release
+  1.1's +11.7 ps and the job's floor of +10 ps, on paths inside the east
+  column that the earlier east branch now captures sooner. The block holds
+  10,160, so the hold target is missed by 160 cells, and the top's setup
+  floor is missed by 1.1 ps.
 - Not yet done: the next attempts (the scan chains reordered after the
-  tree, and the lanes' writeback registers, which are clocked after the
-  top's mean), the clean rebuild and sign-off of release 1.2, and the
-  flat checks, scan shift and yield rule scripts on the new databases.
+  tree, whose lane run 18 had not ended at this commit, a top east branch
+  that keeps setup, and the lanes' writeback registers, which are clocked
+  after the top's mean), the clean rebuild and sign-off of release 1.2,
+  and the flat checks, scan shift and yield rule scripts on the new
+  databases. Top run 22's sign-off had passed 24 checks with no failure
+  when this commit was made, with DRC, power, bench and mutants still
+  running.
+- CI (`bash .ci/run`) passed all 6 steps with an empty HOME on a fresh
+  clone of commit `6faf42e`.
 
 Also changed after release 1.1:
 
