@@ -187,8 +187,8 @@ Scan chains reordered after the tree      460         941
 Input port gates one tree level up        529         1,249
 ========================================  ==========  ==========
 
-The reorder (``flow/common/scan_order.tcl`` in the next attempt) cuts each
-chain into runs of registers on one clock net and orders the runs latest
+The reorder, a script of the next attempt that is not yet in the flow,
+cuts each chain into runs of registers on one clock net and orders the runs latest
 clock first within groups of four. The second trial moved the 69 clock
 gates of input port registers from their leaf nets to the nets that feed
 the leaf buffers. It made the writeback class worse (436 against 296),
@@ -208,7 +208,7 @@ buffers, so the registers were not clocked earlier. It was dropped.
 ===============
 
 Lane run 18 is attempt 1 with the scan chains reordered after the tree
-(``scan_order.tcl``, window of four runs), on lane run 16's placement. At
+(window of four runs), on lane run 16's placement. At
 landing its base flow had ended with 966 delay cells (scan 466, memory 43,
 writeback 296, spine 131, other 30) against lane run 17's 1,006, and its
 ECO stage's repair had reported 36 more hold buffers. Its ECO route, views
