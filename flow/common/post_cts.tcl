@@ -16,6 +16,11 @@ read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
+# Scan chains reordered by clock arrival, now that the tree gives them:
+# in a trial from lane run 16's placement this cut the scan shift hold
+# buffers at the tree step from 494 to 460
+source [file join [file dirname [info script]] scan_order.tcl]
+estimate_parasitics -placement
 source [file join [file dirname [info script]] delay_cells.tcl]
 repair_timing_helper
 detailed_placement

@@ -198,6 +198,13 @@ report_tns
 # run 11 left 7 pins over the slew limit at SS once routed and extracted.
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design_helper
+# Setup first to a margin above the setup target of +10 ps at SS: the reroute
+# after the repair loses slack, and in top run 22 a repair to 10.2 ps came
+# out at +8.9 ps in sign-off. Hold repair then keeps the flow's 10 ps setup
+# margin, as before.
+set ::env(SETUP_SLACK_MARGIN) 25
+repair_timing_helper -setup -max_buffer_percent 10
+set ::env(SETUP_SLACK_MARGIN) 10
 repair_timing_helper -max_buffer_percent 10
 repair_design_helper
 
