@@ -35,6 +35,8 @@ Run  Stage reached      WNS ps  TNS ps  Hold    Overflow  DRC    Area um2   Reco
 15   ECO, sign-off      +15.7   0       +2.3    0         0      5,154      ``release_r03_rebuild.rst``
 16   ECO, views         +8.3    0       +2.3    0         n/a    5,154      ``hold_r01_causes.rst``
 17   ECO, sign-off      +15.1   0       +11.7   0         0      5,109      ``hold_r02_delay_cells.rst``
+18   ECO, timing        +24.4   0       +3.2    0         n/a    n/a        ``hold_r03_scan_order.rst``
+19   ECO, sign-off      +24.4   0       +3.2    0         0      5,104      ``release_r04_rebuild.rst``
 ===  =================  ======  ======  ======  ========  =====  =========  ==============================
 
 Run 06's slacks and area are from global route, and its DRC count is the
@@ -54,7 +56,10 @@ database and timing views are run 14's to the byte. Run 16 rebuilds the
 flow of commit ``638d8a8`` on a new machine, with the same delay cells as
 run 15 in every class, and its figures are the flow's final report. Run
 17 takes run 16's placement through the hold repair with delay cells, with
-every sign-off check run outside the checkout.
+every sign-off check run outside the checkout. Run 18 adds the scan order
+after the tree on run 16's placement, and its figures are the flow's final
+report. Run 19 is the lane of the rebuild of commit ``727d9b5``,
+whose final GDS has run 18's checksum.
 
 2. Top level
 ============
@@ -89,6 +94,12 @@ Run  Stage reached      WNS ps  TNS ps  Hold    Overflow  DRC    Area um2   Reco
 19   ECO, sign-off      +11.7   0       +10.0   0         0      3,214      ``trunk_r03_pin_clearance.rst``
 20   ECO, sign-off      +11.7   0       +10.0   0         0      3,214      ``release_r03_rebuild.rst``
 21   ECO, timing        +11.7   0       +10.0   0         n/a    3,214      ``hold_r01_causes.rst``
+22   ECO, timing        +8.9    0       +9.8    0         n/a    3,151      ``hold_r02_delay_cells.rst``
+23   ECO, timing        +17.8   0       +9.8    0         n/a    n/a        ``hold_r03_scan_order.rst``
+24   ECO, timing        +21.2   0       +4.7    0         n/a    n/a        ``hold_r03_scan_order.rst``
+25   ECO, sign-off      +14.0   0       +10.1   0         0      3,110      ``release_r04_rebuild.rst``
+26   ECO, timing        +5.0    0       +7.6    0         n/a    n/a        ``top_r26_leaf_reach.rst``
+27   ECO, timing        +6.0    0       +7.6    0         n/a    n/a        ``top_r26_leaf_reach.rst``
 ===  =================  ======  ======  ======  ========  =====  =========  ==================================
 
 Run 02's slack is with ideal clocks. Run 03's hold figure is the worst left
@@ -120,6 +131,11 @@ commit ``f7a43b0`` on lane run 15, and its ECO database is run 19's to the
 byte. Run 21 rebuilds the flow of commit ``638d8a8`` on lane run 16's views,
 with the delay cells and cell area of run 20, and its figures are
 sign-off's timing alone.
+Run 22 is attempt 1 of the hold recovery on lane run 17's views. Runs 23,
+24, 26 and 27 take run 22's or run 25's routed base through changed ECO
+stages, with sign-off's timing alone (and its clock check on run 26). Run
+25 is the top of the rebuild of commit ``727d9b5`` on lane run 19, whose
+sign-off failed only its clock slew check.
 
 3. RTL freeze
 =============
@@ -169,3 +185,8 @@ clone of commit ``bfc213e`` beside the working checkout. It built lane run
 The rebuild of commit ``f7a43b0`` ran ``make signoff`` and ``make views``
 once on a fresh clone beside the working checkout. It built lane run 15 and
 top run 20, recorded in ``release_r03_rebuild.rst``.
+
+The rebuild of commit ``727d9b5`` ran ``make signoff`` once on a fresh
+clone beside the working checkout. It built lane run 19 (SIGNOFF PASS) and
+top run 25 (SIGNOFF FAIL on clock slew), recorded in
+``release_r04_rebuild.rst``.

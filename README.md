@@ -112,6 +112,10 @@ Closed in this release:
 
 Open:
 
+- Release 1.2 (hold recovery): the hold target is met on the rebuild of
+  commit `727d9b5` (9,445 delay cells), but its top failed sign-off's
+  clock slew check, and the fix leaves setup at SS at +5 to +6 ps against
+  the project's +10 ps target (section "Work after release 1.1").
 - Mutants: the top's bench catches 28 of 30 mutants and 19 of 20 control
   mutants, and the lane's 30 of 30 and 19 of 20. The survivors are listed
   in `doc/verification.rst`.
@@ -121,39 +125,68 @@ Open:
 
 The commits after release 1.1 recover hold repair, which held 2,055 delay
 cells in each lane and 3,553 in the top, 19,993 over the block by
-`make hold-buffers` (which now counts every cell that only adds delay,
-clock delay buffers included). The project's target is at most 10,000,
-with no loss of timing margin, cells, cell area or power. No release has
-been built from these commits yet, so release 1.1 stays the released
-design, and the targets table above gives its figures.
+`make hold-buffers` (which counts every cell that only adds delay, clock
+delay buffers included). The project's target is at most 10,000, with no
+loss of timing margin, cells, cell area or power. No release 1.2 has passed
+sign-off yet, so release 1.1 stays the released design, and the targets table
+above gives its figures.
 
 - Causes: `runs/hold_r01_causes.rst` splits every repaired hold check of
   lane run 16 and top run 21 (release 1.1's flow rebuilt) into its terms.
-  Every hold buffer was a `BUFx2` (17.7 ps at FF), because the platform's
-  cell bar takes the HB delay cells with it, and the top's dispatch input
-  registers were clocked up to 56 ps after the mean on the east foot
-  branch.
 - Attempt 1 (commit `1b7a99c`, `runs/hold_r02_delay_cells.rst`): hold
   repair with `HB4xp67` delay cells at both levels, and the east foot
-  branch at the vclk mean. Lane run 17 holds 1,036 delay cells, with 1,030
-  fewer cells, 45 um2 less cell area and 9.12 mW (9.37 mW before); every
-  design check of its sign-off passed, with setup +15.1 ps at SS and hold
-  +11.7 ps at FF. Top run 22 holds 1,872, with 1,672 fewer cells and
-  63 um2 less cell area, but its setup at SS is +8.9 ps against release
-  1.1's +11.7 ps and the job's floor of +10 ps, on paths inside the east
-  column that the earlier east branch now captures sooner. The block holds
-  10,160, so the hold target is missed by 160 cells, and the top's setup
-  floor is missed by 1.1 ps.
-- Not yet done: the next attempts (the scan chains reordered after the
-  tree, whose lane run 18 had not ended at this commit, a top east branch
-  that keeps setup, and the lanes' writeback registers, which are clocked
-  after the top's mean), the clean rebuild and sign-off of release 1.2,
-  and the flat checks, scan shift and yield rule scripts on the new
-  databases. Top run 22's sign-off had passed 24 checks with no failure
-  when this commit was made, with DRC, power, bench and mutants still
-  running.
-- CI (`bash .ci/run`) passed all 6 steps with an empty HOME on a fresh
-  clone of commit `6faf42e`.
+  branch at the vclk mean. The block fell to 10,160, and the top's setup at
+  SS to +8.9 ps, below the +10 ps target.
+- Attempt 2 (commit `727d9b5`, `runs/hold_r03_scan_order.rst`): the lane's
+  scan chains reordered by clock arrival after the tree, and the top's ECO
+  repairing setup to 25 ps before its hold pass. Its ECO on top run 22
+  (top run 23) lifted setup at SS from +8.9 to +17.8 ps.
+- A third change, the top ECO's hold margin at 4 ps instead of 10, was
+  tried on top run 22 only (top run 24: 1,497 delay cells at the top,
+  +4.7 ps of hold). It is not in the flow.
+
+A clean `make signoff` of commit `727d9b5` beside the checkout
+(`runs/release_r04_rebuild.rst`) built lane run 19 and top run 25:
+
+| Figure | Release 1.1 lane (run 15) | Lane run 19 | Release 1.1 top (run 20) | Top run 25 |
+|---|---|---|---|---|
+| Delay cells (`make hold-buffers`) | 2,055 | 1,002 | 3,553 | 1,429 |
+| Final standard cells | 29,868 | 28,800 | 24,614 | 22,497 |
+| Cell area | 4,310.9 um2 | 4,261.8 um2 | 3,213.8 um2 | 3,109.9 um2 |
+| Power at the workload (TT) | 9.37 mW | 9.13 mW | 87.0 mW | 84.7 mW |
+| Setup WNS at SS, TT, FF | +15.7, +127.7, +183.9 ps | +24.4, +167.2, +216.8 ps | +11.7, +218.9, +273.3 ps | +14.0, +205.2, +263.4 ps |
+| Hold WNS at SS, TT, FF | +17.6, +7.9, +2.3 ps | +11.1, +13.6, +3.2 ps | +29.0, +17.4, +10.0 ps | +27.6, +16.2, +10.1 ps |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | SIGNOFF PASS | SIGNOFF FAIL on `clocks` |
+
+The block holds 8 x 1,002 + 1,429 = 9,445 delay cells, so the hold target
+is met. About 420 of the top's reduction is a run-to-run variation of its
+tree (the lanes' clock pins came about 10 ps earlier than in top run 22),
+not a designed change. With top run 22's lane-input class the block would
+hold about 9,870.
+
+Cells, cell area and power fall at both levels, and setup at SS rises at
+both. Setup at TT and FF falls at the top by 13.7 and 9.9 ps and stays
+above +205 ps. The lane reads SIGNOFF PASS with `lock` compared, and also
+with `--release`. **The top reads SIGNOFF FAIL**: 28 checks passed, and
+`clocks` failed on two clock pins at 84.3 ps of slew at TT against 60 ps.
+The tree step had left two spine registers 92 and 88 um from their leaf
+buffers. Commit `727d9b5` is therefore not a release.
+
+Commit `d84c7e3` moves every register more than 40 um from its leaf buffer to
+the nearest leaf buffer in the top's ECO (`runs/top_r26_leaf_reach.rst`).
+On top run 25's routed base (top run 26) `clocks` passed with 26.9 ps of
+worst clock slew, but setup at SS came out at +5.0 ps, because the ECO's
+reroute took 20 ps from paths that its setup pass had left at +25 ps.
+A setup pass at 40 ps instead of 25 (top run 27) ended at +6.0 ps, on the
+same path, so it was not taken. The ECO repairs setup on the parasitics
+from before its reroute, and the reroute lengthened the worst path by
+7.9 ps against run 25. Release 1.2 needs that loss removed and then a
+clean `make signoff` of the resulting commit.
+
+CI (`bash .ci/run`) passed all 6 steps with an empty HOME on a fresh clone
+of commit `727d9b5`, run with 4 flow threads and 3 sign-off jobs because
+the rebuild shared the machine (24.5 min). The later commits change the
+top's ECO stage, which CI does not run, and documents.
 
 Also changed after release 1.1:
 
