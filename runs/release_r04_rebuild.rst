@@ -9,13 +9,13 @@ Rebuild of commit 727d9b5: lane run 19 and top run 25
 1. Run
 ======
 
-``make signoff`` and then ``make views`` were run once on a fresh clone of
-commit ``727d9b5``, which sat beside the working checkout so that the
-``lock`` check compared the locked limits and the locked testbench, with an
-empty build folder, as the candidate for release 1.2. The flow ran at 8
-threads a level and sign-off at 6 jobs. The release runs of section 6, a CI run on another clone, four ECO
-trials on top runs 22 and 25 and their sign-off checks shared the machine during
-the run.
+``make signoff`` was run once on a fresh clone of commit ``727d9b5``,
+which sat beside the working checkout so that the ``lock`` check compared
+the locked limits and the locked testbench, with an empty build folder, as
+the candidate for release 1.2. The flow ran at 8 threads a level and
+sign-off at 6 jobs. The release runs of section 6, a CI run on another
+clone, four ECO trials on top runs 22 and 25 and their sign-off checks
+shared the machine during the run.
 
 The steps and their times are as follows (``build/signoff_all/steps.txt``).
 
