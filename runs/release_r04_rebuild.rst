@@ -38,11 +38,23 @@ hold-buffers    0       5        delay cells by class, both levels
 top-picture     0       4        ``runs/top_layout.png``
 top-scan        0       949      scan shift through all 36 chains
 four-state      0       10       four-state reset simulation
+handoff         2       879      ``make handoff``
 ==============  ======  =======  ==========================================
 
-``make signoff`` started at 01:16:03 UTC. Every step but the top's
-sign-off passed. The last step, ``make handoff``, had not ended when this
-record was written (06:40 UTC), and ``make views`` was not run. ``make
+``make signoff`` started at 01:16:03 UTC and ended at 06:48 UTC with two
+failed steps, the top's sign-off and ``make handoff``. ``make views`` was
+not run. The hand-off's SDC comparison passed at the lane, within 0.047 ps
+in both modes at SS, TT and FF. At the top every port slack session
+stopped:
+
+.. code-block:: text
+
+   Error: handoff_port_slack.tcl, 44 handoff_port_slack: /work/rel3/build/signoff/vrob/liberty holds no copy of the corner's Liberty
+
+The top's sign-off folder holds no ``liberty`` folder, while the lane's
+does, so ``scripts/handoff_port_slack.tcl`` cannot find the Liberty files
+that it reads from there. The comparison at the top has therefore still
+not run, and the script must find the libraries another way. ``make
 top-lane-hold`` gave, at FF:
 
 .. code-block:: text
@@ -196,8 +208,8 @@ the hold target of at most 10,000 is met on these databases.
   the released design. The fix and its trials are in
   ``top_r26_leaf_reach.rst``. They repair the slew, but both trials end
   at +5 to +6 ps of setup at SS, below the project's +10 ps target.
-* ``make views`` was not run after this rebuild, so the SDC comparison of
-  the hand-off was not run on it.
+* ``make handoff`` failed at the top (section 1), and ``make views`` was
+  not run, so the top's SDC comparison has not run on any sign-off folder.
 * The top's ``--release`` run was stopped once the ``--record`` run had
   failed ``clocks``.
 

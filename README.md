@@ -181,7 +181,10 @@ A setup pass at 40 ps instead of 25 (top run 27) ended at +6.0 ps, on the
 same path, so it was not taken. The ECO repairs setup on the parasitics
 from before its reroute, and the reroute lengthened the worst path by
 7.9 ps against run 25. Release 1.2 needs that loss removed and then a
-clean `make signoff` of the resulting commit.
+clean `make signoff` of the resulting commit. In that rebuild `make
+handoff` also failed at the top: the SDC comparison reads sign-off's
+Liberty copies from the top's sign-off folder, which holds none (the
+lane's comparison passed within 0.047 ps).
 
 CI (`bash .ci/run`) passed all 6 steps with an empty HOME on a fresh clone
 of commit `727d9b5`, run with 4 flow threads and 3 sign-off jobs because
