@@ -130,7 +130,7 @@ func    Hold TT     +17.4 ps    +16.5 ps
 func    Hold FF     +10.0 ps    +9.8 ps
 ======  ==========  ==========  ==========
 
-Setup at SS misses the job's own floor of +10 ps by 1.1 ps, where release
+Setup at SS misses the project's target of +10 ps by 1.1 ps, where release
 1.1 had +11.7 ps. The worst paths stay inside the east column and end at
 its registers, which the east foot branch now clocks earlier:
 
