@@ -3,9 +3,10 @@
 # signoff_all.sh  Both levels from committed files to GDS, then sign-off
 # ===========================================================================
 # Called by 'make signoff'. Builds the lane and its views, then the top. The
-# lane's sign-off and own checks run while the top is built; the top's
-# sign-off, the flat checks, scan shift, the four-state simulation and the
-# hand-off views and reports follow.
+# lane's sign-off and own checks run while the top is built. The top's
+# sign-off runs beside its own checks on the databases, scan shift and the
+# four-state simulation; the flat checks and the hand-off views and reports
+# follow it.
 # Every step runs even when an earlier check fails; a step that cannot run
 # fails. Each step's log, return code and time go to build/signoff_all, with
 # the wall time of the whole run in summary.txt. The exit status is 1 when a
@@ -92,17 +93,28 @@ fi
 # ---------------------------------------------------------------------------
 # Top's sign-off and own checks
 # ---------------------------------------------------------------------------
-step top-signoff signoff run signoff/vrob.toml -j "$jobs" $record
-step top-rules   make top-rules
-step top-cells   make top-cells
-step top-flat    make top-flat
-step lane-hold   make top-lane-hold
-step hold-buffers make hold-buffers
-step top-picture make top-picture
-step top-scan    env TOP_VARIANT=eco scripts/scan_shift.sh --final top
-step four-state  scripts/four_state.sh
-
-# Hand-off views and reports, from both levels' sign-off folders
+# The checks that read only the built databases run beside the top's
+# sign-off; the flat checks and the hand-off read its parasitics and follow
+# it, side by side.
 commit=$(git rev-parse --short HEAD 2>/dev/null || echo none)
-step handoff     make handoff LANE_RUN="make signoff of $commit" TOP_RUN="make signoff of $commit"
+step top-signoff signoff run signoff/vrob.toml -j "$jobs" $record &
+top_signoff=$!
+(
+  step top-rules    make top-rules
+  step top-cells    make top-cells
+  step hold-buffers make hold-buffers
+  step top-picture  make top-picture
+  step top-scan     env TOP_VARIANT=eco scripts/scan_shift.sh --final top
+  step four-state   scripts/four_state.sh
+) &
+top_checks=$!
+wait $top_signoff
+step top-flat  make top-flat &
+flat=$!
+step lane-hold make top-lane-hold &
+lane_hold=$!
+# Hand-off views and reports, from both levels' sign-off folders
+step handoff   make handoff LANE_RUN="make signoff of $commit" TOP_RUN="make signoff of $commit" &
+handoff=$!
+wait $flat $lane_hold $handoff $top_checks
 finish
