@@ -65,7 +65,7 @@ endef
 # Arguments: flow command, sign-off folder, functional SDC, shift SDC,
 # hand-off folder, level.
 HANDOFF_SLACKS := $(BUILD)/checks/handoff_sdc
-HANDOFF_JOBS   ?= 4
+HANDOFF_JOBS   ?= 6
 
 define handoff-compare
 rm -rf $(HANDOFF_SLACKS)/$(6)

@@ -8,7 +8,6 @@
 set corner $::env(SLACK_CORNER)
 set mode   $::env(SLACK_MODE)
 set source $::env(SLACK_SOURCE)
-set role   [dict get {SS slow TT typical FF fast} $corner]
 
 # Inputs
 set database   $::env(SLACK_SIGNOFF)/layout/final.odb
@@ -22,26 +21,35 @@ foreach path [list $database $parasitics {*}$::env(SLACK_SDC)] {
   }
 }
 
-# Libraries of the corner, as sign-off read them
-# Sign-off's own copy of a kit Liberty file is read where it wrote one. With
-# the kit's clock gate view OpenSTA passes no rising edge through a gate that
-# scan_en holds open, so in the shift mode at_mean_arrival dropped the gated
-# registers and chose another reference than sign-off (mean 260.25 ps against
-# 281.44 ps at SS on lane run 16).
-set libraries [dict get {slow SLOW_LIB_FILES typical TYPICAL_LIB_FILES fast FAST_LIB_FILES} $role]
-set copies 0
-foreach library $::env($libraries) {
-  set copy $::env(SLACK_SIGNOFF)/liberty[file normalize $library]
-  if {[file isfile $copy]} {
-    read_liberty $copy
-    incr copies
-  } else {
-    read_liberty $library
+# Libraries of the mode and corner, as sign-off read them
+# Sign-off writes the list that its timing session read into that session's
+# script (timing/MODE/CORNER/sta.tcl): the kit's files, its own copies of
+# some of them (at the lane, the sequential cells with a clock gate view
+# through which OpenSTA passes the rising edge that scan_en holds open; with
+# the kit's view, at_mean_arrival in the shift mode dropped the gated
+# registers and chose another reference than sign-off, 260.25 ps against
+# 281.44 ps at SS on lane run 16), and at the top the lane's timing view.
+# The same list is read here; a missing script, list or file stops the run.
+set session $::env(SLACK_SIGNOFF)/timing/$mode/$corner/sta.tcl
+if {![file isfile $session]} {
+  error "handoff_port_slack: missing sign-off's timing script $session"
+}
+set stream [open $session]
+set script [read $stream]
+close $stream
+if {![regexp -line {^set ::so::libs \[list (.*)\]$} $script -> libraries]} {
+  error "handoff_port_slack: $session gives no library list (set ::so::libs)"
+}
+if {![llength $libraries]} {
+  error "handoff_port_slack: $session lists no library"
+}
+foreach library $libraries {
+  if {![file isfile $library]} {
+    error "handoff_port_slack: sign-off's library $library is missing"
   }
+  read_liberty $library
 }
-if {$copies == 0} {
-  error "handoff_port_slack: $::env(SLACK_SIGNOFF)/liberty holds no copy of the corner's Liberty"
-}
+puts "Read [llength $libraries] libraries of $mode at $corner from $session"
 read_db $database
 read_spef $parasitics
 
