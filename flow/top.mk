@@ -121,10 +121,6 @@ TOP_ECO_SPEF_FAST ?= $(TOP_RESULTS)/6_final.spef
 TOP_ECO = $(TOP_PR) run RUN_SCRIPT=$(abspath flow/top/eco.tcl) RUN_LOG_NAME_STEM=6_eco \
 	  ECO_SPEF_SLOW=$(abspath $(TOP_ECO_SPEF_SLOW)) ECO_SPEF_FAST=$(abspath $(TOP_ECO_SPEF_FAST)) \
 	  ECO_RESULTS_DIR=$(TOP_WORK)/results/asap7/vrob/eco
-# Second round, in a session of its own, on the first round's routed and
-# extracted database
-TOP_ECO_ROUND2 = $(TOP_PR) run RUN_SCRIPT=$(abspath flow/top/eco_round2.tcl) RUN_LOG_NAME_STEM=6_eco_round2 \
-	  ECO_RESULTS_DIR=$(TOP_WORK)/results/asap7/vrob/eco
 
 # A file target, so that 'make views' after 'make signoff' hands over the
 # database that was signed off instead of running the ECO again. The final
@@ -133,10 +129,8 @@ TOP_ECO_ROUND2 = $(TOP_PR) run RUN_SCRIPT=$(abspath flow/top/eco_round2.tcl) RUN
 .PHONY: top-eco
 top-eco: $(TOP_FINAL)/6_final.odb
 
-$(TOP_FINAL)/6_final.odb: $(TOP_RESULTS)/6_final.odb flow/top/eco.tcl flow/top/eco_round2.tcl \
-                          flow/top/eco_procs.tcl constraints/vrob/func_flow.sdc
+$(TOP_FINAL)/6_final.odb: $(TOP_RESULTS)/6_final.odb flow/top/eco.tcl constraints/vrob/func_flow.sdc
 	$(TOP_ECO) ECO_REROUTE=touched || $(TOP_ECO) ECO_REROUTE=all
-	$(TOP_ECO_ROUND2) ECO_REROUTE=touched || $(TOP_ECO_ROUND2) ECO_REROUTE=all
 	$(TOP_PR) FLOW_VARIANT=eco do-6_report do-gds || { rm -f $@; exit 1; }
 	scripts/gds_timestamps.py $(TOP_FINAL)/6_final.gds || { rm -f $@; exit 1; }
 

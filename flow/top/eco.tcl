@@ -4,10 +4,8 @@
 # Delays early register groups to the skew and port bars, then repairs the
 # slew, setup and hold misses left after routing, with extracted parasitics
 # at both corners, and reroutes only the nets whose pins moved.
-# This is the first round; it writes 6_eco_round1 in ECO_RESULTS_DIR. The
-# second round (eco_round2.tcl) repairs it again on its own extracted
-# parasitics and writes 6_1_fill of the variant, from which the flow's final
-# report and GDS steps run unchanged.
+# The result is written as 6_1_fill of the variant in ECO_RESULTS_DIR, from
+# which the flow's final report and GDS steps run unchanged.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [file normalize [info script]]] .. common clock_trunk_route.tcl]
 source [file join [file dirname [file normalize [info script]]] .. common delay_cells.tcl]
@@ -256,14 +254,71 @@ set ::env(SETUP_SLACK_MARGIN) 10
 repair_timing_helper -max_buffer_percent 10
 repair_design_helper
 
-source [file join [file dirname [file normalize [info script]]] eco_procs.tcl]
+# Legalise the new and resized cells alone
+# Unchanged cells are locked around the legaliser, so that it moves only
+# what the repair added or resized and the reroute stays small.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] &&
+      [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+    continue
+  }
+  lappend changed $inst
+}
+source $::env(TOP_DIR)/pre_detail_place.tcl
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets to reroute
+# ECO_REROUTE=touched takes the nets of new, resized or moved instances. A
+# detailed route that stops on a pin without an access point (DRT-1231, a
+# trial on run 11) is run again by make with ECO_REROUTE=all, which clears
+# the stored access points and keeps only the global routes.
+set touched $moved_clock_nets
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+if {$::env(ECO_REROUTE) eq "all"} {
+  # The trunks routed alone lost their guides when they were held, so the
+  # router would leave them open: they keep their wires
+  set trunks {}
+  foreach net [clock_trunk_nets $block vrob_lane] {
+    dict set trunks [$net getName] 1
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && !([dict exists $trunks [$net getName]] && [$net getWire] ne "NULL")} {
+      dict set touched [$net getName] $net
+    }
+  }
+  clear_access_points $block
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 950 "ECO: [dict size $touched] nets rerouted ($::env(ECO_REROUTE))"
+global_route -end_incremental
+
+# Route, fill and connect
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 30 -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
 
 file mkdir $::env(ECO_RESULTS_DIR)
-eco_place_route $block $before $moved_clock_nets $::env(REPORTS_DIR)/eco_drc_round1.rpt
-
-# The second round (eco_round2.tcl) starts from this database in a session
-# of its own: in the same session, the resizer's global-route parasitics of
-# a net that the first round had rerouted were incomplete (RSZ-0074 on
-# net8296, a trial on top run 25's base).
-write_db $::env(ECO_RESULTS_DIR)/6_eco_round1.odb
-write_sdc -no_timestamp $::env(ECO_RESULTS_DIR)/6_eco_round1.sdc
+write_db $::env(ECO_RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(ECO_RESULTS_DIR)/6_1_fill.sdc
