@@ -37,6 +37,7 @@ Run  Stage reached      WNS ps  TNS ps  Hold    Overflow  DRC    Area um2   Reco
 17   ECO, sign-off      +15.1   0       +11.7   0         0      5,109      ``hold_r02_delay_cells.rst``
 18   ECO, timing        +24.4   0       +3.2    0         n/a    n/a        ``hold_r03_scan_order.rst``
 19   ECO, sign-off      +24.4   0       +3.2    0         0      5,104      ``release_r04_rebuild.rst``
+20   ECO, sign-off      +24.4   0       +3.2    0         0      5,104      ``release_r05_rebuild.rst``
 ===  =================  ======  ======  ======  ========  =====  =========  ==============================
 
 Run 06's slacks and area are from global route, and its DRC count is the
@@ -59,7 +60,9 @@ run 15 in every class, and its figures are the flow's final report. Run
 every sign-off check run outside the checkout. Run 18 adds the scan order
 after the tree on run 16's placement, and its figures are the flow's final
 report. Run 19 is the lane of the rebuild of commit ``727d9b5``,
-whose final GDS has run 18's checksum.
+whose final GDS has run 18's checksum. Run 20 is the lane of the
+rebuild for release 1.2, with run 19's sign-off figures, cells and delay
+cells.
 
 2. Top level
 ============
@@ -100,6 +103,9 @@ Run  Stage reached      WNS ps  TNS ps  Hold    Overflow  DRC    Area um2   Reco
 25   ECO, sign-off      +14.0   0       +10.1   0         0      3,110      ``release_r04_rebuild.rst``
 26   ECO, timing        +5.0    0       +7.6    0         n/a    n/a        ``top_r26_leaf_reach.rst``
 27   ECO, timing        +6.0    0       +7.6    0         n/a    n/a        ``top_r26_leaf_reach.rst``
+28   ECO round 1        +5.0    0       +7.7    0         n/a    n/a        ``top_r28_eco_round2.rst``
+29   ECO round 2 route  +5.0    0       +7.7    0         n/a    n/a        ``release_r05_rebuild.rst``
+30   ECO, sign-off      +5.0    0       +7.6    0         0      3,110      ``release_r05_rebuild.rst``
 ===  =================  ======  ======  ======  ========  =====  =========  ==================================
 
 Run 02's slack is with ideal clocks. Run 03's hold figure is the worst left
@@ -135,7 +141,12 @@ Run 22 is attempt 1 of the hold recovery on lane run 17's views. Runs 23,
 24, 26 and 27 take run 22's or run 25's routed base through changed ECO
 stages, with sign-off's timing alone (and its clock check on run 26). Run
 25 is the top of the rebuild of commit ``727d9b5`` on lane run 19, whose
-sign-off failed only its clock slew check.
+sign-off failed only its clock slew check. Runs 28 and 29 take run 25's
+base through the ECO in two rounds; their figures are OpenRCX's after the
+first round, because the second round's detailed route did not finish
+(the machine stopped in run 28, the router failed in run 29). Run 30 is
+the top of the rebuild of commit ``058c404`` on lane run 20, with one ECO
+round on run 29's base.
 
 3. RTL freeze
 =============
@@ -190,3 +201,8 @@ The rebuild of commit ``727d9b5`` ran ``make signoff`` once on a fresh
 clone beside the working checkout. It built lane run 19 (SIGNOFF PASS) and
 top run 25 (SIGNOFF FAIL on clock slew), recorded in
 ``release_r04_rebuild.rst``.
+
+The rebuild for release 1.2 ran ``make signoff`` on a fresh clone beside
+the working checkout, first of commit ``5017b8f`` (lane run 20, and top
+run 29, whose ECO failed) and then, in the same clone, of commit
+``058c404`` (top run 30), recorded in ``release_r05_rebuild.rst``.

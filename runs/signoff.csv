@@ -4,33 +4,33 @@ vrob,bench_full_uop_rate,3
 vrob,bench_restart_latency,12
 vrob,bench_retire_latency,6
 vrob,bench_retire_rate,4
-vrob,cell_area_um2,3213.78
+vrob,cell_area_um2,3109.88
 vrob,core_area_um2,127335
 vrob,die_area_um2,129004
 vrob,excepted_endpoints,16
 vrob,exceptions,6
-vrob,hold_slack_ns,0.010013
+vrob,hold_slack_ns,0.007647
 vrob,max_delays_ns,1.25
 vrob,period_ns,1.25
-vrob,power_mw,87.0299
-vrob,setup_slack_ns,0.011713
+vrob,power_mw,84.7283
+vrob,setup_slack_ns,0.004964
 vrob,synth_cells,16168
 vrob,timed_endpoints,21224
-vrob,wire_length_um,427783
+vrob,wire_length_um,429482
 vrob_lane,bench_cycles,3173
 vrob_lane,bench_full_uop_rate,3
 vrob_lane,bench_restart_latency,12
 vrob_lane,bench_retire_latency,6
 vrob_lane,bench_retire_rate,4
-vrob_lane,cell_area_um2,4310.93
+vrob_lane,cell_area_um2,4261.81
 vrob_lane,core_area_um2,9030.27
 vrob_lane,die_area_um2,9517.82
 vrob_lane,excepted_endpoints,0
 vrob_lane,exceptions,2
-vrob_lane,hold_slack_ns,0.002333
+vrob_lane,hold_slack_ns,0.003168
 vrob_lane,period_ns,1.25
-vrob_lane,power_mw,9.36861
-vrob_lane,setup_slack_ns,0.015745
+vrob_lane,power_mw,9.13105
+vrob_lane,setup_slack_ns,0.024415
 vrob_lane,synth_cells,26346
 vrob_lane,timed_endpoints,17878
-vrob_lane,wire_length_um,291516
+vrob_lane,wire_length_um,289394
