@@ -26,7 +26,12 @@ The figures in this document come from one ``make signoff`` on a clean
 checkout of commit ``f7a43b0``, which gave lane run 15 and top run 20 (top
 run 20 stands on lane run 15). Both levels read SIGNOFF PASS, flat timing
 over both levels passes at every corner, and the yield rules pass
-(section 11). Each table names its run.
+(section 11). Each table names its run. Release 1.2 (commit ``058c404``,
+lane run 20 and top run 30, ``runs/release_r05_rebuild.rst``) changes hold
+repair and the top's ECO; its power and IR figures are in section 7, and
+the other tables still give release 1.1's runs, which were not measured
+again here. The top's setup at SS is +5.0 ps in release 1.2 against
++11.7 ps in release 1.1, and its hold at FF +7.6 ps against +10.0 ps.
 
 The hand-off holds the following files for each level (``LEVEL`` is
 ``vrob`` or ``vrob_lane``).
@@ -309,20 +314,22 @@ The power at the workload, at TT, and the static IR drop of each level are
 as follows. The static IR limit of 3% per rail is shared out as 2.2% for the
 top level and 0.8% for each lane, because the drops of the two levels add.
 
-.. table:: Power and static IR drop, top run 20 and lane run 15
+.. table:: Power and static IR drop, top run 30 and lane run 20 (release 1.2)
 
    =====================  ==================  ==================  ==================
    Figure                 Top level           One lane            Limit
    =====================  ==================  ==================  ==================
-   Power at the workload  87.03 mW, 124 mA    9.37 mW             none
+   Power at the workload  84.73 mW, 121 mA    9.13 mW             none
                           at 0.7 V
-   IR drop, VDD           0.50% (3.50 mV)     0.24% (1.69 mV)     2.2% top, 0.8% lane
-   IR drop, VSS           0.65% (4.53 mV)     0.21% (1.50 mV)     2.2% top, 0.8% lane
+   IR drop, VDD           0.52% (3.65 mV)     0.24% (1.70 mV)     2.2% top, 0.8% lane
+   IR drop, VSS           0.50% (3.48 mV)     0.22% (1.55 mV)     2.2% top, 0.8% lane
    =====================  ==================  ==================  ==================
 
-The top's power counts each lane with the 9.37 mW of the lane's own
+The top's power counts each lane with the 9.13 mW of the lane's own
 sign-off run. Activity comes from a zero-delay run, so glitch power is left
-out. The sum of the two levels' drops is 0.74% on VDD and 0.86% on VSS.
+out. The sum of the two levels' drops is 0.76% on VDD and 0.72% on VSS.
+Release 1.1 (top run 20, lane run 15) drew 87.03 mW at the top and 9.37 mW
+a lane.
 
 8. Scan
 =======

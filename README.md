@@ -130,8 +130,11 @@ Open:
   mutants, and the lane's 30 of 30 and 19 of 20. The survivors are listed
   in `doc/verification.rst`.
 - The top has 16,168 cells at synthesis against an estimate of 15,000.
-- `doc/integration.rst` still gives release 1.1's power figures (87.0 mW
-  at the top, 9.37 mW a lane); release 1.2's are lower (84.7 and 9.13 mW).
+- `doc/integration.rst` gives release 1.2's power and IR drop (section 7)
+  and its setup and hold changes, but its other tables (clock latency,
+  port slacks, M7 use, scan, latencies) still give release 1.1's runs, and
+  `doc/design_review.rst` and `doc/verification.rst` were not updated to
+  release 1.2's figures.
 
 ## Work after release 1.1
 
