@@ -55,15 +55,14 @@ The detailed route of the second round then failed twice:
   error`` (a clock balance net, ``clock_balance_net_43``, among those
   listed).
 
-The nets named are those that round 1 rerouted, or lie beside them. Round
-1's session passes its incremental global routes to the router in memory;
-the database that round 2 loads still holds the base's guides for those
-nets, which do not reach the pins that round 1 added or moved. This reading
-comes from the nets named in the log; it was not confirmed by a further
-run. A second round therefore needs its guides rebuilt in its own session
-(a full global route before the incremental one), or the first round's
-guides written to its database, and a new trial. Commit ``058c404`` goes
-back to one ECO round, whose result on this base is known from top run 26.
+A first reading was that the database that round 2 loads keeps stale
+guides for the nets that round 1 rerouted. A trial on try 1's round 1
+database (top run 31, stopped in its detailed route) contradicts it: with
+every net's guides cleared and a full global route first, the global
+router routed 0 nets (every net already had wires), the detailed router
+read guides for the 78 touched nets alone (357 guides), and it still
+reported 3,212 nets with ``pin not visited``. The cause is therefore open.
+Commit ``058c404`` goes back to one ECO round, whose result on this base is known from top run 26.
 
 3. Try 2: steps and verdicts
 ============================
@@ -246,5 +245,5 @@ this record.
   ``058c404`` from an empty folder was not run.
 * ``make views`` was started after ``make signoff``; its result is given
   in the README's status where it had ended before this record landed.
-* Top runs 28 and 29 have no routed result of the second ECO round, and the
-  cause given in section 2 was read from the log, not tried.
+* Top runs 28, 29 and 31 have no routed result of the second ECO round,
+  and the cause of its router errors is open (section 2).

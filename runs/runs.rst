@@ -106,6 +106,7 @@ Run  Stage reached      WNS ps  TNS ps  Hold    Overflow  DRC    Area um2   Reco
 28   ECO round 1        +5.0    0       +7.7    0         n/a    n/a        ``top_r28_eco_round2.rst``
 29   ECO round 2 route  +5.0    0       +7.7    0         n/a    n/a        ``release_r05_rebuild.rst``
 30   ECO, sign-off      +5.0    0       +7.6    0         0      3,110      ``release_r05_rebuild.rst``
+31   ECO round 2 route  +5.0    0       +7.7    0         n/a    n/a        ``release_r05_rebuild.rst``
 ===  =================  ======  ======  ======  ========  =====  =========  ==================================
 
 Run 02's slack is with ideal clocks. Run 03's hold figure is the worst left
@@ -146,7 +147,8 @@ base through the ECO in two rounds; their figures are OpenRCX's after the
 first round, because the second round's detailed route did not finish
 (the machine stopped in run 28, the router failed in run 29). Run 30 is
 the top of the rebuild of commit ``058c404`` on lane run 20, with one ECO
-round on run 29's base.
+round on run 29's base. Run 31 is run 29's first round through a trial of
+the second round with every guide rebuilt, stopped in its detailed route.
 
 3. RTL freeze
 =============

@@ -117,7 +117,7 @@ Open:
   The ECO's reroute takes the margin that its setup pass leaves on the
   base's parasitics. A second ECO round on extracted parasitics repaired
   the worst path to +20.2 ps on paper, but its detailed route failed in its
-  own session on the first round's stale guides (`runs/top_r28_eco_round2.rst`,
+  own session, for a cause that is still open (`runs/top_r28_eco_round2.rst`,
   `runs/release_r05_rebuild.rst`, section 2). Hold at TT and FF and setup
   at TT and FF are also lower at the top than in release 1.1, by 2.5 ps or
   less for hold.
