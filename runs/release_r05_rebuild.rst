@@ -243,7 +243,10 @@ this record.
   clone after ``git pull``, and its lane and the top's base stages were
   kept because their inputs' content had not changed. A rebuild of commit
   ``058c404`` from an empty folder was not run.
-* ``make views`` was started after ``make signoff``; its result is given
-  in the README's status where it had ended before this record landed.
+* ``make views`` ran after ``make signoff`` and rebuilt no database (it
+  reran the placement and trunk checks). Its hand-off manifest lists 69
+  files at ``058c404...-dirty``: the run had rewritten the committed layout
+  pictures and ``runs/signoff.csv`` in the clone. Its SDC comparisons
+  agreed within 0.06 ps at both levels in both modes at SS, TT and FF.
 * Top runs 28, 29 and 31 have no routed result of the second ECO round,
   and the cause of its router errors is open (section 2).

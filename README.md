@@ -124,8 +124,11 @@ Open:
 - Release 1.2's rebuild is not from an empty build folder in full: try 2
   kept the lane and the top's base stages of try 1, whose inputs' content
   was unchanged.
-- `make views` was started after `make signoff`; see
-  `runs/release_r05_rebuild.rst`, section 7.
+- `make views` after `make signoff` rebuilt no database (it reran the
+  placement and trunk checks) and wrote the hand-off, 69 files in its
+  manifest, whose commit reads `058c404...-dirty` because the run itself
+  had rewritten the committed layout pictures and `runs/signoff.csv` in the
+  clone. Both levels' SDC comparisons agreed within 0.06 ps again.
 - Mutants: the top's bench catches 28 of 30 mutants and 19 of 20 control
   mutants, and the lane's 30 of 30 and 19 of 20. The survivors are listed
   in `doc/verification.rst`.
