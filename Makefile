@@ -16,6 +16,7 @@ RESTAMP := $(shell python3 scripts/restamp.py)
 include flow/lane.mk
 include flow/top.mk
 include model/model.mk
+include eco/head_timer.mk
 
 # ---------------------------------------------------------------------------
 # Everything from committed files

@@ -25,6 +25,9 @@ edge at which both ``valid`` and ``ready`` are high. Cycle ``t`` is the
 clock period that ends with edge ``t``, so a value that a register takes at
 edge ``t`` is visible at the port in cycle ``t + 1``.
 
+This document describes version 2 of the block (ID.VERSION = 0x02), which
+adds the head timer of section 3.6. Version 1 lacks it (section 4.4).
+
 The block has these parameters. ``UOP_ENTRIES`` is fixed at build time.
 
 .. table:: Parameters
@@ -295,6 +298,8 @@ entry, register or port.
    AXI4-Lite write and read of one register at one      the read returns the
    edge                                                 old value
    A clearing write and a new event on one status bit   the event wins
+   HEAD_TIMEOUT or RETIRE_LIMIT written while the       section 3.6
+   head timer counts
    ===================================================  ===================
 
 3.5 Resets
@@ -320,6 +325,77 @@ accepted at ``cfg_clk`` edge 2.
 A reset of either domain never creates or repeats a counter clear, and
 never sets an ERROR_STATUS bit by itself. Event counters lose no event while
 only ``cfg_rst_n`` is asserted.
+
+A reset of ``vrst_n`` alone clears the head timer. A reset of ``cfg_rst_n``
+alone returns CTRL.HEAD_TIMEOUT to 0, which stops and clears the timer
+(section 3.6). Neither raises a HEAD_TIMEOUT event.
+
+3.6 Head timer
+--------------
+
+A uop that never completes, for example after a lost writeback or a fault
+reported on an element that is not active, stalls retire. The head timer
+reports such a stall in ERROR_STATUS.HEAD_TIMEOUT. It counts ``vclk``
+cycles in which uops are in flight and none retires, and raises one event
+when the count reaches the limit L = 2^(n + 5) cycles, where
+n = CTRL.HEAD_TIMEOUT (1 to 15, so L is 64 to 1,048,576). HEAD_TIMEOUT = 0
+turns the timer off. Its reset value is 0.
+
+The timer takes its inputs from registers outside the commit scan, so in
+cycle c it judges the block as it stood in cycle c - 1. Cycle c is a
+counted cycle when all of the following hold:
+
+* A uop is seen in cycle c. A uop accepted at dispatch edge e is seen from
+  cycle e + 3 up to and including the cycle in which ``retire_valid`` names
+  it, or the cycle of ``restart_valid`` that removes it.
+* ``retire_valid[0]`` is low in cycle c.
+* ``restart_valid`` is low in cycles c, c + 1 and c + 2, so no restart is
+  in progress.
+* RETIRE_LIMIT and HEAD_TIMEOUT are both nonzero in the timer's view. A CTRL
+  write that takes effect at ``cfg_clk`` edge E governs retire from
+  ``vclk`` cycle E + 2 and enters the timer's view in cycle E + 3.
+
+Every other cycle clears the count: a retire, a restart, a cycle in which
+no uop is seen, RETIRE_LIMIT = 0 (a retire held by the limit is not a stall)
+and HEAD_TIMEOUT = 0. With RETIRE_LIMIT of 1 or more a ready head always
+retires, so a counted cycle is one in which the head is not ready. A head
+uop with a fault that waits for an element below its restart point counts,
+and so does a head entry that the core never dispatched while younger uops
+are valid. A dispatch that names the head's tag again (DISPATCH_ERROR) does
+not clear the count, and neither does COUNTER_CLEAR.
+
+The count is 20 bits wide. Before the k-th consecutive counted cycle it
+holds k - 1. In the L-th consecutive counted cycle the count holds L - 1,
+which is n + 5 ones, and the timer raises the event and expires instead of
+counting on. The count therefore never exceeds 2^20 - 1 and never wraps, and
+the largest limit, 2^20, is reached exactly. An expired timer holds, with no
+further event, until a cycle that is not counted clears both the count and
+the expiry. One stall therefore raises one event.
+
+For a uop accepted at dispatch edge d into an empty block, whose last
+element is written back at edge w and which retires with ``retire_valid``
+in cycle w + 6, the counted cycles are d + 3 to w + 5, that is w - d + 3
+cycles. The event is raised, in cycle d + L + 2, when w - d + 3 >= L. If
+the uop never completes, the event is raised in cycle d + L + 2 as well.
+
+A change of HEAD_TIMEOUT between nonzero values keeps the count. From the
+cycle in which the new value enters the timer's view, the count is compared
+with the new limit. A raised limit lets the count go on. A limit lowered to
+or below the count raises the event in the next counted cycle. A change of
+RETIRE_LIMIT between nonzero values has no effect on the timer. A change of
+either field to 0 clears the count and the expiry, so a stall that raised
+its event raises another once the field is nonzero again for L counted
+cycles.
+
+The event sets ERROR_STATUS.HEAD_TIMEOUT by the rules of the other
+ERROR_STATUS bits (section 4.3). The event of cycle c loads the bit at the
+first ``cfg_clk`` edge after edge c, and a read whose address is
+transferred at a later ``cfg_clk`` edge returns it. A clearing write that
+takes effect at the edge at which the bit is loaded loses to the event.
+While either reset is asserted no event reaches ERROR_STATUS, as for the
+other bits, so an event in the cycles between the assertion of
+``cfg_rst_n`` and the timer's view of HEAD_TIMEOUT = 0, or in the first
+cycles of a ``vrst_n`` reset, is lost.
 
 4. Registers
 ============
@@ -350,7 +426,7 @@ The register map is as follows. Offsets are byte addresses.
    Offset  Name                Access  Function
    ======  ==================  ======  =====================================
    0x000   ID                  RO      identification
-   0x004   CTRL                RW      retire limit
+   0x004   CTRL                RW      retire limit and head timeout
    0x008   STATUS              RO      reset and occupancy status
    0x00C   ERROR_STATUS        W1C     sticky protocol errors
    0x010   COUNTER_CLEAR       WO      clears the event counters
@@ -370,13 +446,19 @@ Every bit not listed reads 0. The fields are as follows.
    Register            Bits    Field             Reset        Function
    ==================  ======  ================  ===========  ==============
    ID                  31:16   IDENT             0x5652       "VR"
-   ID                  15:8    VERSION           0x01         block version
+   ID                  15:8    VERSION           0x02         block version
    ID                  7:0     ENTRIES           UOP_ENTRIES  tags tracked
    CTRL                2:0     RETIRE_LIMIT      4            most uops
                                                               retired per
                                                               cycle, 0 holds
                                                               retire, values
                                                               above 4 act as 4
+   CTRL                7:4     HEAD_TIMEOUT      0            0 turns the head
+                                                              timer off, n = 1
+                                                              to 15 sets its
+                                                              limit to
+                                                              2^(n + 5)
+                                                              ``vclk`` cycles
    STATUS              0       TRACK_RESET       -            ``vrst_n``
                                                               reset active
    STATUS              1       EMPTY             -            no valid uop
@@ -388,6 +470,10 @@ Every bit not listed reads 0. The fields are as follows.
    ERROR_STATUS        2       WRITEBACK_ERROR   0            writeback to a
                                                               tag that is not
                                                               valid
+   ERROR_STATUS        3       HEAD_TIMEOUT      0            the head uop
+                                                              made no progress
+                                                              for the head
+                                                              timer's limit
    COUNTER_CLEAR       0       CLEAR             -            1 clears
                                                               RETIRE_COUNT
                                                               and
@@ -406,3 +492,11 @@ FAULT_STATUS.VALID. An ERROR_STATUS bit is set in the second ``cfg_clk``
 cycle after the event at the latest, and a read in a later cycle sees it.
 A counter read returns the count of events at least two ``vclk`` cycles
 old.
+
+4.4 Version 1
+-------------
+
+Version 1 of the block (ID.VERSION = 0x01) has no head timer. In version 1,
+CTRL bits 7:4 and ERROR_STATUS bit 3 read 0 and ignore writes, and
+``axil_wdata`` bits 7:3 are not read. Everything else in this document
+applies to both versions.

@@ -1,0 +1,86 @@
+# ===========================================================================
+# vrob_head_timer.toml  Sign-off of the top after the head timer ECO
+# ===========================================================================
+include = ["signoff/vrob.limits.toml", "signoff/vrob_power.toml"]
+design = "designs/vrob_head_timer.json"
+related_clocks = [["vclk", "cfg_clk"]]
+patience = 3
+
+[vars]
+lane_variant = "eco"
+
+# The patched copy's synthesis, and the ECO's routed database
+[files]
+synth = "build/top/results/asap7/vrob/head_timer/1_2_yosys.v"
+odb   = "build/top/results/asap7/vrob/head_timer/6_final.odb"
+gds   = "build/top/results/asap7/vrob/head_timer/6_final.gds"
+
+# Status memories
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+# Lane partitions
+[[macro]]
+name = "vrob_lane"
+lef  = "build/lane/views/vrob_lane.lef"
+gds  = "build/lane/results/asap7/vrob_lane/$lane_variant/6_final.gds"
+lib  = { slow = "build/lane/views/vrob_lane_slow.lib", typical = "build/lane/views/vrob_lane_typical.lib", fast = "build/lane/views/vrob_lane_fast.lib" }
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/vrob/func_case.sdc", "constraints/vrob/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/vrob/shift.sdc"]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in[32]", "scan_in[33]", "scan_in[34]", "scan_in[35]",
+          "scan_out[32]", "scan_out[33]", "scan_out[34]", "scan_out[35]"]
+stage  = "layout"
+reason = "the top's flops become scan flops after synthesis and are stitched into chains 32 to 35 after placement"
+
+# AXI4-Lite bits that the configuration slave does not use
+[[allow]]
+what   = "unread_input"
+names  = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]",
+          "axil_wstrb[1]", "axil_wstrb[2]", "axil_wstrb[3]",
+          "axil_wdata[8]", "axil_wdata[9]", "axil_wdata[10]", "axil_wdata[11]", "axil_wdata[12]",
+          "axil_wdata[13]", "axil_wdata[14]", "axil_wdata[15]", "axil_wdata[16]", "axil_wdata[17]",
+          "axil_wdata[18]", "axil_wdata[19]", "axil_wdata[20]", "axil_wdata[21]", "axil_wdata[22]",
+          "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]",
+          "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]"]
+reason = "registers are word aligned and their writable fields lie in the lowest byte, so the slave decodes address bits 11:2 and takes write data bits 7:0 under strobe 0"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "the slave answers OKAY (00) or SLVERR (10) and never EXOKAY or DECERR, so bit 0 of each response is 0"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from   = ["vrst_n", "cfg_rst_n"]
+reason = "each reset is asserted asynchronously at its pin and released through the two-flop synchroniser of its own domain"
+
+# Port drive and load, and the budget of ports that only the shift mode tests
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 2
