@@ -8,7 +8,10 @@
   --clocks vclk,cfg_clk      clock ports whose trees are traced
   --trunk-layers M6,M7       layers that clock trunk wires may use
   --partitions vrob_lane     masters whose clock pins end a trunk
-  --reserve-m7               no shape on the SoC's M7 tracks (top level)
+  --reserve-m7               no shape on the SoC's M7 tracks, and lane clock
+                             pins clear of them and of the M7 straps (top level)
+  --clock-clearance UM       least clearance of a lane clock pin (default:
+                             CLOCK_CLEARANCE of flow/top/floorplan.py)
 
 A clock trunk net is a net of a clock tree that reaches no register or
 memory clock pin. Its wires must lie on the trunk layers, except pin escapes
@@ -16,15 +19,23 @@ memory clock pin. Its wires must lie on the trunk layers, except pin escapes
 instance (a scan flop, or four or more signal inputs) must have no cell with
 signal pins within one site on either side in its row. Reserved M7 tracks are
 the last 16 of every 64, counted from the die's west edge; no wire, via
-landing, pin or supply shape may overlap a minimum-width wire on one.
+landing, pin or supply shape may overlap a minimum-width wire on one. The
+clock pin of every partition instance, where its M7 route lands, must have
+its centre at least the clock clearance in x from every reserved band and
+every VDD or VSS shape on M7, as built.
 Prints one CHECK line a rule and exits 1 if any rule fails.
 """
 
 import argparse
+import importlib.util
+import os
 import sys
 
 import odb
 import openroad
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+TOP_FLOORPLAN = os.path.join(ROOT, "flow", "top", "floorplan.py")
 
 ESCAPE_UM = 1.0
 M7_GROUP = 64
@@ -41,6 +52,7 @@ def parse():
     parser.add_argument("--trunk-layers", default="M6,M7")
     parser.add_argument("--partitions", default="")
     parser.add_argument("--reserve-m7", action="store_true")
+    parser.add_argument("--clock-clearance", type=float)
     return parser.parse_args(arguments)
 
 
@@ -213,10 +225,12 @@ def check_padding(block, args):
     return passed
 
 
-def check_reserved(block, tech):
-    dbu = block.getDbUnitsPerMicron()
+def reserved_bands(block, tech):
+    """x ranges of a minimum-width M7 wire over each reserved band."""
     layer = tech.findLayer("M7")
     grid = block.findTrackGrid(layer)
+    if grid is None:
+        return []
     die = block.getDieArea()
     tracks = sorted(x for x in grid.getGridX() if x >= die.xMin())
     half = layer.getWidth() // 2
@@ -224,6 +238,11 @@ def check_reserved(block, tech):
     for first in range(M7_GROUP - M7_RESERVED, len(tracks), M7_GROUP):
         last = min(first + M7_RESERVED, len(tracks)) - 1
         bands.append((tracks[first] - half, tracks[last] + half))
+    return bands
+
+
+def check_reserved(block, tech, bands):
+    dbu = block.getDbUnitsPerMicron()
 
     def on_band(box):
         return [band for band in bands if box.xMin() < band[1] and band[0] < box.xMax()]
@@ -271,6 +290,120 @@ def check_reserved(block, tech):
     return passed
 
 
+def floorplan_clearance():
+    """CLOCK_CLEARANCE of the top's floorplan script, in um."""
+    try:
+        spec = importlib.util.spec_from_file_location("top_floorplan", TOP_FLOORPLAN)
+        module = importlib.util.module_from_spec(spec)
+        spec.loader.exec_module(module)
+        return float(module.CLOCK_CLEARANCE)
+    except (OSError, AttributeError, ImportError, SyntaxError, TypeError, ValueError):
+        return None
+
+
+def supply_m7(block):
+    """(x0, x1, net) of every VDD and VSS shape on M7, wires and via landings."""
+    found = set()
+    for name in ("VDD", "VSS"):
+        net = block.findNet(name)
+        if net is None:
+            continue
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if box.isVia():
+                    via = box.getTechVia() or box.getBlockVia()
+                    if "M7" not in (via.getTopLayer().getName(), via.getBottomLayer().getName()):
+                        continue
+                    x, y = box.getViaXY()
+                    boxes = [item for layer, item in via_boxes(via, x, y) if layer.getName() == "M7"]
+                elif box.getTechLayer().getName() == "M7":
+                    boxes = [box]
+                else:
+                    boxes = []
+                found.update((item.xMin(), item.xMax(), name) for item in boxes)
+    return sorted(found)
+
+
+def pin_boxes(inst, name):
+    """Boxes of a master pin in the block's coordinates, through the instance's transform."""
+    mterm = inst.getMaster().findMTerm(name)
+    if mterm is None:
+        return []
+    transform = inst.getTransform()
+    boxes = []
+    for mpin in mterm.getMPins():
+        for box in mpin.getGeometry():
+            corners = [odb.Point(box.xMin(), box.yMin()), odb.Point(box.xMax(), box.yMax())]
+            for corner in corners:
+                transform.apply(corner)
+            xs = sorted(corner.x() for corner in corners)
+            ys = sorted(corner.y() for corner in corners)
+            boxes.append((box.getTechLayer().getName(), Rect(xs[0], ys[0], xs[1], ys[1])))
+    return boxes
+
+
+def nearest(centre, ranges):
+    """Signed x distance from a point to the nearest range (negative inside) and that range."""
+    return min(((max(item[0] - centre, centre - item[1]), item) for item in ranges), default=(None, None))
+
+
+def check_clock_clearance(block, bands, args):
+    dbu = block.getDbUnitsPerMicron()
+    required = args.clock_clearance if args.clock_clearance is not None else floorplan_clearance()
+    if required is None:
+        print(f"CHECK FAIL clock_clearance: no CLOCK_CLEARANCE read from {TOP_FLOORPLAN}")
+        return False
+    straps = supply_m7(block)
+    partitions = set(filter(None, args.partitions.split(",")))
+    clocks = args.clocks.split(",")
+
+    # Every clock pin of every partition instance
+    lines, problems, pins, shorts, least = [], [], 0, 0, None
+    instances = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() in partitions),
+                       key=lambda inst: inst.getName())
+    for inst in instances:
+        names = [name for name in clocks if inst.getMaster().findMTerm(name) is not None]
+        if not names:
+            problems.append(f"{inst.getName()} has none of the clock pins {args.clocks}")
+        for name in names:
+            boxes = pin_boxes(inst, name)
+            if not boxes:
+                problems.append(f"{inst.getName()} {name} has no pin shape")
+            for layer, box in boxes:
+                centre = (box.xMin() + box.xMax()) / 2
+                strap, strap_range = nearest(centre, straps)
+                band, band_range = nearest(centre, bands)
+                if strap is None or band is None:
+                    continue
+                pins += 1
+                clearance = min(strap, band)
+                least = clearance if least is None else min(least, clearance)
+                short = clearance < round(required * dbu)
+                lines.append(f"{inst.getName()} {name} {layer} centre x {centre / dbu:.3f}: "
+                             f"{strap / dbu:.3f} um to {strap_range[2]} at {strap_range[0] / dbu:.3f}-{strap_range[1] / dbu:.3f}, "
+                             f"{band / dbu:.3f} um to band at {band_range[0] / dbu:.3f}-{band_range[1] / dbu:.3f}"
+                             + ("  SHORT" if short else ""))
+                shorts += short
+
+    # Verdict
+    if not instances:
+        problems.append(f"no instance of {args.partitions or 'any partition'}")
+    if not straps:
+        problems.append("no VDD or VSS shape on M7")
+    if not bands:
+        problems.append("no reserved M7 band")
+    passed = not problems and not shorts and pins > 0
+    figure = "none measured" if least is None else f"least {least / dbu:.3f} um"
+    print(f"CHECK {'PASS' if passed else 'FAIL'} clock_clearance: {pins} partition clock pins, {figure} "
+          f"to an M7 strap or band (at least {required:.3f} um), {shorts} short, {len(straps)} x ranges of VDD and VSS on M7, "
+          f"{len(bands)} bands")
+    for line in lines:
+        print(f"  {line}")
+    for line in problems[:20]:
+        print(f"  {line}")
+    return passed
+
+
 def main():
     args = parse()
     database = openroad.Design.createDetachedDb() if hasattr(openroad.Design, "createDetachedDb") else odb.dbDatabase.create()
@@ -279,7 +412,9 @@ def main():
     tech = database.getTech()
     results = [check_trunks(block, tech, args), check_padding(block, args)]
     if args.reserve_m7:
-        results.append(check_reserved(block, tech))
+        bands = reserved_bands(block, tech)
+        results.append(check_reserved(block, tech, bands))
+        results.append(check_clock_clearance(block, bands, args))
     sys.exit(0 if all(results) else 1)
 
 

@@ -209,7 +209,7 @@ def main():
     drc(report, args.signoff, args.out)
     lvs(report, args.out)
 
-    rule_names = ["trunk_layers", "padding"] + (["reserved_m7"] if "--reserve-m7" in args.rules_args else [])
+    rule_names = ["trunk_layers", "padding"] + (["reserved_m7", "clock_clearance"] if "--reserve-m7" in args.rules_args else [])
     results = own_check("scripts/check_yield_rules.py", args.odb, shlex.split(args.rules_args),
                         rule_names, args.out / "yield_rules.txt")
     results += own_check("scripts/check_cells.py", args.odb, [], ["utilization", "slvt_share"],

@@ -9,6 +9,8 @@
   trunk.odb     a 10 um TRUNK_LAYER wire added to one clock trunk net
   padding.odb   a logic cell moved against a scan flop
   slvt.odb      every buffer and inverter swapped to SLVT
+  clock_pin.odb the first lane moved so that its vclk pin is centred under
+                the nearest M7 VDD strap (top level only)
 
 scripts/check_yield_rules.py and scripts/check_cells.py must fail on them.
 """
@@ -96,3 +98,25 @@ for inst in block.getInsts():
             swapped += 1
 odb.write_db(database, f"{folder}/slvt.odb")
 print(f"slvt: {swapped} cells swapped to SLVT")
+
+# A lane clock pin under an M7 strap
+database, block, tech = load()
+lane = next((inst for inst in block.getInsts()
+             if inst.getMaster().isBlock() and inst.getMaster().findMTerm("vclk") is not None), None)
+if lane is None:
+    print("clock_pin: no partition instance with a vclk pin, no copy written")
+    sys.exit(0)
+pin = lane.findITerm("vclk").getBBox()
+centre = (pin.xMin() + pin.xMax()) // 2
+straps = [box for swire in block.findNet("VDD").getSWires() for box in swire.getWires()
+          if not box.isVia() and box.getTechLayer().getName() == "M7"]
+if not straps:
+    raise SystemExit("no M7 VDD strap found")
+strap = min(straps, key=lambda box: abs(box.xMin() + box.xMax() - 2 * centre))
+x, y = lane.getLocation()
+shift = (strap.xMin() + strap.xMax()) // 2 - centre
+lane.setPlacementStatus("PLACED")
+lane.setLocation(x + shift, y)
+odb.write_db(database, f"{folder}/clock_pin.odb")
+print(f"clock_pin: {lane.getName()} moved {shift / block.getDbUnitsPerMicron():+.3f} um, vclk under "
+      f"VDD at x {strap.xMin() / block.getDbUnitsPerMicron():.3f}-{strap.xMax() / block.getDbUnitsPerMicron():.3f}")
