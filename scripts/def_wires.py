@@ -10,9 +10,11 @@ DEF files differ as text. Each net's segments are merged per layer, track
 and direction into intervals, and its vias and patches are kept as points,
 so that equal geometry compares equal whatever its encoding.
 
-Usage: def_wires.py BEFORE.def AFTER.def
-Exit status 0 when every net has the same wiring, 1 when a net differs,
-2 when a file cannot be read or a line cannot be parsed.
+Usage: def_wires.py [--allow NETS] BEFORE.def AFTER.def
+NETS is a file of net names, one a line, whose wiring may differ (the nets
+that an ECO reroutes); a listed net may also be new or removed.
+Exit status 0 when every other net has the same wiring, 1 when one
+differs, 2 when a file cannot be read or a line cannot be parsed.
 """
 import re
 import sys
@@ -134,23 +136,33 @@ def geometry(words):
 
 
 def main():
-    if len(sys.argv) != 3:
-        print(__doc__)
-        return 2
+    arguments = sys.argv[1:]
+    allowed = set()
     nets = []
     try:
-        for path in sys.argv[1:]:
+        if arguments[:1] == ["--allow"] and len(arguments) == 4:
+            with open(arguments[1]) as stream:
+                allowed = {line.strip() for line in stream if line.strip()}
+            arguments = arguments[2:]
+        if len(arguments) != 2 or arguments[0].startswith("-"):
+            print(__doc__)
+            return 2
+        for path in arguments:
             nets.append({name: geometry(words) for name, words in tokens_of_nets(path)})
     except (OSError, ParseError, ValueError) as error:
         print(f"def_wires: {error}")
         return 2
     before, after = nets
     differing = sorted(name for name in before.keys() | after.keys() if before.get(name) != after.get(name))
+    unexpected = [name for name in differing if name not in allowed]
     wired = sum(1 for name in before if before[name][0] or before[name][1])
-    print(f"def_wires: {len(before)} nets, {wired} with wires, {len(differing)} differ")
-    for name in differing[:20]:
+    message = f"def_wires: {len(before)} nets, {wired} with wires, {len(differing)} differ"
+    if allowed:
+        message += f", {len(differing) - len(unexpected)} of them of the {len(allowed)} allowed, {len(unexpected)} others"
+    print(message)
+    for name in unexpected[:20]:
         print(f"  {name}")
-    return 1 if differing else 0
+    return 1 if unexpected else 0
 
 
 if __name__ == "__main__":

@@ -50,7 +50,7 @@ finish() {
     echo
     cat "$steps"
     echo
-    for name in lane-signoff top-signoff; do
+    for name in lane-signoff top-signoff ht-signoff; do
       if [[ -f $out/$name.log ]]; then
         echo "$name: $(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$out/$name.log" | tail -1 || true)"
       fi
@@ -94,11 +94,27 @@ fi
 # Top's sign-off and own checks
 # ---------------------------------------------------------------------------
 # The checks that read only the built databases run beside the top's
-# sign-off; the flat checks and the hand-off read its parasitics and follow
-# it, side by side.
+# sign-off; the flat checks read its parasitics and follow it, side by side.
+# The head timer ECO starts from the signed-off top at the same time.
 commit=$(git rev-parse --short HEAD 2>/dev/null || echo none)
 step top-signoff signoff run signoff/vrob.toml -j "$jobs" $record &
 top_signoff=$!
+(
+  step ht-build     make head-timer-copy head-timer-synth head-timer
+  ht_rc=$?
+  step ht-limit     make head-timer-limit
+  step ht-four-state scripts/four_state.sh --design build/eco/head_timer --out build/checks/four_state_head_timer
+  [[ $ht_rc -eq 0 ]] || exit 1
+  step ht-signoff   signoff run signoff/vrob_head_timer.toml -j "$jobs" $record
+  step ht-rules     openroad -python -exit scripts/check_yield_rules.py -- \
+                      build/top/results/asap7/vrob/head_timer/6_final.odb \
+                      --clocks vclk,cfg_clk --trunk-layers M6,M7 --partitions vrob_lane --reserve-m7
+  step ht-cells     openroad -python -exit scripts/check_cells.py -- build/top/results/asap7/vrob/head_timer/6_final.odb
+  step ht-holdbufs  make head-timer-hold-buffers
+  step ht-scan      env TOP_VARIANT=head_timer SCAN_SHIFT_OUT=build/checks/scan_shift_head_timer scripts/scan_shift.sh --final top
+  step ht-picture   make head-timer-picture
+) &
+head_timer=$!
 (
   step top-rules    make top-rules
   step top-cells    make top-cells
@@ -113,8 +129,20 @@ step top-flat  make top-flat &
 flat=$!
 step lane-hold make top-lane-hold &
 lane_hold=$!
-# Hand-off views and reports, from both levels' sign-off folders
-step handoff   make handoff LANE_RUN="make signoff of $commit" TOP_RUN="make signoff of $commit" &
+wait $flat $lane_hold $top_checks $head_timer
+
+# ---------------------------------------------------------------------------
+# Flat checks and hand-off of the head timer ECO
+# ---------------------------------------------------------------------------
+# The release hands over the lane and the top after the ECO.
+ht_signoff=build/signoff/vrob_head_timer
+ht_results=build/top/results/asap7/vrob/head_timer
+step ht-flat      make top-flat TOP_SIGNOFF=$ht_signoff &
+ht_flat=$!
+step ht-lane-hold make top-lane-hold TOP_SIGNOFF=$ht_signoff LANE_HOLD=build/checks/lane_hold_head_timer &
+ht_lane_hold=$!
+step handoff      make handoff TOP_FINAL=$ht_results TOP_VIEW_VARIANT=head_timer TOP_SIGNOFF=$ht_signoff \
+                    LANE_RUN="make signoff of $commit" TOP_RUN="head timer ECO, make signoff of $commit" &
 handoff=$!
-wait $flat $lane_hold $handoff $top_checks
+wait $ht_flat $ht_lane_hold $handoff
 finish

@@ -84,3 +84,17 @@ output_ns = [0.0, 4.0]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 2
+
+# ECO goals, set from the patch before its first layout run: the patch
+# copies 356 cells (310 cone gates and 46 registers) and touches 460 nets
+[[goal]]
+figure = "cells_added"
+max = 712                          # twice the patch's own cells
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 920                          # twice the patch's own nets; def_wires.py holds every other net

@@ -174,7 +174,7 @@ diff -ruN a/rtl/top/vrob_config.sv b/rtl/top/vrob_config.sv
 diff -ruN a/rtl/top/vrob_head_timer.sv b/rtl/top/vrob_head_timer.sv
 --- a/rtl/top/vrob_head_timer.sv
 +++ b/rtl/top/vrob_head_timer.sv
-@@ -0,0 +1,80 @@
+@@ -0,0 +1,82 @@
 +// ===========================================================================
 +// vrob_head_timer.sv  Head stall timer on vclk
 +// ===========================================================================
@@ -201,9 +201,9 @@ diff -ruN a/rtl/top/vrob_head_timer.sv b/rtl/top/vrob_head_timer.sv
 +  localparam int COUNT_BITS = 20;
 +
 +  logic                  valid_q;
-+  logic [2:0]            retire_limit_copy_q;
++  logic                  retire_enabled_copy_q;
 +  logic [3:0]            head_timeout_copy_q;
-+  logic [2:0]            retire_limit_q;
++  logic                  retire_enabled_q;
 +  logic [3:0]            head_timeout_q;
 +  logic [COUNT_BITS-1:0] count_q;
 +  logic                  expired_q;
@@ -217,18 +217,20 @@ diff -ruN a/rtl/top/vrob_head_timer.sv b/rtl/top/vrob_head_timer.sv
 +  // Inputs of cycle c - 1
 +  // The entry valid bits, the retire port and the restart pipeline give the
 +  // commit unit's state one cycle late, so the CTRL copies are registered
-+  // twice to judge the same cycle.
++  // twice to judge the same cycle. The retire limit is copied as a nonzero
++  // flag, because a plain copy equals the commit scan's own copy and
++  // synthesis would merge the two, loading the scan's register.
 +  always_ff @(posedge vclk) begin
-+    valid_q             <= ~empty;
-+    retire_limit_copy_q <= ctrl_retire_limit;
-+    head_timeout_copy_q <= ctrl_head_timeout;
-+    retire_limit_q      <= retire_limit_copy_q;
-+    head_timeout_q      <= head_timeout_copy_q;
++    valid_q               <= ~empty;
++    retire_enabled_copy_q <= ctrl_retire_limit != 3'd0;
++    head_timeout_copy_q   <= ctrl_head_timeout;
++    retire_enabled_q      <= retire_enabled_copy_q;
++    head_timeout_q        <= head_timeout_copy_q;
 +  end
 +
 +  // Counted cycles
 +  assign counted = valid_q & ~retire_first & ~(flush_request | flush_entries | restart_valid)
-+                   & (retire_limit_q != 3'd0) & (head_timeout_q != 4'd0);
++                   & retire_enabled_q & (head_timeout_q != 4'd0);
 +
 +  // Limit minus one, n + 5 ones, so the largest limit of 2^20 fits 20 bits
 +  assign limit_last = COUNT_BITS'((21'd1 << (5 + head_timeout_q)) - 21'd1);
