@@ -154,3 +154,77 @@ specification now states it and the testbench holds its own source to it.
      - medium
      - Every budget counts from the mean register clock arrival at each corner (``at_mean_arrival``), and the integration notes require the SoC to clock the neighbouring registers at that latency
      - sign-off timing at each corner, integration notes section 4
+
+5. Review of the head timer (version 2)
+=======================================
+
+The head timer of version 2 (interface specification, section 3.6) was
+reviewed before its RTL patch was written. The review had only the
+specification of version 1 and the text of the change, and worked cases
+through the change. Rows H1 to H7 are its seven findings; the first three
+were cases of one fault and share a row. Rows C1 to C5 are the
+faults that the change request itself carries with their fixes. The
+testbench names are the runs of the patched bench (``+test=NAME``), which
+checks the timer against its specification in every run and adds directed
+cases to the runs named. The sign-off configuration of version 2 and the
+steps of ``make signoff`` are named where a layout run covers a row.
+
+.. list-table:: Head timer review findings
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1 to H3
+     - The first draft took the commit unit's registered head eligibility as the timer's "uop valid". That register is high only for a ready head, so a stall on a head that is never written back is never counted. Findings 1 to 3 of the review were cases of this kind, among them a head whose writeback is lost and a faulting head that waits for a lower element
+     - high
+     - A uop is seen when the block is not empty, from a register outside the commit scan (``valid_q`` loads the inverse of ``empty``). With RETIRE_LIMIT of 1 or more, a seen head that does not retire is a head that is not ready
+     - ``axi`` (limits n = 1 to 3, reached and just missed), ``faults`` (a faulting head that waits for a lower element), the model's self-test
+   * - H4
+     - The change did not say in which ``vclk`` cycle a CTRL write reaches the timer, so a bench cannot judge a write in mid-count
+     - medium
+     - Stated: a CTRL write that takes effect at ``cfg_clk`` edge E governs retire from cycle E + 2 and enters the timer's view in cycle E + 3 (interface specification, section 3.6)
+     - ``contracts`` (HEAD_TIMEOUT changed in mid-count, raised and lowered, and set to 0)
+   * - H5
+     - A new crossing for the event would need its own latency rule
+     - medium
+     - The event crosses to ``cfg_clk`` as the other error events do: a two-bit event count in the ``vclk`` domain, copied and compared in the ``cfg_clk`` domain (interface specification, sections 3.6 and 4.3)
+     - ``contracts`` (a clearing write at the edge of an event), ``resets``; sign-off's ``crossings`` group on version 2's netlist
+   * - H6
+     - The timer's copies of ``retire_valid`` and the restart decision could add a load on a port's output register or its buffer and change port timing
+     - medium
+     - The layout ECO attaches each new load at the root driver's net behind the output buffers, and the ports, pins and their order are frozen against the start database
+     - ``[frozen]`` table and port timing in sign-off of version 2 (``ht-signoff``)
+   * - H7
+     - New registers outside the scan chains would leave the timer untested in manufacturing
+     - medium
+     - The new registers become scan flops stitched into the top's chains next to them
+     - scan shift through all 36 chains on the ECO's result (``ht-scan``)
+   * - C1
+     - A ready head held by RETIRE_LIMIT = 0 cannot be told from a stalled one outside the commit scan
+     - high
+     - RETIRE_LIMIT = 0 clears the timer, whose inputs are registers off the commit scan (the timer's own ``vclk`` copies of both CTRL fields)
+     - ``backlog`` (each kind of clearing cycle, a ready head held by RETIRE_LIMIT = 0), the model's self-test
+   * - C2
+     - The ECO's reroute can take the setup margin from commit scan paths that no ECO cell touches
+     - high
+     - Every other net is held in the ECO's route and checked net by net with ``scripts/def_wires.py``; after extraction only flavour swaps, on any cell
+     - ECO route stage and its wire comparison (``make head-timer``); setup at SS in sign-off of version 2 and flat timing
+   * - C3
+     - Repair after fill needs a second route round, which failed before with 'pin not visited'
+     - high
+     - Repair, limited to the ECO's cells and nets, runs before legalisation and the single detailed route. The cause of the old failure is recorded in ``runs/top_r35_pin_not_visited.rst``: a route was run on a database written after extraction
+     - ECO place and route stages (``make head-timer``), ``runs/top_r36_head_timer_eco.rst``
+   * - C4
+     - Testing only n = 1 passes a counter whose largest limit is wrong
+     - high
+     - The count's width (20 bits) and its saturation are specified; the bench runs n = 1 to 3, and a directed simulation runs n = 15
+     - ``axi`` (n = 1 to 3), directed run of n = 15 reached and just missed (``make head-timer-limit``), which fails on a copy whose limit is one count late (``make head-timer-limit-bad``)
+   * - C5
+     - The patched bench would read the locked version 1 register table
+     - medium
+     - The patched model writes its cases into the copy's own case folder, which the patched bench reads and the design file of version 2 lists as bench data
+     - ``cases`` and ``axi`` of the patched bench; sign-off's ``lock`` group on the checkout after ``make``

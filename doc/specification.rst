@@ -17,6 +17,12 @@ up to four uops per cycle in order, and turns the lowest faulting element of
 the head uop into a restart point and eight trim masks. The ports and
 registers are specified in the interface specification (``interface.rst``).
 
+This specification describes version 2 of the block (ID.VERSION = 0x02).
+Version 2 adds the head timer (section 4.9), CTRL.HEAD_TIMEOUT and
+ERROR_STATUS.HEAD_TIMEOUT to version 1, which is release 1.3 and lacks all
+three. Version 2 is built as an ECO on the routed top of release 1.3
+(section 10). The lanes are the same in both versions.
+
 The element-parallel status word follows the database processor's 1-bit
 operator per record (K. Inoue, "Memory Computing Processor", section 2.2) and
 the masked parallel write of FMPP (H. Yasuura, "Massively parallel processing
@@ -226,6 +232,9 @@ The top level contains the following units.
                                                             clear and retire limit on ``vclk``
    Configuration           ``vrob_config.sv``               AXI4-Lite slave and the
                                                             ``cfg_clk`` registers
+   Head timer (version 2)  ``vrob_head_timer.sv``           Stall count of the head uop and the
+                                                            timeout event count, from registers
+                                                            off the commit scan
    ======================  ===============================  ====================================
 
 Every spine segment registers the same top signals in parallel, so the
@@ -478,6 +487,53 @@ The head-move path has the least margin. It carries the commit unit's
 broadcast register and the spine register, which the first architecture did
 not have on this path.
 
+4.9 Head timer
+--------------
+
+The head timer of version 2 (interface specification, section 3.6) reads
+only registers that lie off the commit scan, so that no net of the scan
+gains a pin. The head's ready bit exists only inside the scan, so the timer
+counts cycles in which a uop is seen and none retires. With RETIRE_LIMIT of
+1 or more these are exactly the cycles in which the head is not ready. Every
+input describes cycle c - 1 when the timer judges cycle c.
+
+.. table:: Head timer inputs
+
+   ==========================  =============================================
+   Input                       Register
+   ==========================  =============================================
+   uop seen                    own copy of the inverse of the commit unit's
+                               ``empty``, which follows the entry valid bits
+   retire                      ``retire_valid[0]`` output register
+   restart in progress         restart unit's flush request, entry flush and
+                               ``restart_valid`` registers
+   RETIRE_LIMIT nonzero        own two-stage copy of the counters' retire
+                               limit register, as a nonzero flag
+   HEAD_TIMEOUT                own two-stage copy of the ``vclk`` level of
+                               CTRL.HEAD_TIMEOUT
+   ==========================  =============================================
+
+The CTRL copies are registered twice so that they describe the same cycle as
+the other inputs. The retire limit is copied as a flag because a plain copy
+equals the counters' register, and synthesis would merge the two and load
+the scan's register.
+
+The count is 20 bits wide and clears in every cycle that is not counted. It
+counts up to the limit minus one, n + 5 ones, and in the next counted cycle
+the timer raises the event and expires instead of counting on. An expired
+timer holds until a cycle that is not counted, so the count never wraps and
+the largest limit (2^20 cycles, n = 15) is reached exactly. The event
+increments a 2-bit event count, which crosses to ``cfg_clk`` as the other
+error events do (section 6.2).
+
+For a uop dispatched at edge d into an empty block, the first counted cycle
+is d + 3. The entry valid bit is set at edge d + 1, so ``empty``, the NOR
+of the valid bits, falls in cycle d + 2, and the timer's copy loads at edge
+d + 2. A uop that retires in cycle r is
+seen up to cycle r, and ``retire_valid[0]`` in cycle r clears the count in
+cycle r. The timer adds no load to the retire or restart path and changes
+no latency.
+
 5. Memories
 ===========
 
@@ -554,6 +610,8 @@ detected by edge, so it acts once. The crossings are as follows.
    ==========================  ==============  ===================================
    ``CTRL.RETIRE_LIMIT``       cfg to vclk     level, registered in the counters
                                                before the commit scan
+   ``CTRL.HEAD_TIMEOUT``       cfg to vclk     level (version 2), registered twice
+                                               in the head timer
    counter clear               cfg to vclk     toggle, compared with a ``vclk``
                                                copy
    RETIRE_COUNT,               vclk to cfg     levels, read at the address edge
@@ -563,6 +621,8 @@ detected by edge, so it acts once. The crossings are as follows.
    writeback error events                      ``cfg_clk`` copies, so two events
                                                between ``cfg_clk`` edges still
                                                set the bit
+   head timeout events         vclk to cfg     2-bit event count (version 2),
+                                               as the other error events
    tracking reset state        vclk to cfg     level stretched over two ``vclk``
                                                cycles to contain a ``cfg_clk``
                                                edge

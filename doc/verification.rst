@@ -790,3 +790,104 @@ No mutant of the current draws falls on the clear of a faulting element's
 own bit in ``vrob_lane_writeback.sv`` in a way that keeps the own bit. Such
 a mutant cannot be caught at the ports, for the reason given in section
 7.1.2.
+
+8. Version 2
+============
+
+Version 2 adds the head timer (interface specification, section 3.6). Its
+RTL, testbench and model changes are patches in ``eco/head_timer/``, which
+``make head-timer-copy`` applies to a copy under
+``build/eco/head_timer/``. The committed testbench, model and cases stay
+those of version 1. The patched model writes its cases into the copy's own
+``tests/cases/``, which the patched testbench reads and the design file of
+version 2 (``designs/vrob_head_timer.json``) lists as bench data. The
+testbench checks that the cases give ID.VERSION 2 before it uses them.
+
+8.1 Testbench changes
+---------------------
+
+The patched testbench keeps a model of the head timer as section 3.6
+describes it. It judges each cycle two cycles late, because a cycle counts
+only if no restart follows within two cycles, and holds every read of
+ERROR_STATUS.HEAD_TIMEOUT to the model's bit. Events within a few cycles of
+a reset may be lost (interface section 3.6), so the bit is not judged for
+an event in those cycles. The model runs in every run. Directed cases are
+added to the existing runs as follows.
+
+.. table:: Head timer cases of the patched testbench
+
+   =================  ==========================================================
+   Run                Cases
+   =================  ==========================================================
+   ``test=smoke``     the VERSION read, and the timer off (a stall past the
+                      limits of n = 1 and n = 3 with HEAD_TIMEOUT at its reset
+                      value of 0)
+   ``test=faults``    a faulting head that waits for an element below its
+                      restart point, restarts in cycles that leave L - 1 and L
+                      counted cycles, a restart at a count near 40 followed by
+                      the replay from the restart point
+   ``test=contracts`` clearing writes that take effect at the edge that loads
+                      the event and at the next edge, an expired timer that
+                      raises no second event, the limit lowered from 256 to 64
+                      at counts of 64, 65, 100 and 101 and at a count near 30,
+                      the limit raised from 64 to 128 in mid-count, a change of
+                      RETIRE_LIMIT and a counter clear in mid-count
+   ``test=resets``    each reset alone at a count near 30 under a limit of 64,
+                      an access in the first cycle after each reset ends, an
+                      event count of two returned to zero by a tracking reset
+   ``test=axi``       limits n = 1, 2 and 3, each reached and just missed, with
+                      the event in cycles of either parity, and the new fields'
+                      reset values, writes and reads
+   ``test=backlog``   each kind of clearing cycle: a retire, no uop seen,
+                      RETIRE_LIMIT = 0 (ready uops held for over twice the
+                      limit), HEAD_TIMEOUT = 0, and both again after an event
+   =================  ==========================================================
+
+The largest limit (n = 15) needs more than two million cycles, beyond the
+testbench's time. ``make head-timer-limit`` runs a directed testbench
+(``eco/head_timer/limit_tb.sv``) on the patched RTL in Verilator, with stalls
+of 2^20 - 1 and 2^20 counted cycles. It checks that the first raises no
+event and the second raises its event, that each uop retires in cycle
+w + 6, and the bit's loading edge. ``make head-timer-limit-bad`` runs the same
+testbench on a copy whose timer expires one count late
+(``eco/head_timer/limit_bad.patch``), and passes only if the testbench fails
+there.
+
+8.2 Results
+-----------
+
+The patched testbench was run by ``signoff run signoff/vrob_head_timer.toml
+--only lock,design,bench,coverage,mutants -j 3`` on 2026-12-23. All twelve
+runs pass, and the run figures are as follows.
+
+.. table:: Patched testbench results, version 2
+
+   ========================  =======  ======  ========  ========  ========
+   Run                       Result   Cycles  Retire    Retire    Restart
+                                              latency   rate      latency
+   ========================  =======  ======  ========  ========  ========
+   ``test=smoke``            pass     446     6                   11
+   ``test=workload``         pass     3,173   6         4.00
+   ``test=faults``           pass     4,452   6         4.00      12
+   ``test=cases``            pass     5,865   7                   12
+   ``test=contracts``        pass     3,446   7                   11
+   ``test=resets``           pass     2,672   7                   12
+   ``test=axi``              pass     6,272   7
+   ``test=backlog``          pass     2,392   6         4.00
+   ``test=reuse``            pass     7,044   7         4.00      12
+   ``test=entries``          pass     35,978  7         4.00      12
+   ``test=random +seed=1``   pass     3,038   6         4.00      12
+   ``test=random +seed=2``   pass     3,334   7                   12
+   ========================  =======  ======  ========  ========  ========
+
+The retire rate stays 4 and the latencies stay within 8 and 13 cycles.
+Coverage reports no line or branch of the patched RTL left unreached. The
+mutant check caught 28 of 30 mutants of all modules and 19 of 20 of the
+control logic, with one mutant of each draw proved equivalent. Two mutants
+fell on the head timer (its copy of the uop seen, and of the retire limit
+flag), and both were caught by ``test=resets``. The three survivors are
+mutants 4, 21 and 103 of the lane, which section 7.2 explains for version 1.
+
+The directed run of n = 15 passed in 1,121 s: the stall of 1,048,575 counted
+cycles raised no event and that of 1,048,576 raised one, over 2,097,298
+simulated cycles.

@@ -31,6 +31,47 @@ $(HEAD_TIMER)/copy.done: $(HEAD_TIMER_PATCHES) $(HEAD_TIMER_SOURCES) eco/head_ti
 	touch $@
 
 # ---------------------------------------------------------------------------
+# Largest head timer limit
+# ---------------------------------------------------------------------------
+# Stalls of 2^20 - 1 and 2^20 counted cycles under HEAD_TIMEOUT 15 are
+# beyond the testbench's time, so limit_tb.sv runs them on the copy's RTL.
+# The kit's clock gate model stands in for the cell that the RTL names.
+# head-timer-limit-bad runs the same bench on a copy whose timer expires
+# one count late, and passes only if the bench fails there.
+.PHONY: head-timer-limit head-timer-limit-bad
+
+HEAD_TIMER_LIMIT := $(HEAD_TIMER)/limit
+HEAD_TIMER_BAD   := $(HEAD_TIMER)/limit_bad
+HEAD_TIMER_CELLS  = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+HEAD_TIMER_RTL    = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/vrob_head_timer.json"))["files"]))')
+
+# Arguments: work folder, RTL files
+define head-timer-limit-bench
+rm -rf $(1)/obj
+mkdir -p $(1)
+verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module limit_tb -j 4 \
+  -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' \
+  --Mdir $(1)/obj -o limit_tb $(2) tb/models/fakeregfile_128x64.sv -v $(HEAD_TIMER_CELLS) \
+  eco/head_timer/limit_tb.sv > $(1)/build.log 2>&1 \
+  || { tail -n 30 $(1)/build.log; echo "head-timer-limit: build failed, see $(1)/build.log"; exit 1; }
+start=$$(date +%s); $(1)/obj/limit_tb > $(1)/limit.log 2>&1; \
+  echo "head-timer-limit: $$(( $$(date +%s) - start )) s, log in $(1)/limit.log"; grep '^LIMIT' $(1)/limit.log
+endef
+
+head-timer-limit: $(HEAD_TIMER)/copy.done
+	$(call head-timer-limit-bench,$(HEAD_TIMER_LIMIT),$(HEAD_TIMER_RTL))
+	grep -q '^LIMIT PASS' $(HEAD_TIMER_LIMIT)/limit.log
+
+head-timer-limit-bad: $(HEAD_TIMER)/copy.done
+	rm -rf $(HEAD_TIMER_BAD)
+	mkdir -p $(HEAD_TIMER_BAD)
+	cp -r $(HEAD_TIMER)/rtl $(HEAD_TIMER_BAD)/
+	patch -d $(HEAD_TIMER_BAD) -p1 --forward --no-backup-if-mismatch --reject-file=- < eco/head_timer/limit_bad.patch
+	$(call head-timer-limit-bench,$(HEAD_TIMER_BAD),$(subst $(HEAD_TIMER)/rtl/,$(HEAD_TIMER_BAD)/rtl/,$(HEAD_TIMER_RTL)))
+	grep -q '^LIMIT FAIL' $(HEAD_TIMER_BAD)/limit.log
+	! grep -q '^LIMIT PASS' $(HEAD_TIMER_BAD)/limit.log
+
+# ---------------------------------------------------------------------------
 # Synthesis of the patched copy, with the release's settings
 # ---------------------------------------------------------------------------
 HEAD_TIMER_RESULTS := $(TOP_WORK)/results/asap7/vrob/head_timer

@@ -103,6 +103,7 @@ top_signoff=$!
   step ht-build     make head-timer-copy head-timer-synth head-timer
   ht_rc=$?
   step ht-limit     make head-timer-limit
+  step ht-limit-bad make head-timer-limit-bad
   step ht-four-state scripts/four_state.sh --design build/eco/head_timer --out build/checks/four_state_head_timer
   [[ $ht_rc -eq 0 ]] || exit 1
   step ht-signoff   signoff run signoff/vrob_head_timer.toml -j "$jobs" $record
