@@ -890,4 +890,7 @@ mutants 4, 21 and 103 of the lane, which section 7.2 explains for version 1.
 
 The directed run of n = 15 passed in 1,121 s: the stall of 1,048,575 counted
 cycles raised no event and that of 1,048,576 raised one, over 2,097,298
-simulated cycles.
+simulated cycles. On the copy that expires one count late,
+``make head-timer-limit-bad`` saw the testbench fail with two errors (the
+bit still clear after its loading edge and after the retire), so that
+target passed.
