@@ -1048,3 +1048,56 @@ The design as built differs from the first architecture in these points.
    Lane and block size             55.08 x 172.8 um lane, 532.656 x            112 entries, chosen by trial synthesis,
                                    242.190 um block                            give 26,352 cells a lane
    ==============================  ==========================================  ==========================================
+
+10. Version 2 as an ECO
+=======================
+
+Version 2 is a functional ECO on the routed top of release 1.3. Release
+1.3's RTL, constraints, scripts and locked testbench stay as they are, and
+``make`` still rebuilds and signs off its databases. The lanes do not
+change. The ECO is a sequence of scripted stages on the top's database after
+its flavour swap pass, each of which saves its own database in the flow
+variant ``head_timer``.
+
+.. table:: ECO stages
+
+   ======================  ============================================  ====================================
+   Stage                   Work                                          Script
+   ======================  ============================================  ====================================
+   Patched copy            RTL, testbench and model patches applied to   ``eco/head_timer.mk``
+                           a copy under ``build/eco/head_timer/``
+   Synthesis               the copy's top, with the release's synthesis  ``eco/head_timer.mk``
+                           settings and lane views
+   Cone copy               the changed registers' fan-in cones copied    ``flow/top/head_timer_patch.py``
+                           into the routed top, dead gates swept, new
+                           registers made scan flops in the top's
+                           chains, clocked from a nearby ``vclk`` leaf
+                           buffer that drives no commit scan register
+   Repair and placement    fill removed, repair of the ECO's cells and   ``flow/top/head_timer_place.tcl``
+                           nets alone with the margins of the timing
+                           ECO, then legalisation of the new cells with
+                           every start cell locked
+   Route                   the ECO's nets routed with every other net    ``flow/top/eco_route.py``,
+                           held as special wires, and every other net's  ``scripts/def_wires.py``
+                           wires compared with the start
+   Fill and extraction     fill restored, antenna check, extraction in   ``flow/top/head_timer_fill.tcl``,
+                           a session of its own                          ``flow/top/eco_extract.tcl``
+   Flavour swaps           setup repair by threshold voltage swaps       ``flow/top/eco_vt.tcl``,
+                           alone, which move no cell or wire             ``flow/top/eco_vt_apply.py``
+   ======================  ============================================  ====================================
+
+The new cells are placed west of the east column, because the column's
+held wires over a new cell block its pins. The route stage stops after a
+fixed number of iterations. When violations remain, a second round routes
+again, with the ECO's nets, the held neighbours that the violations name,
+except nets of the commit unit, whose paths carry the top's least setup
+margin. A second round was allowed only once the cause of the old ECO
+round's 'pin not visited' failure had been found: a route on a database
+written after extraction, whose wires OpenRCX had re-encoded
+(``runs/top_r35_pin_not_visited.rst``). The ECO's route therefore always
+reads a database written before extraction.
+
+The ECO's own targets were set from the patch before its first layout run,
+in ``signoff/vrob_head_timer.toml``: at most twice the patch's 356 cells
+added, no start cell moved, and at most twice the patch's 460 nets
+rerouted.

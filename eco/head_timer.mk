@@ -123,7 +123,9 @@ head-timer-layout:
 	  ECO_ROUTE_OUTPUT=6_0_routed ECO_ROUTE_ITERATIONS=$(HEAD_TIMER_ROUTE_ITERATIONS) \
 	  && cp $(HEAD_TIMER_RESULTS)/6_0_eco_nets.txt $(HEAD_TIMER_RESULTS)/6_0_route_nets.txt || true
 	test -f $(HEAD_TIMER_RESULTS)/6_0_route_nets.txt || $(MAKE) head-timer-route-release
-	scripts/def_wires.py --allow $(HEAD_TIMER_RESULTS)/6_0_route_nets.txt $(HEAD_TIMER_START)/6_final.def \
+	python3 -c 'import json, sys; print("".join(name + "\n" for name in json.load(open(sys.argv[1]))["nets_removed"]), end="")' \
+	  $(HEAD_TIMER_RESULTS)/6_0_patch.json | cat - $(HEAD_TIMER_RESULTS)/6_0_route_nets.txt > $(HEAD_TIMER_RESULTS)/6_0_wire_allow.txt
+	scripts/def_wires.py --allow $(HEAD_TIMER_RESULTS)/6_0_wire_allow.txt $(HEAD_TIMER_START)/6_final.def \
 	  $(HEAD_TIMER_RESULTS)/6_0_routed.def
 	$(HEAD_TIMER_PR) run RUN_SCRIPT=$(abspath flow/top/head_timer_fill.tcl) RUN_LOG_NAME_STEM=6_0_fill
 

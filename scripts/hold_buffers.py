@@ -45,6 +45,7 @@ except ImportError:
 # Origins of buffer and inverter names, and whether they only add delay
 ORIGINS = (
     (r"_\d+_",                   "synthesis",          False),
+    (r"head_timer_eco_\S+",      "head timer ECO copy", False),
     (r"place\d+",                "placement repair",   False),
     (r"(input|output)\d+",       "port buffer",        False),
     (r"scan_(in|out)_buffer_\d+", "scan port buffer",  False),

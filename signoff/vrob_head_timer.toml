@@ -98,3 +98,45 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 920                          # twice the patch's own nets; def_wires.py holds every other net
+
+# Start of the ECO: the top after its flavour swap pass
+[frozen]
+start  = "build/top/results/asap7/vrob/eco/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+          # Dead cells that the patch sweeps: the old read data cones of
+          # u_config.axil_rdata[3] to [9] and their hold buffers
+          "_1092_", "_1093_", "_1095_", "_1096_", "_1097_", "_1098_", "_1099_", "_1101_", "_1102_",
+          "_1104_", "_1105_", "_1106_", "_1107_", "_1109_", "_1110_", "_1111_", "_1112_", "_1114_",
+          "_1115_", "_1116_", "_1117_", "_1118_", "_1120_", "_1121_", "hold9376", "hold9377",
+          "hold9379", "hold9380", "hold9381", "hold9382", "hold9403", "hold9404", "hold9406",
+          "hold9407", "hold9411", "hold9412", "hold9416",
+          # New registers, in the clock tree at their leaf buffers
+          "u_config.ctrl_head_timeout[0]$_SDFFE_PP0P_",
+          "u_config.ctrl_head_timeout[1]$_SDFFE_PP0P_",
+          "u_config.ctrl_head_timeout[2]$_SDFFE_PP0P_",
+          "u_config.ctrl_head_timeout[3]$_SDFFE_PP0P_", "u_config.error_status_q[3]$_SDFF_PP0_",
+          "u_config.timeout_local_q[0]$_SDFF_PP0_", "u_config.timeout_local_q[1]$_SDFF_PP0_",
+          "u_config.timeout_seen_q[0]$_DFF_P_", "u_config.timeout_seen_q[1]$_DFF_P_",
+          "u_config.write_data_q[3]$_DFFE_PP_", "u_config.write_data_q[4]$_DFFE_PP_",
+          "u_config.write_data_q[5]$_DFFE_PP_", "u_config.write_data_q[6]$_DFFE_PP_",
+          "u_config.write_data_q[7]$_DFFE_PP_", "u_head_timer.count_q[0]$_SDFFE_PP0P_",
+          "u_head_timer.count_q[10]$_SDFFE_PP0P_", "u_head_timer.count_q[11]$_SDFFE_PP0P_",
+          "u_head_timer.count_q[12]$_SDFFE_PP0P_", "u_head_timer.count_q[13]$_SDFFE_PP0P_",
+          "u_head_timer.count_q[14]$_SDFFE_PP0P_", "u_head_timer.count_q[15]$_SDFFE_PP0P_",
+          "u_head_timer.count_q[16]$_SDFFE_PP0P_", "u_head_timer.count_q[17]$_SDFFE_PP0P_",
+          "u_head_timer.count_q[18]$_SDFFE_PP0P_", "u_head_timer.count_q[19]$_SDFFE_PP0P_",
+          "u_head_timer.count_q[1]$_SDFFE_PP0P_", "u_head_timer.count_q[2]$_SDFFE_PP0P_",
+          "u_head_timer.count_q[3]$_SDFFE_PP0P_", "u_head_timer.count_q[4]$_SDFFE_PP0P_",
+          "u_head_timer.count_q[5]$_SDFFE_PP0P_", "u_head_timer.count_q[6]$_SDFFE_PP0P_",
+          "u_head_timer.count_q[7]$_SDFFE_PP0P_", "u_head_timer.count_q[8]$_SDFFE_PP0P_",
+          "u_head_timer.count_q[9]$_SDFFE_PP0P_", "u_head_timer.expired_q$_SDFFE_PP0P_",
+          "u_head_timer.head_timeout_copy_q[0]$_DFF_P_",
+          "u_head_timer.head_timeout_copy_q[1]$_DFF_P_",
+          "u_head_timer.head_timeout_copy_q[2]$_DFF_P_",
+          "u_head_timer.head_timeout_copy_q[3]$_DFF_P_", "u_head_timer.head_timeout_q[0]$_DFF_P_",
+          "u_head_timer.head_timeout_q[1]$_DFF_P_", "u_head_timer.head_timeout_q[2]$_DFF_P_",
+          "u_head_timer.head_timeout_q[3]$_DFF_P_", "u_head_timer.retire_enabled_copy_q$_DFF_P_",
+          "u_head_timer.retire_enabled_q$_DFF_P_", "u_head_timer.valid_q$_DFF_P_"
+]
+reason = "the ECO removes the 37 cells that its new read data cones leave dead, and adds the head timer's 46 registers, each a scan flop on an existing vclk or cfg_clk leaf buffer; every start cell that stays keeps its place, and ports, pins, their order and the outline are kept"

@@ -425,6 +425,7 @@ for new_name in boundaries:
 # Dead gates
 # ---------------------------------------------------------------------------
 removed = []
+removed_nets = []
 pending = list(disconnected)
 while pending:
     net = pending.pop()
@@ -443,6 +444,7 @@ while pending:
     removed.append(inst.getName())
     odb.dbInst_destroy(inst)
     touched_nets.pop(net.getName(), None)
+    removed_nets.append(net.getName())
     odb.dbNet_destroy(net)
     for upstream in inputs:
         touched_nets[upstream.getName()] = upstream
@@ -590,6 +592,7 @@ report = {
     "cone_gates": len(cone),
     "cells_copied": len(created),
     "cells_removed": removed,
+    "nets_removed": sorted(removed_nets),
     "eco_cells": sorted(inst.getName() for inst in created),
     "eco_nets": sorted(touched_nets),
     "clocks": {name: clocks[name] for name in added},
