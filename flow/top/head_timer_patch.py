@@ -308,12 +308,18 @@ def root_net(net):
 
 
 def input_side(net):
-    """A port net, or the output of its input buffer."""
-    loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
-    if len(loads) == 1 and loads[0].getInst().getName().startswith("input"):
-        output = output_iterms(loads[0].getInst())[0]
-        return output.getNet()
-    return net
+    """The net behind a port's chain of input, hold and repair buffers."""
+    while True:
+        loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+        if len(loads) != 1:
+            return net
+        master = loads[0].getInst().getMaster().getName()
+        if not (master.startswith("BUF") or master.startswith("HB")):
+            return net
+        output = output_iterms(loads[0].getInst())[0].getNet()
+        if output is None:
+            return net
+        net = output
 
 
 created_nets = []

@@ -44,6 +44,43 @@ close $stream
 remove_fillers
 
 # ---------------------------------------------------------------------------
+# New cells west of the east column, legalised before repair
+# ---------------------------------------------------------------------------
+# The commit, dispatch input and restart units fill the east column, and
+# their wires over a new cell, which stay held, block its pins (16 violations
+# left in the first route trial). The new cells therefore stand west of
+# the column.
+source $::env(TOP_FLOORPLAN_DIR)/floorplan.tcl
+set units [$block getDbUnitsPerMicron]
+set west_limit [expr {round(($::floorplan(column_x0) - 2.0) * $units)}]
+set shifted 0
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]] || [string match FILLER_* [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  set right [expr {$x + [[$inst getMaster] getWidth]}]
+  if {$right > $west_limit} {
+    $inst setLocation [expr {$west_limit - [[$inst getMaster] getWidth]}] $y
+    incr shifted
+  }
+}
+utl::info FLW 977 "$shifted new cells moved west of the east column"
+
+# Repair must see the new cells where they will stand, so a first
+# legalisation follows the shift.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+source $::env(TOP_DIR)/pre_detail_place.tcl
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# ---------------------------------------------------------------------------
 # Parasitics and the incremental global route
 # ---------------------------------------------------------------------------
 # The start's extracted nets keep their parasitics, and the nets of the
@@ -114,25 +151,6 @@ report_worst_slack -min
 # ---------------------------------------------------------------------------
 # Legalisation of the new cells alone
 # ---------------------------------------------------------------------------
-# The commit, dispatch input and restart units fill the east column, and
-# their wires over a new cell, which stay held, block its pins (16 violations
-# left in the first route trial). The new cells therefore stand west of
-# the column.
-source $::env(TOP_FLOORPLAN_DIR)/floorplan.tcl
-set units [$block getDbUnitsPerMicron]
-set west_limit [expr {round(($::floorplan(column_x0) - 2.0) * $units)}]
-set shifted 0
-foreach inst [$block getInsts] {
-  if {[dict exists $start_cells [$inst getName]] || [string match FILLER_* [$inst getName]]} continue
-  lassign [$inst getLocation] x y
-  set right [expr {$x + [[$inst getMaster] getWidth]}]
-  if {$right > $west_limit} {
-    $inst setLocation [expr {$west_limit - [[$inst getMaster] getWidth]}] $y
-    incr shifted
-  }
-}
-utl::info FLW 977 "$shifted new cells moved west of the east column"
-
 set locked {}
 foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
