@@ -57,6 +57,7 @@ ORIGINS = (
     (r"lane_clock_\w+",          "lane clock tree",    False),
     (r"east_branch_\d+",         "east clock branch",  False),
     (r"hold\d+",                 "hold repair",        True),
+    (r"head_timer_hold_\d+",     "head timer ECO hold", True),
     (r"clock_balance_buffer_\d+", "clock delay",       True),
     (r"clock_eco_buffer_\d+",    "clock delay",        True),
 )

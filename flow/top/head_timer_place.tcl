@@ -81,19 +81,6 @@ foreach inst $locked {
 }
 
 # ---------------------------------------------------------------------------
-# Parasitics and the incremental global route
-# ---------------------------------------------------------------------------
-# The start's extracted nets keep their parasitics, and the nets of the
-# ECO take the global router's.
-read_spef -corner slow $::env(ECO_SPEF_SLOW)
-read_spef -corner fast $::env(ECO_SPEF_FAST)
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-
-report_worst_slack -max
-report_worst_slack -min
-
-# ---------------------------------------------------------------------------
 # Repair on the ECO's cells and nets
 # ---------------------------------------------------------------------------
 set eco_nets {}
@@ -130,13 +117,56 @@ foreach net [$block getNets] {
 }
 utl::info FLW 970 "repair held to the ECO: $held_cells cells and $held_nets nets dont_touch"
 
-# The margins of the timing ECO (eco.tcl)
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Slew and capacitance on placement estimates. The cone's nets were made outside this session and have no parasitics,
+# and the start nets that gained loads would keep their old extracted
+# ones, so neither would show a slew miss (43 pins over in the first run).
+estimate_parasitics -placement
 repair_design_helper
+report_check_types -max_slew -max_capacitance -violators
+
+# ---------------------------------------------------------------------------
+# Parasitics and the incremental global route
+# ---------------------------------------------------------------------------
+# The start's extracted nets keep their parasitics, and the nets of the
+# ECO take the global router's.
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+report_worst_slack -max
+report_worst_slack -min
+
+# The margins of the timing ECO (eco.tcl)
 set ::env(SETUP_SLACK_MARGIN) 25
 repair_timing_helper -setup -max_buffer_percent 10
 set ::env(SETUP_SLACK_MARGIN) 10
 repair_timing_helper -hold -max_buffer_percent 10
+
+# Hold misses that the repair leaves on the ECO's endpoints (RSZ-0064, in
+# the second run on the new write data registers, 11 ps short with 842 ps
+# of setup to spare) get one buffer a round ahead of the pin.
+set hold_mends 0
+for {set round 0} {$round < 6} {incr round} {
+  set misses {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max $::env(HOLD_SLACK_MARGIN)] {
+    set iterm [sta::sta_to_db_pin [$path pin]]
+    if {$iterm eq "NULL" || [dict exists $start_cells [[$iterm getInst] getName]]} continue
+    lappend misses [$path pin] $iterm
+  }
+  if {![llength $misses]} break
+  foreach {pin iterm} $misses {
+    lassign [$iterm getAvgXY] found x y
+    set location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+    incr hold_mends
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location $location \
+      -buffer_name head_timer_hold_$hold_mends -net_name head_timer_hold_net_$hold_mends
+  }
+}
+utl::info FLW 978 "$hold_mends hold buffers added ahead of the ECO's endpoints"
 repair_design_helper
 
 foreach inst [$block getInsts] {
