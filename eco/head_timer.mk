@@ -129,21 +129,31 @@ head-timer-layout:
 	  $(HEAD_TIMER_RESULTS)/6_0_routed.def
 	$(HEAD_TIMER_PR) run RUN_SCRIPT=$(abspath flow/top/head_timer_fill.tcl) RUN_LOG_NAME_STEM=6_0_fill
 
-# Second route round, when the first leaves violations: the held nets that
-# the violations name are routed again with the ECO's nets, but for those
-# of the commit unit (head_timer_release.py). Its routed result replaces the
-# first round's.
-HEAD_TIMER_ROUTE_ITERATIONS ?= 10
+# Further route rounds, when the first leaves violations: the held nets
+# that the violations name are routed again with the ECO's nets, but for
+# those of the commit unit (head_timer_release.py), and a later round keeps
+# the neighbours that an earlier one released. A round's routed result
+# replaces the one before. Run 39's second round left one short against a
+# held neighbour that the first round had not named.
+HEAD_TIMER_ROUTE_ITERATIONS   ?= 10
+HEAD_TIMER_RELEASE_ITERATIONS ?= 15
+HEAD_TIMER_RELEASE_ROUNDS     ?= 2
 
 .PHONY: head-timer-route-release
 head-timer-route-release:
-	openroad -python -exit flow/top/head_timer_release.py -- $(HEAD_TIMER_RESULTS) 6_0_placed \
-	  $(TOP_WORK)/reports/asap7/vrob/head_timer/6_0_routed_drc.rpt
-	cp $(HEAD_TIMER_RESULTS)/6_0_placed.sdc $(HEAD_TIMER_RESULTS)/6_0_placed_release.sdc
-	$(HEAD_TIMER_PR) run RUN_SCRIPT=$(abspath flow/top/eco_route.py) RUN_LOG_NAME_STEM=6_0_route_release \
-	  ECO_ROUTE_INPUT=6_0_placed_release ECO_ROUTE_NETS=$(abspath $(HEAD_TIMER_RESULTS))/6_0_placed_release_nets.txt \
-	  ECO_ROUTE_OUTPUT=6_0_routed
-	cp $(HEAD_TIMER_RESULTS)/6_0_placed_release_nets.txt $(HEAD_TIMER_RESULTS)/6_0_route_nets.txt
+	rm -f $(HEAD_TIMER_RESULTS)/6_0_placed_released.txt
+	for round in $$(seq $(HEAD_TIMER_RELEASE_ROUNDS)); do \
+	  openroad -python -exit flow/top/head_timer_release.py -- $(HEAD_TIMER_RESULTS) 6_0_placed \
+	    $(TOP_WORK)/reports/asap7/vrob/head_timer/6_0_routed_drc.rpt || exit 1; \
+	  cp $(HEAD_TIMER_RESULTS)/6_0_placed.sdc $(HEAD_TIMER_RESULTS)/6_0_placed_release.sdc; \
+	  if $(HEAD_TIMER_PR) run RUN_SCRIPT=$(abspath flow/top/eco_route.py) RUN_LOG_NAME_STEM=6_0_route_release_$$round \
+	       ECO_ROUTE_INPUT=6_0_placed_release ECO_ROUTE_NETS=$(abspath $(HEAD_TIMER_RESULTS))/6_0_placed_release_nets.txt \
+	       ECO_ROUTE_OUTPUT=6_0_routed ECO_ROUTE_ITERATIONS=$(HEAD_TIMER_RELEASE_ITERATIONS); then \
+	    cp $(HEAD_TIMER_RESULTS)/6_0_placed_release_nets.txt $(HEAD_TIMER_RESULTS)/6_0_route_nets.txt; \
+	    exit 0; \
+	  fi; \
+	done; \
+	exit 1
 
 # Only flavour swaps after extraction: they move no cell or wire
 head-timer-vt:

@@ -12,6 +12,7 @@ Usage: openroad -python -exit head_timer_release.py -- RESULTS INPUT DRC_REPORT
 writes INPUT_release.odb and INPUT_release_nets.txt, the ECO's nets and the
 released ones.
 """
+import os
 import re
 import sys
 
@@ -21,6 +22,13 @@ results, stem, report = sys.argv[sys.argv.index("--") + 1:]
 
 with open(f"{results}/6_0_eco_nets.txt") as stream:
     eco = {line.strip() for line in stream if line.strip()}
+
+# Neighbours released by an earlier round stay released
+released_path = f"{results}/{stem}_released.txt"
+earlier = set()
+if os.path.exists(released_path):
+    with open(released_path) as stream:
+        earlier = {line.strip() for line in stream if line.strip()}
 
 named = set()
 violations = 0
@@ -39,7 +47,7 @@ block = database.getChip().getBlock()
 
 released = []
 kept = []
-for name in sorted(named - eco):
+for name in sorted((named | earlier) - eco):
     net = block.findNet(name)
     if net is None:
         sys.exit(f"head_timer_release: no net {name}")
@@ -52,7 +60,7 @@ for name in sorted(named - eco):
     if net.getWire() is not None:
         odb.dbWire_destroy(net.getWire())
     released.append(name)
-print(f"head_timer_release: {violations} violations name {len(named)} nets, "
+print(f"head_timer_release: {violations} violations name {len(named)} nets, {len(earlier)} released before, "
       f"{len(released)} held neighbours released: {' '.join(released)}; "
       f"{len(kept)} of the commit unit stay held: {' '.join(kept)}")
 
