@@ -101,7 +101,8 @@ HEAD_TIMER_LIBS  = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7
 head-timer: $(HEAD_TIMER_RESULTS)/6_final.odb
 
 $(HEAD_TIMER_RESULTS)/6_final.odb: $(TOP_FINAL)/6_final.odb $(HEAD_TIMER_RESULTS)/1_2_yosys.v \
-				   flow/top/head_timer_patch.py flow/top/head_timer_place.tcl flow/top/eco_route.py \
+				   flow/top/head_timer_patch.py flow/top/head_timer_place.tcl flow/top/head_timer_overlaps.py \
+				   flow/top/eco_route.py flow/top/wire_geometry.py flow/top/head_timer_release.py \
 				   flow/top/head_timer_fill.tcl flow/top/eco_extract.tcl flow/top/eco_vt.tcl \
 				   flow/top/eco_vt_apply.py scripts/def_wires.py
 	$(MAKE) head-timer-layout || { rm -f $@; exit 1; }
@@ -117,6 +118,7 @@ head-timer-layout:
 	  $(HEAD_TIMER_RESULTS)/6_0_patch.odb $(HEAD_TIMER_RESULTS)/6_0_patch.json $(HEAD_TIMER_LIBS)
 	$(HEAD_TIMER_PR) run RUN_SCRIPT=$(abspath flow/top/head_timer_place.tcl) RUN_LOG_NAME_STEM=6_0_place \
 	  ECO_SPEF_SLOW=$(abspath $(HEAD_TIMER_START))/6_final.spef ECO_SPEF_FAST=$(abspath $(HEAD_TIMER_START))/6_final.spef
+	openroad -python -exit flow/top/head_timer_overlaps.py -- $(HEAD_TIMER_RESULTS) 6_0_placed
 	rm -f $(HEAD_TIMER_RESULTS)/6_0_routed.odb $(HEAD_TIMER_RESULTS)/6_0_route_nets.txt
 	$(HEAD_TIMER_PR) run RUN_SCRIPT=$(abspath flow/top/eco_route.py) RUN_LOG_NAME_STEM=6_0_route \
 	  ECO_ROUTE_INPUT=6_0_placed ECO_ROUTE_NETS=$(abspath $(HEAD_TIMER_RESULTS))/6_0_eco_nets.txt \

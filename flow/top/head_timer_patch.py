@@ -512,17 +512,31 @@ for net in start.getNets():
     box = driver.getInst().getBBox()
     leaves[domain].append((net, (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2))
 
+# A new register beyond the flow's leaf reach of 40 um from its nearest
+# leaf buffer stands beside that buffer, so that its clock wire stays short
+# and its data wire, which repair may buffer, takes the distance (run 39:
+# u_config.timeout_seen_q[0] 190 um from its cfg_clk leaf, 90 ps of clock
+# slew at TT).
+LEAF_REACH = 40 * start.getDbUnitsPerMicron()
 clocks = {}
+moved_to_leaf = 0
 for name in added:
     domain = clock_of(new_registers[name])
     if domain not in leaves or not leaves[domain]:
         fail(f"{name}: no leaf of clock {domain}")
     x, y = placed[name]
-    net = min(leaves[domain], key=lambda leaf: abs(leaf[1] - x) + abs(leaf[2] - y))[0]
+    leaf = min(leaves[domain], key=lambda leaf: abs(leaf[1] - x) + abs(leaf[2] - y))
+    net = leaf[0]
+    if abs(leaf[1] - x) + abs(leaf[2] - y) > LEAF_REACH:
+        placed[name] = (leaf[1], leaf[2])
+        start.findInst(name).setLocation(leaf[1], leaf[2])
+        moved_to_leaf += 1
     start.findInst(name).findITerm("CLK").connect(net)
     touched_nets[net.getName()] = net
     clocks[name] = net.getName()
     clocks.setdefault("domain " + name, domain)
+
+print(f"head_timer_patch: {moved_to_leaf} new registers moved beside their leaf buffer")
 
 # ---------------------------------------------------------------------------
 # Scan chains
