@@ -5,12 +5,12 @@
     "build/eco/head_timer/rtl/lib/vrob_clock_gate.sv",
     "build/eco/head_timer/rtl/lib/vrob_reset_sync.sv",
     "build/eco/head_timer/rtl/lib/vrob_status_ram.sv",
-    "build/eco/head_timer/rtl/lane/vrob_lane_below.sv",
-    "build/eco/head_timer/rtl/lane/vrob_lane_dispatch.sv",
-    "build/eco/head_timer/rtl/lane/vrob_lane_writeback.sv",
-    "build/eco/head_timer/rtl/lane/vrob_lane_entries.sv",
-    "build/eco/head_timer/rtl/lane/vrob_lane_head.sv",
-    "build/eco/head_timer/rtl/lane/vrob_lane.sv",
+    "rtl/lane/vrob_lane_below.sv",
+    "rtl/lane/vrob_lane_dispatch.sv",
+    "rtl/lane/vrob_lane_writeback.sv",
+    "rtl/lane/vrob_lane_entries.sv",
+    "rtl/lane/vrob_lane_head.sv",
+    "rtl/lane/vrob_lane.sv",
     "build/eco/head_timer/rtl/top/vrob_reset_control.sv",
     "build/eco/head_timer/rtl/top/vrob_dispatch_input.sv",
     "build/eco/head_timer/rtl/top/vrob_spine_segment.sv",

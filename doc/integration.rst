@@ -453,3 +453,56 @@ database (``make lane-rules``, ``make top-rules``), and the hand-off's
 and top run 34 every rule passes at each level. The lane's 224 trunk
 nets lie on M5 and M6 (3,883 um), and the top's 130 trunk nets on M6 and M7
 (5,826 um), with no wire on another layer.
+
+12. Version 2
+=============
+
+Version 2 (ID.VERSION = 0x02) adds the head timer, CTRL.HEAD_TIMEOUT and
+ERROR_STATUS.HEAD_TIMEOUT (interface specification, sections 3.6 and 4.3).
+Version 1 lacks all three. Ports, pins, port budgets, latencies and the
+retire rate are unchanged, and the lanes are release 1.3's. Version 2 is an
+ECO on release 1.3's routed top (design specification, section 10), and the
+hand-off of ``make signoff`` is of version 2. The other sections of this
+document give release 1.3's figures, which the ECO keeps except where this
+section says otherwise.
+
+A software driver that must work with both versions reads ID.VERSION
+before it writes CTRL.HEAD_TIMEOUT. On version 1 the field reads 0, its
+writes have no effect, and ERROR_STATUS bit 3 reads 0.
+
+The 46 new registers are scan flops. The 12 on ``cfg_clk`` join chain 32,
+and the 34 on ``vclk`` join chain 35, which changes the chain lengths as
+follows.
+
+.. table:: Scan chains of version 2
+
+   ================  ============  ==================
+   Chains            Length        Data at the output
+   ================  ============  ==================
+   4L to 4L + 2      932 each      not inverted
+   4L + 3            931           inverted
+   32                77            inverted
+   33, 34            1,051 each    inverted
+   35                1,084         not inverted
+   ================  ============  ==================
+
+Sign-off of version 2 (top run 40) gave the following figures against
+release 1.3's top run 37.
+
+.. table:: Version 2 against release 1.3, top level
+
+   ==============================  ====================  ====================
+   Figure                          Top run 37 (1.3)      Top run 40 (v2)
+   ==============================  ====================  ====================
+   setup at SS, TT, FF (ps)        +20.2, +207.6,        +21.4, +201.4,
+                                   +262.8                +264.0
+   hold at SS, TT, FF (ps)         +27.5, +14.9, +7.6    +23.2, +13.9, +6.0
+   flat hold at FF (ps)            +7.6                  +6.0
+   port skew, ``vclk`` at SS (ps)  27.4                  33.5
+   IR drop, VDD and VSS            0.52%, 0.50%          0.50%, 0.40%
+                                                         (estimate)
+   ==============================  ====================  ====================
+
+Run 40's power check ran without the lane's own run, so its power (11.74 mW,
+the top's cells alone) and IR drop are estimates. The lanes are release
+1.3's, so their 8 x 9.13 mW stands.

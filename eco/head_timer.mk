@@ -75,7 +75,7 @@ head-timer-limit-bad: $(HEAD_TIMER)/copy.done
 # Synthesis of the patched copy, with the release's settings
 # ---------------------------------------------------------------------------
 HEAD_TIMER_RESULTS := $(TOP_WORK)/results/asap7/vrob/head_timer
-HEAD_TIMER_VERILOG := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("designs/vrob_head_timer.json"))["files"] if "/rtl/lane/" not in f and "status_ram" not in f))')
+HEAD_TIMER_VERILOG := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("designs/vrob_head_timer.json"))["files"] if "rtl/lane/" not in f and "status_ram" not in f))')
 
 .PHONY: head-timer-synth
 head-timer-synth: $(HEAD_TIMER_RESULTS)/1_2_yosys.v

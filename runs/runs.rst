@@ -40,6 +40,7 @@ Run  Stage reached      WNS ps  TNS ps  Hold    Overflow  DRC    Area um2   Reco
 20   ECO, sign-off      +24.4   0       +3.2    0         0      5,104      ``release_r05_rebuild.rst``
 21   ECO, sign-off      +24.4   0       +3.2    0         0      5,104      ``release_r06_rebuild.rst``
 22   ECO, sign-off      +24.4   0       +3.2    0         0      5,104      ``release_r06_rebuild.rst``
+23   ECO, sign-off      +24.4   0       +3.2    0         0      5,104      ``release_r07_rebuild.rst``
 ===  =================  ======  ======  ======  ========  =====  =========  ==============================
 
 Run 06's slacks and area are from global route, and its DRC count is the
@@ -66,7 +67,8 @@ whose final GDS has run 18's checksum. Run 20 is the lane of the
 rebuild for release 1.2, with run 19's sign-off figures, cells and delay
 cells. Runs 21 and 22 are the lanes of the rebuilds of commits ``018e376``
 and ``13d9f61`` from empty folders, equal to the byte in their final GDS
-and timing views, with run 20's sign-off figures.
+and timing views, with run 20's sign-off figures. Run 23 is the lane of the
+rebuild of commit ``7d8e66f``, with run 22's sign-off figures.
 
 2. Top level
 ============
@@ -114,6 +116,12 @@ Run  Stage reached      WNS ps  TNS ps  Hold    Overflow  DRC    Area um2   Reco
 32   ECO, sign-off      +5.0    0       +7.6    0         0      3,110      ``release_r06_rebuild.rst``
 33   swaps, timing      +20.2   0       +7.6    0         n/a    n/a        ``top_r33_eco_vt.rst``
 34   swaps, sign-off    +20.2   0       +7.6    0         0      3,110      ``release_r06_rebuild.rst``
+35   route trials       n/a     n/a     n/a     n/a       n/a    n/a        ``top_r35_pin_not_visited.rst``
+36   ECO v2, route      +20.2   0       +7.6    n/a       4      n/a        ``top_r36_head_timer_eco.rst``
+37   swaps, sign-off    +20.2   0       +7.6    0         0      3,110      ``release_r07_rebuild.rst``
+38   ECO v2, sign-off   +20.3   0       +1.0    0         n/a    n/a        ``top_r36_head_timer_eco.rst``
+39   ECO v2, sign-off   +20.2   0       +0.4    0         31     3,161      ``top_r36_head_timer_eco.rst``
+40   ECO v2, sign-off   +21.4   0       +6.0    0         0      3,161      ``top_r36_head_timer_eco.rst``
 ===  =================  ======  ======  ======  ========  =====  =========  ==================================
 
 Run 02's slack is with ideal clocks. Run 03's hold figure is the worst left
@@ -162,6 +170,15 @@ is run 32's ECO result through trials of the flavour swap pass, the last
 with sign-off's slack, clock and electrical checks alone. Run 34 is the
 top of the rebuild of commit ``13d9f61`` (release 1.3) on lane run 22,
 whose final GDS has run 33's checksum.
+Run 35 is the set of route trials on run 34's ECO database that found the
+cause of the old second round's failure. Run 36 is the first route trials of
+the head timer ECO on an earlier build of run 34, stopped with 16 and then
+4 router violations, with the flow's estimated slack after repair. Run 37 is
+the top of the rebuild of commit ``7d8e66f`` (release 1.3's design) on lane
+run 23, whose final GDS has run 34's checksum. Runs 38 to 40 are the head
+timer ECO on run 37. Run 38's figures are the flow's extraction after the
+ECO, since its sign-off was stopped after its electrical check failed. Run
+39's DRC count is sign-off's M2 shorts, and run 40's figures are sign-off's.
 
 3. RTL freeze
 =============

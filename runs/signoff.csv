@@ -17,6 +17,24 @@ vrob,setup_slack_ns,0.020185
 vrob,synth_cells,16168
 vrob,timed_endpoints,21224
 vrob,wire_length_um,429482
+vrob_head_timer,bench_cycles,3173
+vrob_head_timer,bench_full_uop_rate,3
+vrob_head_timer,bench_restart_latency,12
+vrob_head_timer,bench_retire_latency,6
+vrob_head_timer,bench_retire_rate,4
+vrob_head_timer,cell_area_um2,3160.58
+vrob_head_timer,core_area_um2,127335
+vrob_head_timer,die_area_um2,129004
+vrob_head_timer,excepted_endpoints,16
+vrob_head_timer,exceptions,6
+vrob_head_timer,hold_slack_ns,0.006003
+vrob_head_timer,max_delays_ns,1.25
+vrob_head_timer,period_ns,1.25
+vrob_head_timer,power_mw,11.7405
+vrob_head_timer,setup_slack_ns,0.021358
+vrob_head_timer,synth_cells,16597
+vrob_head_timer,timed_endpoints,21408
+vrob_head_timer,wire_length_um,435109
 vrob_lane,bench_cycles,3173
 vrob_lane,bench_full_uop_rate,3
 vrob_lane,bench_restart_latency,12

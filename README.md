@@ -10,58 +10,77 @@ cycle in order, and turns the lowest faulting element of the oldest uop into
 a restart point and eight trim masks. Configuration and fault status sit
 behind AXI4-Lite.
 
-![Top level after routing, run 34](runs/top_layout.png)
+![Top level of version 2 after the head timer ECO, top run 40](runs/head_timer_layout.png)
 
-*Top level of release 1.3 (commit `13d9f61`, top run 34) after detailed
-routing and its ECO: the eight lanes in a row on the south edge, the spine
-strip to the north and the fenced commit, dispatch and restart units in
-the east column.*
+*Top level of version 2 (release 1.4, top run 40): release 1.3's routed
+top (commit `13d9f61`, top run 34) with the head timer ECO. The eight lanes
+stand in a row on the south edge, the spine strip to the north and the
+fenced commit, dispatch and restart units in the east column.*
+
+## Version 2
+
+Release 1.4 is version 2 of the block (ID.VERSION = 0x02). It adds a head
+timer that reports a retire stall in ERROR_STATUS.HEAD_TIMEOUT, with its
+limit in CTRL.HEAD_TIMEOUT (`doc/interface.rst` section 3.6). No port,
+latency or other register changes. The change is a functional ECO on
+release 1.3's routed top: release 1.3's RTL, constraints, scripts and
+locked testbench are as they were, and `make` still rebuilds and signs off
+its databases. The RTL, testbench and model changes are patches in `eco/`,
+which `make` applies to a copy under `build/eco/head_timer/`, and the ECO
+has its own sign-off configuration, `signoff/vrob_head_timer.toml`, with
+the same locked limits, a `[frozen]` table against the start database and
+its own goals (`runs/top_r36_head_timer_eco.rst`).
 
 ## Targets and results
 
 The table compares the specification's targets with sign-off's figures of
-release 1.3's rebuild (lane run 22 and top run 34,
-`runs/release_r06_rebuild.rst`) and with the project's own checks in the
-same run. Figures that rest on the typical-only memory model are
-estimates.
+lane run 23 and top run 37 (release 1.3's design rebuilt from an empty
+folder, equal to lane run 22 and top run 34 in every figure) and of top run
+40 (version 2, the head timer ECO on top run 37), and with the project's own
+checks on the same databases (`runs/release_r07_rebuild.rst`). Figures that
+rest on the typical-only memory model are estimates.
 
-| Target | Specification | Lane run 22 | Top run 34 |
-|---|---|---|---|
-| `vclk` setup at SS, 5% OCV | slack >= 0 | +24.4 ps | +20.2 ps |
-| Setup at TT and FF | slack >= 0 | +167.2, +216.8 ps | +207.6, +262.8 ps |
-| Hold at SS, TT, FF | slack >= 0 | +11.1, +13.6, +3.2 ps | +27.5, +14.9, +7.6 ps |
-| Flat setup at SS, TT, FF | slack >= 0 | | +20.2, +207.6, +262.8 ps |
-| Flat hold at SS, TT, FF | slack >= 0 | | +18.3, +14.9, +7.6 ps |
-| Skew | 100 ps | 48.6 ps within the lane | flat 76.4, 56.0, 45.1 ps (SS, TT, FF) |
-| Port skew (sign-off) | 62.5 ps | 27.7, 21.4, 17.1 ps | 27.4, 18.6, 14.4 ps (`vclk`, SS, TT, FF) |
-| Insertion, flat at SS | 600 ps `vclk`, 710 ps `cfg_clk` | | 545.7 ps, 505.5 ps |
-| SLVT share | at most 25% of cells | 0.4% | 1.4% |
-| Outline | 2.2:1 rectangle | 55.08 x 172.8 um | 532.656 x 242.190 um, 2.199:1 |
-| Partition utilization | 52% at start | 52.7% final | |
-| Static IR drop | 3% (2.2% top, 0.8% lane) | 0.24% VDD, 0.22% VSS | 0.52% VDD, 0.50% VSS |
-| Retire rate | 4 uops per cycle | | 4 |
-| Retire latency | at most 8 cycles | | 6 (7 at most in the bench) |
-| Restart latency | at most 13 cycles | | 12 |
-| Cells | about 24,000 a lane, 15,000 top at synthesis | 26,346 | 16,168 |
-| Padding rule | one site each side | pass (8,054 cells) | pass (5,753 cells) |
-| Clock trunk layers | M5-M6 lane, M6-M7 top | pass, 0 wires | pass, 0 wires |
-| Reserved M7 tracks | no block shape | | pass (9,919 M7 shapes) |
-| DRC, LVS | no error class beyond a stock block | 0, pass | 0, pass |
-| Power at the workload (TT) | | 9.13 mW | 84.73 mW, the eight lanes included |
-| Delay cells (`make hold-buffers`, project target) | at most 10,000 over the block | 1,002 | 1,429; block 9,445 |
-| Setup at SS (project target) | at least +10 ps | +24.4 ps | +20.2 ps |
+| Target | Specification | Lane run 23 | Top run 37 (version 1) | Top run 40 (version 2) |
+|---|---|---|---|---|
+| `vclk` setup at SS, 5% OCV | slack >= 0 | +24.4 ps | +20.2 ps | +21.4 ps |
+| Setup at TT and FF | slack >= 0 | +167.2, +216.8 ps | +207.6, +262.8 ps | +201.4, +264.0 ps |
+| Hold at SS, TT, FF | slack >= 0 | +11.1, +13.6, +3.2 ps | +27.5, +14.9, +7.6 ps | +23.2, +13.9, +6.0 ps |
+| Flat setup at SS, TT, FF | slack >= 0 | | +20.2, +207.6, +262.8 ps | +21.4, +201.4, +264.0 ps |
+| Flat hold at SS, TT, FF | slack >= 0 | | +18.3, +14.9, +7.6 ps | +18.7, +13.9, +6.0 ps |
+| Hold at the lane inputs, flat at FF | slack >= 0 | | +15.67 ps | +15.67 ps |
+| Skew | 100 ps | 48.6 ps within the lane | flat 76.4, 56.0, 45.1 ps (SS, TT, FF) | flat 81.2, 58.3, 47.0 ps |
+| Insertion, flat at SS | 600 ps `vclk`, 710 ps `cfg_clk` | | 545.7 ps, 505.5 ps | 550.6 ps, 507.9 ps |
+| SLVT share | at most 25% of cells | 0.4% | 1.4% | 1.4% |
+| Outline | 2.2:1 rectangle | 55.08 x 172.8 um | 532.656 x 242.190 um, 2.199:1 | unchanged |
+| Partition utilization | 52% at start | 52.7% final | | |
+| Static IR drop | 3% (2.2% top, 0.8% lane) | 0.24% VDD, 0.22% VSS | 0.52% VDD, 0.50% VSS | 0.50% VDD, 0.40% VSS (estimate, see below) |
+| Retire rate | 4 uops per cycle | | 4 | 4 |
+| Retire latency | at most 8 cycles | | 6 (7 at most in the bench) | 6 (7 at most in the bench) |
+| Restart latency | at most 13 cycles | | 12 | 12 |
+| Cells | about 24,000 a lane, 15,000 top at synthesis | 26,346 | 16,168 | 16,597 |
+| Padding rule | one site each side | pass (8,054 cells) | pass (5,753 cells) | pass (5,847 cells) |
+| Clock trunk layers | M5-M6 lane, M6-M7 top | pass, 0 wires | pass, 0 wires | pass, 0 wires |
+| Reserved M7 tracks | no block shape | | pass (9,919 M7 shapes) | pass (9,980 M7 shapes) |
+| Lane clock pin clearance to M7 straps and bands | 0.25 um | | 0.260 um | 0.260 um |
+| DRC, LVS | no error class beyond a stock block | 0, pass | 0, pass | 0, pass |
+| Scan shift | every chain | 4 chains | 36 chains | 36 chains (32: 77, 35: 1,084 stages) |
+| Power at the workload (TT) | | 9.13 mW | 84.73 mW, the eight lanes included | 11.74 mW without the lanes (estimate, see below) |
+| Delay cells (`make hold-buffers`, project target) | at most 10,000 over the block | 1,002 | 1,429; block 9,445 | 1,450; block 9,466 |
+| Setup at SS (project target) | at least +10 ps | +24.4 ps | +20.2 ps | +21.4 ps |
+| ECO goals | cells added at most 712, start cells moved 0, nets rerouted at most 920 | | | 444 added, 0 moved (37 swept cells removed), 728 rerouted |
 
 Each sign-off figure is a `report.json` figure of the level's sign-off
-folder (`build/signoff/vrob_lane/`, `build/signoff/vrob/`). Setup is
-`setup_slack_func_CORNER_ns`, hold is the lower of
-`hold_slack_func_CORNER_ns` and `hold_slack_shift_CORNER_ns`, cells
-are `synth_cells`, skew within the lane is `clock_skew_ns`, port skew is
-the `clocks` check's `port_skew/func/CORNER/vclk` item, IR drop its `ir`
-items, and power `power_mw`. `scripts/readme_targets.py --lane DIR --top DIR`
-prints the setup, hold and cell rows from the two folders. The flat rows
-come from `scripts/flat_timing.tcl` (`make top-flat`), and the SLVT,
-utilization, padding, trunk and M7 rows from `make lane-rules lane-cells
-top-rules top-cells`, all in the same run.
+folder (`build/signoff/vrob_lane/`, `build/signoff/vrob/`,
+`build/signoff/vrob_head_timer/`). Setup is `setup_slack_func_CORNER_ns`,
+hold is the lower of `hold_slack_func_CORNER_ns` and
+`hold_slack_shift_CORNER_ns`, cells are `synth_cells`, skew within the lane
+is `clock_skew_ns`, port skew is the `clocks` check's
+`port_skew/func/CORNER/vclk` item, IR drop its `ir` items, and power
+`power_mw`. `scripts/readme_targets.py --lane DIR --top DIR` prints the
+setup, hold and cell rows from two folders. The flat rows come from
+`scripts/flat_timing.tcl` (`make top-flat`), and the SLVT, utilization,
+padding, trunk and M7 rows from `make lane-rules lane-cells top-rules
+top-cells` and their ECO steps in `scripts/signoff_all.sh`.
 
 ## Releases
 
@@ -69,7 +88,8 @@ Each release is one commit, built by one `make signoff` on a clean clone
 and then judged by `signoff run signoff/NAME.toml --release` at both
 levels. The following table gives the releases, whose records are
 `runs/release_r02_rebuild.rst`, `runs/release_r03_rebuild.rst`,
-`runs/release_r05_rebuild.rst` and `runs/release_r06_rebuild.rst`.
+`runs/release_r05_rebuild.rst`, `runs/release_r06_rebuild.rst` and
+`runs/release_r07_rebuild.rst`.
 
 | Version | Commit | Runs | Verdict | What changed |
 |---|---|---|---|---|
@@ -77,62 +97,62 @@ levels. The following table gives the releases, whose records are
 | 1.1 | `f7a43b0` | lane 15, top 20 | SIGNOFF PASS at both levels, also with `--release`. Signed off in full. | The top's clock trunks are routed alone and held after the tree, with their pins clear of the M6 supply pairs, so no trunk wire lies off M6 and M7. |
 | 1.2 | `058c404` | lane 20, top 30 | SIGNOFF PASS at both levels with `lock` compared, also with `--release`. Every own check passed. The project's setup target at SS (+10 ps) is missed at the top (+5.0 ps). Built by `make signoff` of `5017b8f` on a clean clone and then of `058c404` in the same clone, which reran only the top's ECO and every check. | Hold recovery: 9,445 delay cells over the block against 19,993 (delay cells for hold repair, the lane's scan chains ordered by clock arrival after the tree, the top's east foot branch at the `vclk` mean), far leaf sinks moved to their nearest leaf buffer in the top's ECO. Cells, cell area and power fall at both levels. |
 | 1.3 | `13d9f61` | lane 22, top 34 | SIGNOFF PASS at both levels with `lock` compared, also with `--release`. Every own check passed, and every project target is met. Built by one `make signoff` from an empty build folder. | A setup pass of threshold voltage swaps alone after the top's ECO, which keeps every wire: three swaps take setup at SS from +5.0 to +20.2 ps at the top and flat. Hold, cells and cell area are release 1.2's, and power rises by 1.3 uW at the top. |
+| 1.4 | this commit | lane 23, top 37, ECO top 40 | Not signed off. Lane run 23 and top run 37 (release 1.3's design rebuilt): SIGNOFF PASS at both levels with `lock` compared, also with `--release`. Top run 40 (the ECO): SIGNOFF FAIL on `levels` alone, 29 checks passed; the design file's fix for it passes `--only levels`, and the full run was not repeated. Every own check of the ECO passed. | Version 2: the head timer as a functional ECO on release 1.3's routed top, with its own sign-off configuration. |
 
 ## Status
 
-Release 1.3 is commit `13d9f61` (lane run 22, top run 34,
-`runs/release_r06_rebuild.rst`). `make signoff` ran on a fresh clone beside
-the working checkout with an empty build folder, with the `lock` check
-comparing the locked limits and the locked testbench, and every step
-returned 0. It gave **SIGNOFF PASS at `vrob_lane` and at `vrob`**, and
-`signoff run signoff/NAME.toml --release` read SIGNOFF PASS at both levels
-(29 checks passed at the lane, 30 at the top). Only SIGNOFF PASS is signed
-off. Every own check of the run passed: the three yield rules at both
-levels, flat timing, skew and insertion at every corner, hold at the lane
-inputs through the lane's view and flat, the SLVT share, utilization, scan
-shift through all 36 chains, the four-state reset run, the block's delay
-cells, and the hand-off SDC comparison in both modes at SS, TT and FF at
-both levels. `make views` then rebuilt no database and wrote the hand-off,
-69 files in a manifest at commit `13d9f61`. `signoff/pending` is empty. CI
-(`bash .ci/run`) passed all 6 steps with an empty HOME on a fresh clone of
-commit `103a348`, which holds the release's design files, run with 4 flow
-threads and 3 sign-off jobs.
+Release 1.4 is version 2 (`runs/release_r07_rebuild.rst`). Its figures
+come from three runs:
 
-Closed in release 1.3:
+- `make signoff` of commit `7d8e66f` on a fresh clone with an empty build
+  folder rebuilt release 1.3's design (lane run 23, top run 37). Both levels
+  read SIGNOFF PASS with `lock` compared, and `signoff run --release` then
+  read SIGNOFF PASS at both levels (29 checks passed at the lane, 30 at the
+  top). Every figure equals release 1.3's, and the top's final GDS has top
+  run 34's checksum. The head timer steps of that run failed at once,
+  because that commit named the testbench patch before it was committed.
+- The head timer ECO (top run 40) was built by `make head-timer` of commit
+  `2172abf` in the working checkout's build folder, on a copy of lane run 23
+  and top run 37 from that rebuild, and `signoff run
+  signoff/vrob_head_timer.toml` read SIGNOFF FAIL with 29 checks passed and one failed, `levels`: the ECO's design file named the copy's lane RTL under `build/eco/head_timer/`, which no run of the lane had judged, although its content is the committed lane RTL. The design file now names the committed `rtl/lane/` files, and `signoff run signoff/vrob_head_timer.toml --only levels` then passed; the full run was started again and had not ended when this commit was made. The lane's own sign-off
+  was run again in that folder, SIGNOFF PASS. Every own check of the ECO
+  passed: the yield rules, utilization and SLVT share, the block's delay
+  cells, flat timing with skew and insertion at every corner, hold at the
+  lane inputs, scan shift through all 36 chains, the four-state run on the
+  patched copy, and the directed run of the largest limit.
+- The ECO stage (`make head-timer` of run 40, synthesis of the patched
+  copy included) took 24 minutes of wall time, against 48 minutes for the
+  top's full flow in the rebuild.
+- The patched copy's function checks (`make test-head-timer`) pass: all
+  twelve bench runs, coverage complete, 28 of 30 and 19 of 20 mutants
+  caught (the three survivors of version 1).
 
-- Setup at SS at the top and flat is +20.2 ps, against the project's
-  target of +10 ps (release 1.2 +5.0 ps). Three threshold voltage swaps
-  after the ECO do it without a new wire (`runs/top_r33_eco_vt.rst`).
-- Release 1.2's design was rebuilt from an empty folder (commit `018e376`,
-  lane run 21, top run 32): SIGNOFF PASS at both levels with every figure
-  of release 1.2.
+Not done for release 1.4, and open:
 
-Still met from release 1.2: 8 x 1,002 + 1,429 = 9,445 delay cells over the
-block (`make hold-buffers`) against 19,993 in release 1.1, within the
-target of 10,000, and cells (22,497 and 28,800), cell area and power below
-release 1.1's at both levels.
-
-Open:
-
-- Power at the top is 84.7296 mW against release 1.2's 84.7283 mW: the
-  three SLVT cells add 1.3 uW of leakage. It stays 2.3 mW under release
-  1.1's.
-- Hold at TT and FF (+14.9 and +7.6 ps) and setup at TT and FF (+207.6 and
-  +262.8 ps) at the top are lower than release 1.1's (+17.4, +10.0,
-  +218.9 and +273.3 ps). Each meets its target.
-- The cause of the second ECO round's router failure in release 1.2's
-  work (`pin not visited` on about 3,200 nets) was not found. The swap
-  pass needs no reroute, so the flow no longer depends on it.
-- The top's supply straps on M7 cover tracks 2 to 10 and 26 to 34 of every
-  second group, 0.272 um west of the strap positions that
-  `flow/top/floorplan.py` intends, because pdngen takes the offset at the
-  strap's centre. They stay off the reserved tracks (the `reserved_m7` rule
-  passes), but the floorplan script's lane clock pin clearance is computed
-  from the intended positions and was not checked against the built ones.
-- Mutants: the top's bench catches 28 of 30 mutants and 19 of 20 control
-  mutants, and the lane's 30 of 30 and 19 of 20. The survivors are listed
-  in `doc/verification.rst`.
-- The top has 16,168 cells at synthesis against an estimate of 15,000.
+- One `make signoff` of the release commit from an empty build folder,
+  which would rebuild the lane, release 1.3's top and the ECO and sign off
+  all three configurations in one run, was not run: the ECO's layout stages
+  took four runs to close (runs 38 to 40), and the session's time did not
+  allow a fourth full rebuild. Run 40's ECO was built by the committed
+  scripts of `2172abf`, which the release commit keeps.
+- `signoff run signoff/vrob_head_timer.toml --release` was not run.
+- The hand-off views of version 2 (`make views`) were not written.
+- CI (`bash .ci/run`) was not run on a fresh clone of this commit. Its
+  step `test-head-timer` (the ECO configuration's lock, design, bench,
+  coverage and mutants) took about 21 minutes at 3 jobs on its own, so CI
+  now runs past its 20-minute aim.
+- The ECO rerouted nets that are not its own: the 147 held nets whose M1
+  or M2 wires cross a new cell, 6 of them of the commit unit
+  (`runs/top_r36_head_timer_eco.rst`). The goal of at most 920 rerouted
+  nets is met (728 of at most 920), but the change's rule that only the ECO's own nets
+  are rerouted is not.
+- Power in the ECO's sign-off (11.74 mW) counts the lanes only by their
+  Liberty views, because the lane's own sign-off in that build folder had
+  not finished when the power check ran, so it is an estimate.
+- Carried from release 1.3: the top's M7 straps stand 0.272 um west of the
+  positions that `flow/top/floorplan.py` intends (the clock pin clearance
+  rule passes at 0.260 um against 0.250 um), and the top has 16,168 cells
+  at synthesis against an estimate of 15,000.
 
 ## Work after release 1.2
 
@@ -229,6 +249,9 @@ KLayout and Python 3. `make model` also needs Debian's `rumur`.
 | `make signoff` | `scripts/signoff_all.sh`: both levels from committed files to GDS, `signoff run --record` at both levels (the lane's beside the top's build), the project's own checks, scan shift, the four-state run, the layout pictures and the hand-off views; each step's log and time and the wall time go to `build/signoff_all/` |
 | `make hold-buffers`, `make top-lane-hold` | every delay cell of both final databases by endpoint class, with the block's total against the target of 10,000, and hold at each lane input through the lane's timing view against flat timing |
 | `make model` | the Murphi models of the message protocol and the pipeline |
+| `make test-head-timer` | the function checks of version 2 on the patched copy: `signoff run signoff/vrob_head_timer.toml --only lock,design,bench,coverage,mutants` (a CI step) |
+| `make head-timer` | the head timer ECO on the signed-off top: patched copy, its synthesis, cone copy, repair, placement, held-net route, fill, swap pass, final report and GDS |
+| `make head-timer-limit`, `make head-timer-limit-bad` | the directed run of the largest head timer limit, and the same run on a copy one count late, which must fail |
 
 `build/` holds every result and is not committed.
 
@@ -241,6 +264,7 @@ KLayout and Python 3. `make model` also needs Debian's `rumur`.
 | `model/` | the Python reference model and the Murphi models |
 | `constraints/` | the SDCs of each level by mode: `func.sdc` for flow and sign-off, `func_case.sdc` for sign-off's functional mode, `func_flow.sdc` for the flow after the tree, `shift.sdc` |
 | `flow/` | ORFS configurations and the Tcl and Python scripts of every stage, for both levels |
+| `eco/` | the head timer ECO: RTL, model and testbench patches of version 2, the directed limit bench and the ECO's make rules |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `scripts/` | the project's own checks (yield rules, flat timing, cell mix, scan shift, four-state reset, floorplan) |
 | `doc/` | the design specification, the interface specification, integration notes, the review table, model checking and verification |
