@@ -137,10 +137,12 @@ Not done for release 1.4, and open:
   scripts of `2172abf`, which the release commit keeps.
 - `signoff run signoff/vrob_head_timer.toml --release` was not run.
 - The hand-off views of version 2 (`make views`) were not written.
-- CI (`bash .ci/run`) was not run on a fresh clone of this commit. Its
-  step `test-head-timer` (the ECO configuration's lock, design, bench,
-  coverage and mutants) took about 21 minutes at 3 jobs on its own, so CI
-  now runs past its 20-minute aim.
+- CI (`bash .ci/run`) passed all 7 steps with an empty HOME on a fresh
+  clone of commit `2172abf`, which holds this release's scripts and patches
+  (4 flow threads, 3 sign-off jobs), in about 27 minutes: `test` took
+  19m27s and `test-head-timer` 19m36s side by side, so CI runs past its
+  20-minute aim. It was not run again on the commit of the documents and
+  the design file's lane RTL paths.
 - The ECO rerouted nets that are not its own: the 147 held nets whose M1
   or M2 wires cross a new cell, 6 of them of the commit unit
   (`runs/top_r36_head_timer_eco.rst`). The goal of at most 920 rerouted
