@@ -499,10 +499,8 @@ release 1.3's top run 37.
    hold at SS, TT, FF (ps)         +27.5, +14.9, +7.6    +23.2, +13.9, +6.0
    flat hold at FF (ps)            +7.6                  +6.0
    port skew, ``vclk`` at SS (ps)  27.4                  33.5
-   IR drop, VDD and VSS            0.52%, 0.50%          0.50%, 0.40%
-                                                         (estimate)
+   IR drop, VDD and VSS            0.52%, 0.50%          0.52%, 0.50%
+   power at the workload (mW)      84.73                 84.79
    ==============================  ====================  ====================
 
-Run 40's power check ran without the lane's own run, so its power (11.74 mW,
-the top's cells alone) and IR drop are estimates. The lanes are release
-1.3's, so their 8 x 9.13 mW stands.
+The power counts each lane with the 9.13 mW of its own sign-off run.

@@ -84,12 +84,12 @@ Hold at the lane inputs is +15.67 ps flat at FF
 sign-off was run again in that build folder (SIGNOFF PASS, 28 checks), so
 that the ECO's ``levels`` check finds it. The ECO's sign-off passed 29
 checks and failed ``levels`` on the design file's lane RTL paths, which
-were then corrected (``top_r36_head_timer_eco.rst``, section 4).
+were then corrected. The second full run read SIGNOFF PASS with 30 checks
+passed (``top_r36_head_timer_eco.rst``, section 4).
 
 3. Not run
 ==========
 
 - One ``make signoff`` of the release commit from an empty build folder.
-- The ECO's full sign-off after the design file's fix, and
-  ``signoff run signoff/vrob_head_timer.toml --release``.
+- ``signoff run signoff/vrob_head_timer.toml --release``.
 - ``make views`` for version 2.

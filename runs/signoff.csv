@@ -30,7 +30,7 @@ vrob_head_timer,exceptions,6
 vrob_head_timer,hold_slack_ns,0.006003
 vrob_head_timer,max_delays_ns,1.25
 vrob_head_timer,period_ns,1.25
-vrob_head_timer,power_mw,11.7405
+vrob_head_timer,power_mw,84.7889
 vrob_head_timer,setup_slack_ns,0.021358
 vrob_head_timer,synth_cells,16597
 vrob_head_timer,timed_endpoints,21408

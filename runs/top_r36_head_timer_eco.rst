@@ -158,10 +158,21 @@ Sign-off of run 40 (``signoff run signoff/vrob_head_timer.toml -j 7
 lane RTL under ``build/eco/head_timer/rtl/lane/``, while the lane's run had
 judged the committed ``rtl/lane/`` files of the same content. The patch does
 not touch the lane, so the design file now names the committed lane files,
-and ``--only levels`` then passed. The full run was not repeated before the
-release commit. Its power check ran before the lane's own sign-off in the
-same build folder had ended, so its power (11.74 mW) counts the lanes by
-their Liberty views only and is an estimate, as is its IR drop.
+and ``--only levels`` then passed. The first run's power check ran before
+the lane's own sign-off in the same build folder had ended, so its power
+(11.74 mW) counted the lanes by their Liberty views only. A second full run
+on the same databases, with the corrected design file and the lane's run in
+place, passed every check:
+
+.. code-block:: text
+
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS vrob_head_timer: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Its power is 84.79 mW at the workload (84.73 mW in release 1.3), and its
+static IR drop 0.52% on VDD and 0.50% on VSS. Its timing figures equal the
+first run's.
 
 .. table:: Release 1.3's top against version 2, sign-off and own checks
 
@@ -194,8 +205,7 @@ top's full flow took 47.7 minutes in the rebuild (``release_r07_rebuild.rst``).
 5. Not done
 ===========
 
-- The full sign-off of run 40 with the corrected design file, and its
-  ``--release`` run, were not made before the release commit.
+- The ``--release`` run of the ECO's configuration was not made.
 - The change's rule that only the ECO's own nets are rerouted is not met:
   147 held neighbours, 6 of them of the commit unit, were routed again
   because their low wires cross new cells. Setup at SS stays +21.4 ps.

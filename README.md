@@ -53,7 +53,7 @@ rest on the typical-only memory model are estimates.
 | SLVT share | at most 25% of cells | 0.4% | 1.4% | 1.4% |
 | Outline | 2.2:1 rectangle | 55.08 x 172.8 um | 532.656 x 242.190 um, 2.199:1 | unchanged |
 | Partition utilization | 52% at start | 52.7% final | | |
-| Static IR drop | 3% (2.2% top, 0.8% lane) | 0.24% VDD, 0.22% VSS | 0.52% VDD, 0.50% VSS | 0.50% VDD, 0.40% VSS (estimate, see below) |
+| Static IR drop | 3% (2.2% top, 0.8% lane) | 0.24% VDD, 0.22% VSS | 0.52% VDD, 0.50% VSS | 0.52% VDD, 0.50% VSS |
 | Retire rate | 4 uops per cycle | | 4 | 4 |
 | Retire latency | at most 8 cycles | | 6 (7 at most in the bench) | 6 (7 at most in the bench) |
 | Restart latency | at most 13 cycles | | 12 | 12 |
@@ -64,7 +64,7 @@ rest on the typical-only memory model are estimates.
 | Lane clock pin clearance to M7 straps and bands | 0.25 um | | 0.260 um | 0.260 um |
 | DRC, LVS | no error class beyond a stock block | 0, pass | 0, pass | 0, pass |
 | Scan shift | every chain | 4 chains | 36 chains | 36 chains (32: 77, 35: 1,084 stages) |
-| Power at the workload (TT) | | 9.13 mW | 84.73 mW, the eight lanes included | 11.74 mW without the lanes (estimate, see below) |
+| Power at the workload (TT) | | 9.13 mW | 84.73 mW, the eight lanes included | 84.79 mW, the eight lanes included |
 | Delay cells (`make hold-buffers`, project target) | at most 10,000 over the block | 1,002 | 1,429; block 9,445 | 1,450; block 9,466 |
 | Setup at SS (project target) | at least +10 ps | +24.4 ps | +20.2 ps | +21.4 ps |
 | ECO goals | cells added at most 712, start cells moved 0, nets rerouted at most 920 | | | 444 added, 0 moved (37 swept cells removed), 728 rerouted |
@@ -97,7 +97,7 @@ levels. The following table gives the releases, whose records are
 | 1.1 | `f7a43b0` | lane 15, top 20 | SIGNOFF PASS at both levels, also with `--release`. Signed off in full. | The top's clock trunks are routed alone and held after the tree, with their pins clear of the M6 supply pairs, so no trunk wire lies off M6 and M7. |
 | 1.2 | `058c404` | lane 20, top 30 | SIGNOFF PASS at both levels with `lock` compared, also with `--release`. Every own check passed. The project's setup target at SS (+10 ps) is missed at the top (+5.0 ps). Built by `make signoff` of `5017b8f` on a clean clone and then of `058c404` in the same clone, which reran only the top's ECO and every check. | Hold recovery: 9,445 delay cells over the block against 19,993 (delay cells for hold repair, the lane's scan chains ordered by clock arrival after the tree, the top's east foot branch at the `vclk` mean), far leaf sinks moved to their nearest leaf buffer in the top's ECO. Cells, cell area and power fall at both levels. |
 | 1.3 | `13d9f61` | lane 22, top 34 | SIGNOFF PASS at both levels with `lock` compared, also with `--release`. Every own check passed, and every project target is met. Built by one `make signoff` from an empty build folder. | A setup pass of threshold voltage swaps alone after the top's ECO, which keeps every wire: three swaps take setup at SS from +5.0 to +20.2 ps at the top and flat. Hold, cells and cell area are release 1.2's, and power rises by 1.3 uW at the top. |
-| 1.4 | this commit | lane 23, top 37, ECO top 40 | Not signed off. Lane run 23 and top run 37 (release 1.3's design rebuilt): SIGNOFF PASS at both levels with `lock` compared, also with `--release`. Top run 40 (the ECO): SIGNOFF FAIL on `levels` alone, 29 checks passed; the design file's fix for it passes `--only levels`, and the full run was not repeated. Every own check of the ECO passed. | Version 2: the head timer as a functional ECO on release 1.3's routed top, with its own sign-off configuration. |
+| 1.4 | this commit | lane 23, top 37, ECO top 40 | Lane run 23 and top run 37 (release 1.3's design rebuilt): SIGNOFF PASS at both levels with `lock` compared, also with `--release`. Top run 40 (the ECO): SIGNOFF PASS with `signoff/vrob_head_timer.toml` (30 checks), after a first run that failed `levels` alone on the design file's lane RTL paths; `--release` was not run on it. Every own check of the ECO passed. Not built by one `make signoff` from an empty folder. | Version 2: the head timer as a functional ECO on release 1.3's routed top, with its own sign-off configuration. |
 
 ## Status
 
@@ -114,7 +114,7 @@ come from three runs:
 - The head timer ECO (top run 40) was built by `make head-timer` of commit
   `2172abf` in the working checkout's build folder, on a copy of lane run 23
   and top run 37 from that rebuild, and `signoff run
-  signoff/vrob_head_timer.toml` read SIGNOFF FAIL with 29 checks passed and one failed, `levels`: the ECO's design file named the copy's lane RTL under `build/eco/head_timer/`, which no run of the lane had judged, although its content is the committed lane RTL. The design file now names the committed `rtl/lane/` files, and `signoff run signoff/vrob_head_timer.toml --only levels` then passed; the full run was started again and had not ended when this commit was made. The lane's own sign-off
+  signoff/vrob_head_timer.toml` read **SIGNOFF PASS** (30 checks passed) in its second full run. The first failed `levels` alone: the ECO's design file named the copy's lane RTL under `build/eco/head_timer/`, which no run of the lane had judged, although its content is the committed lane RTL. The design file now names the committed `rtl/lane/` files (commit `9cff53a`), and the second run, on the same databases, passed every check. The lane's own sign-off
   was run again in that folder, SIGNOFF PASS. Every own check of the ECO
   passed: the yield rules, utilization and SLVT share, the block's delay
   cells, flat timing with skew and insertion at every corner, hold at the
@@ -148,9 +148,9 @@ Not done for release 1.4, and open:
   (`runs/top_r36_head_timer_eco.rst`). The goal of at most 920 rerouted
   nets is met (728 of at most 920), but the change's rule that only the ECO's own nets
   are rerouted is not.
-- Power in the ECO's sign-off (11.74 mW) counts the lanes only by their
-  Liberty views, because the lane's own sign-off in that build folder had
-  not finished when the power check ran, so it is an estimate.
+- Power at the top rises from 84.73 to 84.79 mW with the head timer (the
+  second sign-off run of top run 40, which counts each lane with its own
+  run's 9.13 mW).
 - Carried from release 1.3: the top's M7 straps stand 0.272 um west of the
   positions that `flow/top/floorplan.py` intends (the clock pin clearance
   rule passes at 0.260 um against 0.250 um), and the top has 16,168 cells
