@@ -101,10 +101,23 @@ endef
 
 .PHONY: handoff handoff-lane handoff-top
 
-views: lane lane-views top handoff
+# Release 1.4 hands over the lane of release 1.3 and the top after the head
+# timer ECO, with the ECO's sign-off folder behind the top's reports.
+# 'make handoff' alone still hands over the release 1.3 top.
+RELEASE_TOP_FINAL   := $(HEAD_TIMER_RESULTS)
+RELEASE_TOP_SIGNOFF := build/signoff/vrob_head_timer
+
+.PHONY: handoff-release
+
+views: lane lane-views top head-timer handoff-release
+
+handoff-release:
+	$(MAKE) handoff TOP_FINAL=$(RELEASE_TOP_FINAL) TOP_VIEW_VARIANT=head_timer TOP_SIGNOFF=$(RELEASE_TOP_SIGNOFF) \
+	  LANE_RUN="$(LANE_RUN)" TOP_RUN="head timer ECO, $(TOP_RUN)"
 
 handoff: handoff-lane handoff-top
-	scripts/handoff_manifest.py --out $(HANDOFF) --level vrob_lane "$(LANE_RUN)" --level vrob "$(TOP_RUN)"
+	scripts/handoff_manifest.py --out $(HANDOFF) --level vrob_lane "$(LANE_RUN)" --level vrob "$(TOP_RUN)" \
+	  --source vrob_lane $(LANE_RESULTS)/6_final.odb --source vrob $(TOP_FINAL)/6_final.odb
 
 handoff-lane:
 	test $(LANE_VIEWS)/vrob_lane.lef -nt $(LANE_RESULTS)/6_final.odb || \

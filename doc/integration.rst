@@ -16,7 +16,11 @@ instances of the hardened lane partition ``vrob_lane`` (55.08 x 172.8 um),
 each with three status memories.
 
 The hand-off views of both levels are built by ``make views`` into
-``build/handoff/``. ``make handoff`` writes them from the routed databases
+``build/handoff/``. For release 1.4 they are the lane of release 1.3 and the
+top after the head timer ECO (section 12): ``make views`` builds the ECO and
+calls ``make handoff-release``, which reads the ECO's database and sign-off
+folder, and the manifest's header names the database of each level.
+``make handoff`` writes them from the routed databases
 and sign-off folders already in the build folder, without rebuilding a
 level. The reports and the constraints' clock arrivals are taken from each
 level's sign-off folder, which must have judged the GDS that is handed over,

@@ -137,13 +137,11 @@ wait $flat $lane_hold $top_checks $head_timer
 # ---------------------------------------------------------------------------
 # The release hands over the lane and the top after the ECO.
 ht_signoff=build/signoff/vrob_head_timer
-ht_results=build/top/results/asap7/vrob/head_timer
 step ht-flat      make top-flat TOP_SIGNOFF=$ht_signoff &
 ht_flat=$!
 step ht-lane-hold make top-lane-hold TOP_SIGNOFF=$ht_signoff LANE_HOLD=build/checks/lane_hold_head_timer &
 ht_lane_hold=$!
-step handoff      make handoff TOP_FINAL=$ht_results TOP_VIEW_VARIANT=head_timer TOP_SIGNOFF=$ht_signoff \
-                    LANE_RUN="make signoff of $commit" TOP_RUN="head timer ECO, make signoff of $commit" &
+step handoff      make handoff-release LANE_RUN="make signoff of $commit" TOP_RUN="make signoff of $commit" &
 handoff=$!
 wait $ht_flat $ht_lane_hold $handoff
 finish

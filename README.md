@@ -206,10 +206,13 @@ clock delay buffers included).
 
 ## Hand-off views
 
-`make views` (after `make signoff`) writes both levels' views into
-`build/handoff/vrob_lane/` and `build/handoff/vrob/`, with a manifest that
-lists every file with its checksum, commit and run. None of them is
-committed. For each level they are:
+`make views` (after `make signoff`) writes release 1.4's views into
+`build/handoff/vrob_lane/` and `build/handoff/vrob/`: the lane of release
+1.3 and the top after the head timer ECO, whose reports come from the ECO's
+sign-off folder (`make handoff-release`; `make handoff` alone hands over the
+release 1.3 top). The manifest names the database that each level's views
+were written from and lists every file with its checksum, commit and run.
+None of them is committed. For each level they are:
 
 - GDS of the routed database after its ECO, the final netlist and its SPEF;
 - LEF with outline, pins and obstructions (the top's leaves the SoC's
