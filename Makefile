@@ -151,14 +151,14 @@ handoff-top:
 	$(MAKE) top-views TOP_VIEW_DIR=$(abspath $(HANDOFF_TOP))
 	mkdir -p $(HANDOFF_TOP)/reports
 	$(call handoff-arrivals,$(TOP_PR),$(TOP_SIGNOFF),$(TOP_FUNC_SDC),$(HANDOFF_TOP))
-	scripts/handoff_sdc.py --level vrob --mode func --report $(TOP_SIGNOFF)/report.json \
+	scripts/handoff_sdc.py --level vrob --config $(notdir $(TOP_SIGNOFF)) --mode func --report $(TOP_SIGNOFF)/report.json \
 	  --arrivals $(HANDOFF_TOP)/reports/clock_arrivals.tsv --run "$(TOP_RUN)" --out $(HANDOFF_TOP)/sdc \
 	  $(TOP_FUNC_SDC)
-	scripts/handoff_sdc.py --level vrob --mode shift --arrival-mode func --report $(TOP_SIGNOFF)/report.json \
+	scripts/handoff_sdc.py --level vrob --config $(notdir $(TOP_SIGNOFF)) --mode shift --arrival-mode func --report $(TOP_SIGNOFF)/report.json \
 	  --arrivals $(HANDOFF_TOP)/reports/clock_arrivals.tsv --run "$(TOP_RUN)" --out $(HANDOFF_TOP)/sdc \
 	  $(TOP_SHIFT_SDC)
 	$(call handoff-compare,$(TOP_PR),$(TOP_SIGNOFF),$(TOP_FUNC_SDC),$(TOP_SHIFT_SDC),$(HANDOFF_TOP),vrob)
-	scripts/handoff_reports.py --level vrob --run "$(TOP_RUN)" --signoff $(TOP_SIGNOFF) \
+	scripts/handoff_reports.py --level vrob --config $(notdir $(TOP_SIGNOFF)) --run "$(TOP_RUN)" --signoff $(TOP_SIGNOFF) \
 	  --gds $(HANDOFF_TOP)/vrob.gds --odb $(TOP_FINAL)/6_final.odb --out $(HANDOFF_TOP)/reports \
 	  --rules-args "--clocks vclk,cfg_clk --trunk-layers M6,M7 --partitions vrob_lane --reserve-m7" \
 	  --lef $(HANDOFF_TOP)/vrob.lef --bands $(TOP_FLOORPLAN)/floorplan.tcl

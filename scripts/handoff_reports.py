@@ -185,6 +185,7 @@ def abstract_m7(lef, bands_file, target):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
+    parser.add_argument("--config", help="sign-off configuration behind the report (default: --level)")
     parser.add_argument("--run", required=True)
     parser.add_argument("--signoff", required=True, type=pathlib.Path)
     parser.add_argument("--gds", required=True)
@@ -196,8 +197,10 @@ def main():
     args = parser.parse_args()
 
     report = json.loads(need(args.signoff / "report.json").read_text())
-    if report.get("name") != args.level:
-        fail(f"{args.signoff} is sign-off of {report.get('name')}, not {args.level}")
+    config = args.config or args.level
+    if report.get("name") != config or report.get("top") != args.level:
+        fail(f"{args.signoff} is sign-off of {report.get('name')} (top {report.get('top')}), "
+             f"not {config} (top {args.level})")
     if sha256(need(args.gds)) not in report.get("inputs", {}).values():
         fail(f"sign-off in {args.signoff} did not judge {args.gds}")
     need(args.odb)

@@ -123,6 +123,7 @@ def resolve(sources, latencies, corner):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
+    parser.add_argument("--config", help="sign-off configuration behind the report (default: --level)")
     parser.add_argument("--mode", required=True)
     parser.add_argument("--report", required=True, type=pathlib.Path)
     parser.add_argument("--arrivals", required=True, type=pathlib.Path)
@@ -136,8 +137,10 @@ def main():
         if not path.is_file():
             fail(f"missing input {path}")
     report = json.loads(args.report.read_text())
-    if report.get("name") != args.level:
-        fail(f"{args.report} is sign-off of {report.get('name')}, not {args.level}")
+    config = args.config or args.level
+    if report.get("name") != config or report.get("top") != args.level:
+        fail(f"{args.report} is sign-off of {report.get('name')} (top {report.get('top')}), "
+             f"not {config} (top {args.level})")
 
     args.out.mkdir(parents=True, exist_ok=True)
     for corner in CORNERS:
