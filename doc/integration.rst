@@ -491,7 +491,10 @@ follows.
    ================  ============  ==================
 
 Sign-off of version 2 (top run 40) gave the following figures against
-release 1.3's top run 37.
+release 1.3's top run 37. Release 1.4's ``make signoff`` of commit
+``1c30c88`` from an empty folder rebuilt both as top runs 41 and 42, whose
+final GDS files have the checksums of runs 37 and 40, with the same
+sign-off figures.
 
 .. table:: Version 2 against release 1.3, top level
 

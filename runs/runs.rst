@@ -41,6 +41,7 @@ Run  Stage reached      WNS ps  TNS ps  Hold    Overflow  DRC    Area um2   Reco
 21   ECO, sign-off      +24.4   0       +3.2    0         0      5,104      ``release_r06_rebuild.rst``
 22   ECO, sign-off      +24.4   0       +3.2    0         0      5,104      ``release_r06_rebuild.rst``
 23   ECO, sign-off      +24.4   0       +3.2    0         0      5,104      ``release_r07_rebuild.rst``
+24   ECO, sign-off      +24.4   0       +3.2    0         0      5,104      ``release_r08_rebuild.rst``
 ===  =================  ======  ======  ======  ========  =====  =========  ==============================
 
 Run 06's slacks and area are from global route, and its DRC count is the
@@ -68,7 +69,9 @@ rebuild for release 1.2, with run 19's sign-off figures, cells and delay
 cells. Runs 21 and 22 are the lanes of the rebuilds of commits ``018e376``
 and ``13d9f61`` from empty folders, equal to the byte in their final GDS
 and timing views, with run 20's sign-off figures. Run 23 is the lane of the
-rebuild of commit ``7d8e66f``, with run 22's sign-off figures.
+rebuild of commit ``7d8e66f``, with run 22's sign-off figures. Run 24 is the
+lane of release 1.4's ``make signoff`` of commit ``1c30c88`` from an empty
+folder, whose final GDS has run 22's checksum.
 
 2. Top level
 ============
@@ -122,6 +125,8 @@ Run  Stage reached      WNS ps  TNS ps  Hold    Overflow  DRC    Area um2   Reco
 38   ECO v2, sign-off   +20.3   0       +1.0    0         n/a    n/a        ``top_r36_head_timer_eco.rst``
 39   ECO v2, sign-off   +20.2   0       +0.4    0         31     3,161      ``top_r36_head_timer_eco.rst``
 40   ECO v2, sign-off   +21.4   0       +6.0    0         0      3,161      ``top_r36_head_timer_eco.rst``
+41   swaps, sign-off    +20.2   0       +7.6    0         0      3,110      ``release_r08_rebuild.rst``
+42   ECO v2, sign-off   +21.4   0       +6.0    0         0      3,161      ``release_r08_rebuild.rst``
 ===  =================  ======  ======  ======  ========  =====  =========  ==================================
 
 Run 02's slack is with ideal clocks. Run 03's hold figure is the worst left
@@ -179,6 +184,9 @@ run 23, whose final GDS has run 34's checksum. Runs 38 to 40 are the head
 timer ECO on run 37. Run 38's figures are the flow's extraction after the
 ECO, since its sign-off was stopped after its electrical check failed. Run
 39's DRC count is sign-off's M2 shorts, and run 40's figures are sign-off's.
+Runs 41 and 42 are release 1.3's top and the head timer ECO on it, built by
+release 1.4's ``make signoff`` of commit ``1c30c88`` from an empty folder on
+lane run 24; their final GDS files have the checksums of runs 34 and 40.
 
 3. RTL freeze
 =============

@@ -10,10 +10,11 @@ cycle in order, and turns the lowest faulting element of the oldest uop into
 a restart point and eight trim masks. Configuration and fault status sit
 behind AXI4-Lite.
 
-![Top level of version 2 after the head timer ECO, top run 40](runs/head_timer_layout.png)
+![Top level of version 2 after the head timer ECO, top run 42](runs/head_timer_layout.png)
 
-*Top level of version 2 (release 1.4, top run 40): release 1.3's routed
-top (commit `13d9f61`, top run 34) with the head timer ECO. The eight lanes
+*Top level of version 2 (release 1.4, top run 42, whose GDS equals top run
+40's): release 1.3's routed top (top run 41, equal to top run 34) with the
+head timer ECO. The eight lanes
 stand in a row on the south edge, the spine strip to the north and the
 fenced commit, dispatch and restart units in the east column.*
 
@@ -34,13 +35,15 @@ its own goals (`runs/top_r36_head_timer_eco.rst`).
 ## Targets and results
 
 The table compares the specification's targets with sign-off's figures of
-lane run 23 and top run 37 (release 1.3's design rebuilt from an empty
-folder, equal to lane run 22 and top run 34 in every figure) and of top run
-40 (version 2, the head timer ECO on top run 37), and with the project's own
-checks on the same databases (`runs/release_r07_rebuild.rst`). Figures that
-rest on the typical-only memory model are estimates.
+release 1.4's `make signoff` of commit `1c30c88` from an empty folder: lane
+run 24, top run 41 (release 1.3's top) and top run 42 (version 2, the head
+timer ECO on top run 41), and with the project's own checks on the same
+databases (`runs/release_r08_rebuild.rst`). Each final GDS has the checksum
+of its earlier build (lane runs 22 and 23, top runs 34 and 37, ECO top run
+40), and every figure equals theirs. Figures that rest on the typical-only
+memory model are estimates.
 
-| Target | Specification | Lane run 23 | Top run 37 (version 1) | Top run 40 (version 2) |
+| Target | Specification | Lane run 24 | Top run 41 (version 1) | Top run 42 (version 2) |
 |---|---|---|---|---|
 | `vclk` setup at SS, 5% OCV | slack >= 0 | +24.4 ps | +20.2 ps | +21.4 ps |
 | Setup at TT and FF | slack >= 0 | +167.2, +216.8 ps | +207.6, +262.8 ps | +201.4, +264.0 ps |
@@ -88,8 +91,10 @@ Each release is one commit, built by one `make signoff` on a clean clone
 and then judged by `signoff run signoff/NAME.toml --release` at both
 levels. The following table gives the releases, whose records are
 `runs/release_r02_rebuild.rst`, `runs/release_r03_rebuild.rst`,
-`runs/release_r05_rebuild.rst`, `runs/release_r06_rebuild.rst` and
-`runs/release_r07_rebuild.rst`.
+`runs/release_r05_rebuild.rst`, `runs/release_r06_rebuild.rst`,
+`runs/release_r07_rebuild.rst` and `runs/release_r08_rebuild.rst`. Release
+1.4 has three configurations: the lane, release 1.3's top and the top after
+the head timer ECO.
 
 | Version | Commit | Runs | Verdict | What changed |
 |---|---|---|---|---|
@@ -97,60 +102,68 @@ levels. The following table gives the releases, whose records are
 | 1.1 | `f7a43b0` | lane 15, top 20 | SIGNOFF PASS at both levels, also with `--release`. Signed off in full. | The top's clock trunks are routed alone and held after the tree, with their pins clear of the M6 supply pairs, so no trunk wire lies off M6 and M7. |
 | 1.2 | `058c404` | lane 20, top 30 | SIGNOFF PASS at both levels with `lock` compared, also with `--release`. Every own check passed. The project's setup target at SS (+10 ps) is missed at the top (+5.0 ps). Built by `make signoff` of `5017b8f` on a clean clone and then of `058c404` in the same clone, which reran only the top's ECO and every check. | Hold recovery: 9,445 delay cells over the block against 19,993 (delay cells for hold repair, the lane's scan chains ordered by clock arrival after the tree, the top's east foot branch at the `vclk` mean), far leaf sinks moved to their nearest leaf buffer in the top's ECO. Cells, cell area and power fall at both levels. |
 | 1.3 | `13d9f61` | lane 22, top 34 | SIGNOFF PASS at both levels with `lock` compared, also with `--release`. Every own check passed, and every project target is met. Built by one `make signoff` from an empty build folder. | A setup pass of threshold voltage swaps alone after the top's ECO, which keeps every wire: three swaps take setup at SS from +5.0 to +20.2 ps at the top and flat. Hold, cells and cell area are release 1.2's, and power rises by 1.3 uW at the top. |
-| 1.4 | this commit | lane 23, top 37, ECO top 40 | Lane run 23 and top run 37 (release 1.3's design rebuilt): SIGNOFF PASS at both levels with `lock` compared, also with `--release`. Top run 40 (the ECO): SIGNOFF PASS with `signoff/vrob_head_timer.toml` (30 checks), after a first run that failed `levels` alone on the design file's lane RTL paths; `--release` was not run on it. Every own check of the ECO passed. Not built by one `make signoff` from an empty folder. | Version 2: the head timer as a functional ECO on release 1.3's routed top, with its own sign-off configuration. |
+| 1.4 | `1c30c88` (hand-off scripts `f46fa0d`) | lane 24, top 41, ECO top 42 | SIGNOFF PASS for the lane, release 1.3's top and the ECO (`signoff/vrob_head_timer.toml`, 30 checks) with `lock` compared, in one `make signoff` from an empty build folder; `--release` then read SIGNOFF PASS on all three (29, 30 and 31 checks). Every own check passed, and every project target is met. The hand-off step of that run stopped on a name check of its scripts, fixed in `f46fa0d` and run again on the same databases. | Version 2: the head timer as a functional ECO on release 1.3's routed top, with its own sign-off configuration. |
 
 ## Status
 
-Release 1.4 is version 2 (`runs/release_r07_rebuild.rst`). Its figures
-come from three runs:
+Release 1.4 is version 2, built and signed off by one `make signoff` of
+commit `1c30c88` on a fresh clone with an empty build folder
+(`runs/release_r08_rebuild.rst`), from 12:05 to 15:29 UTC (203 minutes):
 
-- `make signoff` of commit `7d8e66f` on a fresh clone with an empty build
-  folder rebuilt release 1.3's design (lane run 23, top run 37). Both levels
-  read SIGNOFF PASS with `lock` compared, and `signoff run --release` then
-  read SIGNOFF PASS at both levels (29 checks passed at the lane, 30 at the
-  top). Every figure equals release 1.3's, and the top's final GDS has top
-  run 34's checksum. The head timer steps of that run failed at once,
-  because that commit named the testbench patch before it was committed.
-- The head timer ECO (top run 40) was built by `make head-timer` of commit
-  `2172abf` in the working checkout's build folder, on a copy of lane run 23
-  and top run 37 from that rebuild, and `signoff run
-  signoff/vrob_head_timer.toml` read **SIGNOFF PASS** (30 checks passed) in its second full run. The first failed `levels` alone: the ECO's design file named the copy's lane RTL under `build/eco/head_timer/`, which no run of the lane had judged, although its content is the committed lane RTL. The design file now names the committed `rtl/lane/` files (commit `9cff53a`), and the second run, on the same databases, passed every check. The lane's own sign-off
-  was run again in that folder, SIGNOFF PASS. Every own check of the ECO
-  passed: the yield rules, utilization and SLVT share, the block's delay
-  cells, flat timing with skew and insertion at every corner, hold at the
-  lane inputs, scan shift through all 36 chains, the four-state run on the
-  patched copy, and the directed run of the largest limit.
-- The ECO stage (`make head-timer` of run 40, synthesis of the patched
-  copy included) took 24 minutes of wall time, against 48 minutes for the
-  top's full flow in the rebuild.
+- It rebuilt the lane (lane run 24), release 1.3's top (top run 41) and the
+  head timer ECO on that top (top run 42), and all three configurations
+  read **SIGNOFF PASS** with `lock` compared: `signoff/vrob_lane.toml` (28
+  checks), `signoff/vrob.toml` (29) and `signoff/vrob_head_timer.toml`
+  (30). Each final GDS has the checksum of its earlier build (lane runs 22
+  and 23, top runs 34 and 37, ECO top run 40), so every figure of release
+  1.3 and of the ECO's top run 40 stands.
+- `signoff run signoff/NAME.toml --release` then read SIGNOFF PASS on the
+  lane (29 checks), on release 1.3's top (30) and on the ECO's
+  configuration (31), each with its own `--out` folder.
+- Every own check passed on both tops: the yield rules (trunk layers,
+  padding, reserved M7, lane clock pin clearance), utilization and SLVT
+  share, the block's delay cells (9,466 with the ECO), flat timing with
+  skew and insertion at every corner, hold at the lane inputs, scan shift
+  through all 36 chains, the four-state runs, and the directed run of the
+  largest limit (n = 15), whose copy that is one count late fails as it
+  must.
+- The ECO stage (the patched copy, its synthesis and every layout stage to
+  the final GDS) took 22 minutes of wall time, against 42 minutes for the
+  top's full flow in the same run. The ECO's goals read 444 cells added (at
+  most 712), 0 start cells moved and 728 nets rerouted (at most 920).
 - The patched copy's function checks (`make test-head-timer`) pass: all
   twelve bench runs, coverage complete, 28 of 30 and 19 of 20 mutants
   caught (the three survivors of version 1).
+- CI (`bash .ci/run`) passed all 7 steps on a fresh clone of `1c30c88` with
+  an empty environment (4 flow threads, 2 sign-off jobs), beside the lane's
+  flow of the same `make signoff`: `test` took 24m45s and
+  `test-head-timer` 25m15s side by side, past CI's 20-minute aim on this
+  shared machine. The landing CI of `b94eb9f` passed in 771 s.
 
-Not done for release 1.4, and open:
+Open, and weaknesses:
 
-- One `make signoff` of the release commit from an empty build folder,
-  which would rebuild the lane, release 1.3's top and the ECO and sign off
-  all three configurations in one run, was not run: the ECO's layout stages
-  took four runs to close (runs 38 to 40), and the session's time did not
-  allow a fourth full rebuild. Run 40's ECO was built by the committed
-  scripts of `2172abf`, which the release commit keeps.
-- `signoff run signoff/vrob_head_timer.toml --release` was not run.
-- The hand-off views of version 2 (`make views`) were not written.
-- CI (`bash .ci/run`) passed all 7 steps with an empty HOME on a fresh
-  clone of commit `2172abf`, which holds this release's scripts and patches
-  (4 flow threads, 3 sign-off jobs), in about 27 minutes: `test` took
-  19m27s and `test-head-timer` 19m36s side by side, so CI runs past its
-  20-minute aim. It was not run again on the commit of the documents and
-  the design file's lane RTL paths.
+- The hand-off step of that `make signoff` stopped at the top: its
+  scripts required the sign-off report's name to equal the level's, and the
+  ECO's configuration is `vrob_head_timer`. Commit `f46fa0d` gives them the
+  configuration's name beside the level; `make handoff-release` of that
+  commit then wrote both levels' views from the same databases (69 files;
+  the manifest names the lane's final database and the ECO's). The release
+  commit is thus `1c30c88` for every database and sign-off, and `f46fa0d`
+  for the hand-off scripts; one `make signoff` of `f46fa0d` was not run.
+- `make views` was not run after `make signoff`: its targets `lane` and
+  `top` call flow stages that run again on every call (the trunk escape
+  rounds, the scripted ECO stages), so after `make signoff` it redoes part
+  of both levels' flows. Its last step, `make handoff-release`, writes the
+  views from the built databases alone.
 - The ECO rerouted nets that are not its own: the 147 held nets whose M1
   or M2 wires cross a new cell, 6 of them of the commit unit
   (`runs/top_r36_head_timer_eco.rst`). The goal of at most 920 rerouted
-  nets is met (728 of at most 920), but the change's rule that only the ECO's own nets
-  are rerouted is not.
-- Power at the top rises from 84.73 to 84.79 mW with the head timer (the
-  second sign-off run of top run 40, which counts each lane with its own
-  run's 9.13 mW).
+  nets is met (728), but the change's rule that only the ECO's own nets
+  are rerouted is not. One approach was tried (rerouting the crossed
+  nets); placing new cells clear of held M1 and M2 wires was not.
+- Power at the top rises from 84.73 to 84.79 mW with the head timer
+  (sign-off of top run 42, which counts each lane with its own run's
+  9.13 mW).
 - Carried from release 1.3: the top's M7 straps stand 0.272 um west of the
   positions that `flow/top/floorplan.py` intends (the clock pin clearance
   rule passes at 0.260 um against 0.250 um), and the top has 16,168 cells
@@ -206,13 +219,16 @@ clock delay buffers included).
 
 ## Hand-off views
 
-`make views` (after `make signoff`) writes release 1.4's views into
-`build/handoff/vrob_lane/` and `build/handoff/vrob/`: the lane of release
-1.3 and the top after the head timer ECO, whose reports come from the ECO's
-sign-off folder (`make handoff-release`; `make handoff` alone hands over the
-release 1.3 top). The manifest names the database that each level's views
-were written from and lists every file with its checksum, commit and run.
-None of them is committed. For each level they are:
+`make views` builds both levels and the ECO and writes release 1.4's views
+into `build/handoff/vrob_lane/` and `build/handoff/vrob/`: the lane of
+release 1.3 and the top after the head timer ECO, whose reports come from
+the ECO's sign-off folder (`make handoff-release`; `make handoff` alone
+hands over the release 1.3 top). The reports need each level's sign-off
+folder, so after `make signoff` (which ends with this hand-off) run `make
+handoff-release` alone: `make views` would run some flow stages again. The
+manifest names the database that each level's views were written from and
+lists every file with its checksum, commit and run. None of them is
+committed. For each level they are:
 
 - GDS of the routed database after its ECO, the final netlist and its SPEF;
 - LEF with outline, pins and obstructions (the top's leaves the SoC's
@@ -250,7 +266,7 @@ KLayout and Python 3. `make model` also needs Debian's `rumur`.
 | `make lane`, `make lane-views` | the lane partition to GDS, then its abstract and timing views |
 | `make top` | the top level to GDS on the lane's views, with its clock trunks routed alone and held after the tree (`make top-trunks`) |
 | `make top-eco-vt` | the setup pass of threshold voltage swaps on the top ECO's kept result, with its wire comparison (a step of `make top`) |
-| `make views` | both levels and their hand-off views in `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDCs per mode and corner, reports and a manifest; the reports come from each level's sign-off folder, so it follows `make signoff` |
+| `make views` | both levels, the head timer ECO and release 1.4's hand-off views in `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDCs per mode and corner, reports and a manifest; the reports come from each level's sign-off folder, so it needs `make signoff`'s folders, and after `make signoff` `make handoff-release` writes the views alone |
 | `make signoff` | `scripts/signoff_all.sh`: both levels from committed files to GDS, `signoff run --record` at both levels (the lane's beside the top's build), the project's own checks, scan shift, the four-state run, the layout pictures and the hand-off views; each step's log and time and the wall time go to `build/signoff_all/` |
 | `make hold-buffers`, `make top-lane-hold` | every delay cell of both final databases by endpoint class, with the block's total against the target of 10,000, and hold at each lane input through the lane's timing view against flat timing |
 | `make model` | the Murphi models of the message protocol and the pipeline |
