@@ -173,7 +173,6 @@ on the ECO's database.
   ``make signoff`` it would redo part of both levels' flows rather than only
   write the views. The views were written by the hand-off step that
   ``make views`` ends with, ``make handoff-release``.
-- CI ran on a fresh clone of ``1c30c88`` (section 7), not of ``f46fa0d``.
 
 7. CI
 =====
@@ -195,3 +194,7 @@ sign-off jobs, beside the lane build of this run:
 
 On this machine, shared with the lane's flow, CI ran past its 20-minute
 aim; the landing CI of commit ``b94eb9f`` passed in 771 s.
+
+On a fresh clone of commit ``56d5c44`` (this record's commit less this
+paragraph), on the idle machine with 6 sign-off jobs, all 7 steps passed
+again: ``test`` 13m07s, ``test-head-timer`` 13m27s, ``lane-place`` 8m02s.

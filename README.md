@@ -138,7 +138,9 @@ commit `1c30c88` on a fresh clone with an empty build folder
   an empty environment (4 flow threads, 2 sign-off jobs), beside the lane's
   flow of the same `make signoff`: `test` took 24m45s and
   `test-head-timer` 25m15s side by side, past CI's 20-minute aim on this
-  shared machine. The landing CI of `b94eb9f` passed in 771 s.
+  shared machine. On commit `56d5c44` (hand-off scripts and documents
+  since), on the idle machine with the default 6 sign-off jobs, all 7 steps
+  passed again: `test` 13m07s, `test-head-timer` 13m27s.
 
 Open, and weaknesses:
 
