@@ -55,6 +55,12 @@ output_ns = [0.0, 0.60]
 load_ff   = 4
 
 [[timing.port]]
+name      = "lane_reset"
+modes     = ["func"]
+input_ns  = [0.0, 0.40]
+driver    = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
 name      = "*"
 modes     = ["func"]
 input_ns  = [0.0, 0.75]

@@ -49,9 +49,16 @@ set_output_delay {*}$outside -max 600 $trim_out
 set_output_delay {*}$outside -min 0   $trim_out
 
 # Spine ports, north edge
-set spine_in [get_ports {lane_reset lane_index* disp_* head_tag* head_vstart* retire_count* flush restart_point* trim_in_* scan_in*}]
+set spine_in [get_ports {lane_index* disp_* head_tag* head_vstart* retire_count* flush restart_point* trim_in_* scan_in*}]
 set spine_out [get_ports {done_vec* fault_vec* head_fault_* window_done wb_error tag_error scan_out*}]
 set_input_delay  {*}$outside -max 750 $spine_in
 set_input_delay  {*}$outside -min 0   $spine_in
 set_output_delay {*}$outside -max 750 $spine_out
 set_output_delay {*}$outside -min 0   $spine_out
+
+# Lane reset, north edge
+# It also lowers the writeback ready outputs in the same cycle, so its
+# budget leaves room for that path across the lane to the south edge. The
+# spine register that drives it stands just north of the lane.
+set_input_delay  {*}$outside -max 400 [get_ports lane_reset]
+set_input_delay  {*}$outside -min 0   [get_ports lane_reset]

@@ -62,6 +62,7 @@ module vrob_lane
   // Reset and lane number
   logic       reset_q;
   logic       ready_q;
+  logic       ready;
   logic [2:0] lane_index_q;
 
   always_ff @(posedge vclk) begin
@@ -70,9 +71,13 @@ module vrob_lane
     lane_index_q <= lane_index;
   end
 
-  assign wb_arith_ready = ready_q;
-  assign wb_load_ready  = ready_q;
-  assign wb_store_ready = ready_q;
+  // The ready outputs fall with the reset input itself, in the first cycle
+  // of the lane's reset, and rise a cycle after its release.
+  assign ready = ready_q && !lane_reset;
+
+  assign wb_arith_ready = ready;
+  assign wb_load_ready  = ready;
+  assign wb_store_ready = ready;
 
   // Dispatch
   logic [DISPATCH_WIDTH-1:0]                  slot_valid;
@@ -107,6 +112,7 @@ module vrob_lane
   assign port_fault_index = {wb_store_fault_index, wb_load_fault_index, INDEX_BITS'(0)};
 
   logic [UOP_ENTRIES-1:0]          entry_valid;
+  logic [UOP_ENTRIES-1:0]          entry_retiring;
   logic [UOP_ENTRIES-1:0]          entry_flushed;
   logic [2:0][UOP_ENTRIES-1:0]     row_written;
   logic [2:0]                      request_valid;
@@ -131,13 +137,14 @@ module vrob_lane
       .clk             (vclk),
       .scan_en         (scan_en),
       .reset           (reset_q),
-      .ready           (ready_q),
+      .ready           (ready),
       .wb_valid        (port_valid[p]),
       .wb_tag          (port_tag[p]),
       .wb_mask         (port_mask[p]),
       .wb_fault        (port_fault[p]),
       .wb_fault_index  (port_fault_index[p]),
       .entry_valid     (entry_valid),
+      .entry_retiring  (entry_retiring),
       .entry_flushed   (entry_flushed),
       .row_written     (row_written[p]),
       .shared_mask     (shared_mask[p]),
@@ -232,6 +239,7 @@ module vrob_lane
     .fault_tag         (request_tag[2:1]),
     .fault_index       (fault_index_q),
     .entry_valid       (entry_valid),
+    .entry_retiring    (entry_retiring),
     .entry_flushed     (entry_flushed),
     .row_written       (row_written),
     .entry_fault_valid (entry_fault_valid),

@@ -29,6 +29,7 @@ module vrob_lane_entries
   input  logic [1:0][INDEX_BITS-1:0]                    fault_index,
 
   output logic [UOP_ENTRIES-1:0]                        entry_valid,
+  output logic [UOP_ENTRIES-1:0]                        entry_retiring,
   output logic [UOP_ENTRIES-1:0]                        entry_flushed,
   output logic [2:0][UOP_ENTRIES-1:0]                   row_written,
   output logic [UOP_ENTRIES-1:0]                        entry_fault_valid,
@@ -156,8 +157,10 @@ module vrob_lane_entries
       assign dispatch_hit[k] = dispatch_select[k][t];
     end
 
+    // A request at the edge at which the entry retires belongs to no valid
+    // uop, since retire acts first.
     for (genvar p = 0; p < 3; p++) begin : g_port_hit
-      assign write_hit[p] = request_select[p][t] && valid_q;
+      assign write_hit[p] = request_select[p][t] && valid_q && !retired;
       assign count_hit[p] = count_select[p][t];
     end
 
@@ -177,7 +180,7 @@ module vrob_lane_entries
     end
 
     assign dispatched     = |dispatch_hit;
-    assign reported       = |fault_hit && valid_q;
+    assign reported       = |fault_hit && valid_q && !retired;
     assign reported_index = fault_hit[0] ? fault_index[0] : fault_index[1];
     assign retired        = retire_select[t];
 
@@ -256,6 +259,7 @@ module vrob_lane_entries
     end
 
     assign entry_valid[t]       = valid_q;
+    assign entry_retiring[t]    = retired;
     assign entry_flushed[t]     = flushed_q;
     assign entry_fault_valid[t] = fault_valid_q;
     assign entry_fault_index[t] = fault_index_q;

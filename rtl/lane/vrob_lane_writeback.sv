@@ -16,6 +16,7 @@ module vrob_lane_writeback
   input  logic [INDEX_BITS-1:0]     wb_fault_index,
 
   input  logic [UOP_ENTRIES-1:0]    entry_valid,
+  input  logic [UOP_ENTRIES-1:0]    entry_retiring,
   input  logic [UOP_ENTRIES-1:0]    entry_flushed,
   input  logic [UOP_ENTRIES-1:0]    row_written,
 
@@ -69,6 +70,8 @@ module vrob_lane_writeback
   end
 
   // Entry state at the tag
+  // Retire acts ahead of writeback at one edge, so an entry that retires at
+  // the edge that judges the request no longer counts as valid.
   logic in_range;
   logic tag_valid;
   logic tag_flushed;
@@ -78,11 +81,13 @@ module vrob_lane_writeback
 
   // Indexed selects map to multiplexer trees, which are shallower than a
   // decoder with a 128-input OR.
+  logic [UOP_ENTRIES-1:0] valid_kept;
   logic [2**TAG_BITS-1:0] valid_padded;
   logic [2**TAG_BITS-1:0] flushed_padded;
   logic [2**TAG_BITS-1:0] written_padded;
 
-  assign valid_padded   = (2**TAG_BITS)'(entry_valid);
+  assign valid_kept     = entry_valid & ~entry_retiring;
+  assign valid_padded   = (2**TAG_BITS)'(valid_kept);
   assign flushed_padded = (2**TAG_BITS)'(entry_flushed);
   assign written_padded = (2**TAG_BITS)'(row_written);
   assign tag_valid      = valid_padded[tag_q];
