@@ -15,6 +15,16 @@ create_clock -name cfg_clk -period 2500 [get_ports cfg_clk]
 set_clock_uncertainty -setup 38 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# The SoC may leave up to 25 ps between the two clocks' rising edges at the
+# pins, either way. Every crossing is a single-cycle path without a
+# synchroniser, so the offset is added to the uncertainty between them,
+# which replaces the per-clock figures on those paths.
+set vrob_pin_offset 25
+foreach {from to} {vclk cfg_clk cfg_clk vclk} {
+  set_clock_uncertainty -setup [expr {38 + $vrob_pin_offset}] -from [get_clocks $from] -to [get_clocks $to]
+  set_clock_uncertainty -hold  [expr {8 + $vrob_pin_offset}]  -from [get_clocks $from] -to [get_clocks $to]
+}
+
 proc vrob_ports {pattern direction} {
   return [get_ports $pattern -filter "direction == $direction"]
 }

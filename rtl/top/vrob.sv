@@ -145,6 +145,7 @@ module vrob
   // ---------------------------------------------------------------------------
   vrob_dispatch_input u_dispatch_input (
     .vclk              (vclk),
+    .vclk_reset        (vclk_reset),
     .track_reset       (track_reset),
     .track_reset_early (track_reset_early),
     .dispatch_hold     (dispatch_hold),
@@ -184,22 +185,23 @@ module vrob
   );
 
   vrob_restart u_restart (
-    .vclk             (vclk),
-    .track_reset      (track_reset),
-    .head_fault_valid (lane_fault_valid),
-    .head_fault_index (lane_fault_index),
-    .window_all       (window_chain[LANES]),
-    .head_tag         (head_tag),
-    .head_eligible    (head_eligible),
-    .head_settling    (head_settling),
-    .point_valid      (point_valid),
-    .point            (point),
-    .flush_request    (flush_request),
-    .flush_entries    (flush_entries),
-    .dispatch_hold    (dispatch_hold),
-    .restart_valid    (restart_valid),
-    .restart_tag      (restart_tag),
-    .restart_element  (restart_element)
+    .vclk              (vclk),
+    .track_reset_early (track_reset_early),
+    .track_reset       (track_reset),
+    .head_fault_valid  (lane_fault_valid),
+    .head_fault_index  (lane_fault_index),
+    .window_all        (window_chain[LANES]),
+    .head_tag          (head_tag),
+    .head_eligible     (head_eligible),
+    .head_settling     (head_settling),
+    .point_valid       (point_valid),
+    .point             (point),
+    .flush_request     (flush_request),
+    .flush_entries     (flush_entries),
+    .dispatch_hold     (dispatch_hold),
+    .restart_valid     (restart_valid),
+    .restart_tag       (restart_tag),
+    .restart_element   (restart_element)
   );
 
   // ---------------------------------------------------------------------------
@@ -324,7 +326,6 @@ module vrob
     .vclk              (vclk),
     .track_reset       (track_reset),
     .track_reset_early (track_reset_early),
-    .cfg_reset         (cfg_reset),
     .retire_valid      (retire_valid),
     .restart_valid     (restart_valid),
     .restart_tag       (restart_tag),

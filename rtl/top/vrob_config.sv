@@ -179,8 +179,11 @@ module vrob_config
   end
 
   // Counter clear toggle
+  // The tracking reset and not the configuration reset clears it, because
+  // the vclk counters compare it on every vclk edge and an asynchronous
+  // reset there could clear part of a count.
   always_ff @(posedge cfg_clk) begin
-    if (cfg_reset) begin
+    if (track_reset_local_q) begin
       clear_toggle_q <= 1'b0;
     end else if (write_now && write_word_q == WORD_COUNTER_CLEAR && write_strobe_q && write_data_q[0]) begin
       clear_toggle_q <= ~clear_toggle_q;

@@ -7,7 +7,6 @@ module vrob_counters
   input  logic                      vclk,
   input  logic                      track_reset,
   input  logic                      track_reset_early,
-  input  logic                      cfg_reset,
 
   // Tracking events
   input  logic [RETIRE_WIDTH-1:0]   retire_valid,
@@ -53,13 +52,15 @@ module vrob_counters
   logic [2:0]              retired;
 
   // Counter clear, a toggle from cfg_clk detected by edge
-  // While either domain is in reset the copy follows the toggle, so neither
-  // reset can create or repeat a clear.
+  // The toggle keeps its value through a configuration reset and is reset
+  // with the tracking reset, so the clear term holds only vclk-timed
+  // signals. The copy follows the toggle during a tracking reset, so that
+  // reset neither creates nor repeats a clear.
   always_ff @(posedge vclk) begin
     clear_seen_q <= clear_toggle;
   end
 
-  assign clear = (clear_toggle != clear_seen_q) & ~track_reset & ~cfg_reset;
+  assign clear = (clear_toggle != clear_seen_q) & ~track_reset;
 
   // Retire and restart counters
   // An event in the cycle of a clear is counted after the clear.

@@ -5,6 +5,7 @@ module vrob_dispatch_input
   import vrob_pkg::*;
 (
   input  logic                                      vclk,
+  input  logic                                      vclk_reset,
   input  logic                                      track_reset,
   input  logic                                      track_reset_early,
   input  logic                                      dispatch_hold,
@@ -70,9 +71,11 @@ module vrob_dispatch_input
     slot_vl_q     <= disp_vl;
   end
 
-  // Ready follows the tracking reset and restart hold one cycle ahead
+  // Ready falls at the edge at which the spine registers the reset, so no
+  // dispatch is accepted once the lanes are in reset. It rises again with
+  // the tracking reset's release, one cycle ahead of the slot register.
   always_ff @(posedge vclk) begin
-    ready_q <= ~track_reset_early & ~dispatch_hold;
+    ready_q <= ~vclk_reset & ~track_reset_early & ~dispatch_hold;
   end
 
   assign disp_ready      = ready_q;

@@ -5,6 +5,7 @@ module vrob_restart
   import vrob_pkg::*;
 (
   input  logic                        vclk,
+  input  logic                        track_reset_early,
   input  logic                        track_reset,
 
   // Lane head reports and the window chain end
@@ -137,7 +138,6 @@ module vrob_restart
       stage_valid_q     <= 1'b0;
       stage_tag_q       <= '0;
       stage_element_q   <= '0;
-      restart_valid_q   <= 1'b0;
       restart_tag_q     <= '0;
       restart_element_q <= '0;
     end else begin
@@ -147,11 +147,21 @@ module vrob_restart
         stage_tag_q     <= head_tag;
         stage_element_q <= point_q;
       end
-      restart_valid_q <= stage_valid_q;
       if (stage_valid_q) begin
         restart_tag_q     <= stage_tag_q;
         restart_element_q <= stage_element_q;
       end
+    end
+  end
+
+  // The lanes' trim registers clear one edge ahead of the tracking reset,
+  // so restart_valid does too, and a restart comes out with its trim masks
+  // or not at all.
+  always_ff @(posedge vclk) begin
+    if (track_reset_early) begin
+      restart_valid_q <= 1'b0;
+    end else begin
+      restart_valid_q <= stage_valid_q;
     end
   end
 
