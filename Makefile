@@ -211,10 +211,23 @@ ci:
 # ---------------------------------------------------------------------------
 # Reset, scan and floorplan checks
 # ---------------------------------------------------------------------------
-.PHONY: four-state scan-shift check-floorplan
+.PHONY: four-state scan-shift check-floorplan reset-reach
 
 four-state:
 	scripts/four_state.sh
+
+# Flops that an asynchronously asserted reset reaches without forcing them,
+# on both tops and on the lane alone, whose lane_reset counts as such a reset
+RESET_REACH := $(BUILD)/checks/reset_reach
+
+reset-reach: $(HEAD_TIMER)/copy.done
+	status=0; \
+	python3 scripts/reset_reach.py --out $(RESET_REACH)/vrob || status=1; \
+	python3 scripts/reset_reach.py --design designs/vrob_lane.json --async-input lane_reset \
+	  --out $(RESET_REACH)/vrob_lane || status=1; \
+	python3 scripts/reset_reach.py --design designs/vrob_head_timer.json --replace build/eco/head_timer/=$(HEAD_TIMER)/ \
+	  --out $(RESET_REACH)/vrob_head_timer || status=1; \
+	exit $$status
 
 scan-shift:
 	scripts/scan_shift.sh lane top

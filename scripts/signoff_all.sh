@@ -123,6 +123,7 @@ head_timer=$!
   step top-picture  make top-picture
   step top-scan     env TOP_VARIANT=eco scripts/scan_shift.sh --final top
   step four-state   scripts/four_state.sh
+  step reset-reach  make reset-reach
 ) &
 top_checks=$!
 wait $top_signoff

@@ -8,9 +8,9 @@ diff -ruN a/rtl/top/vrob.sv b/rtl/top/vrob.sv
 +  logic [3:0]              ctrl_head_timeout;
 +  logic [1:0]              timeout_count;
    logic                    clear_toggle;
+   logic                    clear_hold;
  
-   // ---------------------------------------------------------------------------
-@@ -345,6 +347,20 @@
+@@ -348,6 +350,20 @@
      .retire_limit      (retire_limit)
    );
  
@@ -31,16 +31,16 @@ diff -ruN a/rtl/top/vrob.sv b/rtl/top/vrob.sv
    vrob_config u_config (
      .vclk              (vclk),
      .cfg_clk           (cfg_clk),
-@@ -376,7 +392,9 @@
+@@ -379,7 +395,9 @@
      .dispatch_count    (dispatch_count),
      .tag_count         (tag_count),
      .writeback_count   (writeback_count),
 +    .timeout_count     (timeout_count),
      .ctrl_retire_limit (ctrl_retire_limit),
 +    .ctrl_head_timeout (ctrl_head_timeout),
-     .clear_toggle      (clear_toggle)
+     .clear_toggle      (clear_toggle),
+     .clear_hold        (clear_hold)
    );
- 
 diff -ruN a/rtl/top/vrob_config.sv b/rtl/top/vrob_config.sv
 --- a/rtl/top/vrob_config.sv
 +++ b/rtl/top/vrob_config.sv
@@ -53,10 +53,10 @@ diff -ruN a/rtl/top/vrob_config.sv b/rtl/top/vrob_config.sv
    // To the vclk domain
    output logic [2:0]              ctrl_retire_limit,
 +  output logic [3:0]              ctrl_head_timeout,
-   output logic                    clear_toggle
+   output logic                    clear_toggle,
+   output logic                    clear_hold
  );
- 
-@@ -54,14 +56,14 @@
+@@ -55,7 +57,7 @@
    localparam logic [9:0] WORD_RESTART_COUNT = 10'h006;
    localparam logic [9:0] WORD_FAULT_STATUS  = 10'h007;
  
@@ -65,6 +65,7 @@ diff -ruN a/rtl/top/vrob_config.sv b/rtl/top/vrob_config.sv
    localparam logic [1:0]  RESPONSE_OKAY   = 2'b00;
    localparam logic [1:0]  RESPONSE_SLVERR = 2'b10;
  
+@@ -63,7 +65,7 @@
    logic        address_held_q;
    logic [9:0]  write_word_q;
    logic        data_held_q;
@@ -73,7 +74,7 @@ diff -ruN a/rtl/top/vrob_config.sv b/rtl/top/vrob_config.sv
    logic        write_strobe_q;
    logic        bvalid_q;
    logic        bresp_error_q;
-@@ -69,14 +71,17 @@
+@@ -71,14 +73,17 @@
    logic [31:0] rdata_q;
    logic        rresp_error_q;
    logic [2:0]  retire_limit_q;
@@ -92,7 +93,7 @@ diff -ruN a/rtl/top/vrob_config.sv b/rtl/top/vrob_config.sv
    logic        track_reset_local_q;
  
    logic        write_now;
-@@ -84,8 +89,8 @@
+@@ -86,8 +91,8 @@
    logic [9:0]  read_word;
    logic        read_mapped;
    logic [31:0] read_value;
@@ -103,16 +104,16 @@ diff -ruN a/rtl/top/vrob_config.sv b/rtl/top/vrob_config.sv
  
    // Channel handshakes
    assign axil_awready = ~cfg_reset & ~address_held_q & ~bvalid_q;
-@@ -131,7 +136,7 @@
+@@ -135,7 +140,7 @@
        write_word_q <= axil_awaddr[11:2];
      end
-     if (axil_wvalid && axil_wready) begin
+     if (axil_wvalid && !data_held_q && !bvalid_q) begin
 -      write_data_q   <= axil_wdata[2:0];
 +      write_data_q   <= axil_wdata[7:0];
        write_strobe_q <= axil_wstrb[0];
      end
    end
-@@ -144,9 +149,9 @@
+@@ -148,9 +153,9 @@
    always_comb begin
      case (read_word)
        WORD_ID:            read_value = IDENTIFICATION;
@@ -124,7 +125,7 @@ diff -ruN a/rtl/top/vrob_config.sv b/rtl/top/vrob_config.sv
        WORD_RETIRE_COUNT:  read_value = retire_count;
        WORD_RESTART_COUNT: read_value = restart_count;
        WORD_FAULT_STATUS:  read_value = {fault_valid, 8'd0, fault_tag, 7'd0, fault_element};
-@@ -173,8 +178,10 @@
+@@ -177,8 +182,10 @@
    always_ff @(posedge cfg_clk) begin
      if (cfg_reset) begin
        retire_limit_q <= 3'(RETIRE_WIDTH);
@@ -135,7 +136,7 @@ diff -ruN a/rtl/top/vrob_config.sv b/rtl/top/vrob_config.sv
      end
    end
  
-@@ -199,6 +206,7 @@
+@@ -211,6 +218,7 @@
      dispatch_local_q    <= dispatch_count;
      tag_local_q         <= tag_count;
      writeback_local_q   <= writeback_count;
@@ -143,7 +144,7 @@ diff -ruN a/rtl/top/vrob_config.sv b/rtl/top/vrob_config.sv
      track_reset_local_q <= track_reset_seen;
    end
  
-@@ -206,14 +214,16 @@
+@@ -218,14 +226,16 @@
      dispatch_seen_q  <= dispatch_local_q;
      tag_seen_q       <= tag_local_q;
      writeback_seen_q <= writeback_local_q;
@@ -163,14 +164,14 @@ diff -ruN a/rtl/top/vrob_config.sv b/rtl/top/vrob_config.sv
  
    // A new event wins over a clearing write on the same edge
    always_ff @(posedge cfg_clk) begin
-@@ -225,6 +235,7 @@
+@@ -237,6 +247,7 @@
    end
  
    assign ctrl_retire_limit = retire_limit_q;
 +  assign ctrl_head_timeout = head_timeout_q;
    assign clear_toggle      = clear_toggle_q;
+   assign clear_hold        = reset_held_q;
  
- endmodule
 diff -ruN a/rtl/top/vrob_head_timer.sv b/rtl/top/vrob_head_timer.sv
 --- a/rtl/top/vrob_head_timer.sv
 +++ b/rtl/top/vrob_head_timer.sv

@@ -124,6 +124,7 @@ module vrob
   logic [1:0]              writeback_count;
   logic [2:0]              ctrl_retire_limit;
   logic                    clear_toggle;
+  logic                    clear_hold;
 
   // ---------------------------------------------------------------------------
   // Resets
@@ -334,6 +335,7 @@ module vrob
     .tag_event         (range_event | (|lane_tag_error)),
     .writeback_event   (|lane_wb_error),
     .clear_toggle      (clear_toggle),
+    .clear_hold        (clear_hold),
     .ctrl_retire_limit (ctrl_retire_limit),
     .retire_count      (retire_count),
     .restart_count     (restart_count),
@@ -378,7 +380,8 @@ module vrob
     .tag_count         (tag_count),
     .writeback_count   (writeback_count),
     .ctrl_retire_limit (ctrl_retire_limit),
-    .clear_toggle      (clear_toggle)
+    .clear_toggle      (clear_toggle),
+    .clear_hold        (clear_hold)
   );
 
 endmodule

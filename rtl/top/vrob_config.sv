@@ -41,7 +41,8 @@ module vrob_config
 
   // To the vclk domain
   output logic [2:0]              ctrl_retire_limit,
-  output logic                    clear_toggle
+  output logic                    clear_toggle,
+  output logic                    clear_hold
 );
 
   // Register words
@@ -58,6 +59,7 @@ module vrob_config
   localparam logic [1:0]  RESPONSE_OKAY   = 2'b00;
   localparam logic [1:0]  RESPONSE_SLVERR = 2'b10;
 
+  logic        reset_held_q;
   logic        address_held_q;
   logic [9:0]  write_word_q;
   logic        data_held_q;
@@ -127,10 +129,12 @@ module vrob_config
         bvalid_q      <= 1'b0;
       end
     end
-    if (axil_awvalid && axil_awready) begin
+    // The held fields load without the reset term, which reaches only the
+    // held flags, so an asserting reset never leaves them partly loaded.
+    if (axil_awvalid && !address_held_q && !bvalid_q) begin
       write_word_q <= axil_awaddr[11:2];
     end
-    if (axil_wvalid && axil_wready) begin
+    if (axil_wvalid && !data_held_q && !bvalid_q) begin
       write_data_q   <= axil_wdata[2:0];
       write_strobe_q <= axil_wstrb[0];
     end
@@ -164,7 +168,7 @@ module vrob_config
     end else if (axil_rready) begin
       rvalid_q      <= 1'b0;
     end
-    if (axil_arvalid && axil_arready) begin
+    if (axil_arvalid && !rvalid_q) begin
       rdata_q <= read_value;
     end
   end
@@ -179,11 +183,16 @@ module vrob_config
   end
 
   // Counter clear toggle
-  // The tracking reset and not the configuration reset clears it, because
-  // the vclk counters compare it on every vclk edge and an asynchronous
-  // reset there could clear part of a count.
+  // The vclk counters compare the toggle on every vclk edge, so they must
+  // see no asynchronous reset. The toggle is reset from a register of the
+  // configuration reset, and the same register holds off the clear, which
+  // covers every toggle change that the reset makes.
   always_ff @(posedge cfg_clk) begin
-    if (track_reset_local_q) begin
+    reset_held_q <= cfg_reset;
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    if (reset_held_q) begin
       clear_toggle_q <= 1'b0;
     end else if (write_now && write_word_q == WORD_COUNTER_CLEAR && write_strobe_q && write_data_q[0]) begin
       clear_toggle_q <= ~clear_toggle_q;
@@ -229,5 +238,6 @@ module vrob_config
 
   assign ctrl_retire_limit = retire_limit_q;
   assign clear_toggle      = clear_toggle_q;
+  assign clear_hold        = reset_held_q;
 
 endmodule

@@ -19,6 +19,7 @@ module vrob_counters
 
   // From the configuration registers
   input  logic                      clear_toggle,
+  input  logic                      clear_hold,
   input  logic [2:0]                ctrl_retire_limit,
 
   // To the configuration registers
@@ -52,15 +53,15 @@ module vrob_counters
   logic [2:0]              retired;
 
   // Counter clear, a toggle from cfg_clk detected by edge
-  // The toggle keeps its value through a configuration reset and is reset
-  // with the tracking reset, so the clear term holds only vclk-timed
-  // signals. The copy follows the toggle during a tracking reset, so that
-  // reset neither creates nor repeats a clear.
+  // While either domain is in reset the copy follows the toggle, so neither
+  // reset can create or repeat a clear. The configuration side gives its
+  // reset as clear_hold, a cfg_clk register, so no asynchronous reset
+  // reaches these flops.
   always_ff @(posedge vclk) begin
     clear_seen_q <= clear_toggle;
   end
 
-  assign clear = (clear_toggle != clear_seen_q) & ~track_reset;
+  assign clear = (clear_toggle != clear_seen_q) & ~track_reset & ~clear_hold;
 
   // Retire and restart counters
   // An event in the cycle of a clear is counted after the clear.
