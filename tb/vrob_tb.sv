@@ -314,6 +314,14 @@ module vrob_tb;
   bit config_in_reset    = 1'b0;
   int config_assert_edge = NEVER;
 
+  // First cycles of a tracking reset
+  bit ready_checks_on    = 1'b0;
+  bit restart_checks_on  = 1'b0;
+  int reset_offer_edge   = NEVER;
+  int reset_offer_tag    = 0;
+  int planned_reset_edge = NEVER;
+  int restart_due_edge   = NEVER;
+
   // Cycle before
   bit   previous_normal  = 1'b0;
   bit   previous_restart = 1'b0;
@@ -1878,6 +1886,105 @@ module vrob_tb;
   endtask
 
   // ==========================================================================
+  // First cycles of a tracking reset
+  // ==========================================================================
+  // Cycle a is the one in which vrst_n falls. Every ready output is low from
+  // cycle a + 1, restart_valid and trim_valid from cycle a + 2, and a restart
+  // in cycle a or a + 1 carries its trim masks in every lane.
+  task automatic check_reset_start(input int t);
+    int tag;
+    int point;
+    if (ready_checks_on && t == vrst_first_edge + 1
+        && (disp_ready !== 1'b0 || wb_arith_ready !== 8'h00 || wb_load_ready !== 8'h00 || wb_store_ready !== 8'h00)) begin
+      fail($sformatf("ready outputs high in cycle %0d after vrst_n asserted in cycle %0d: disp %b arith %b load %b store %b",
+                     t, vrst_first_edge, disp_ready, wb_arith_ready, wb_load_ready, wb_store_ready));
+    end
+
+    if (!restart_checks_on) begin
+      return;
+    end
+    tag   = head_tag;
+    point = uop_point[tag];
+    if (restart_valid === 1'b1) begin
+      if (!restart_ready(tag)) begin
+        fail($sformatf("restart_valid in cycle %0d of a vrst_n reset asserted in cycle %0d, head tag %0d not restartable",
+                       t, vrst_first_edge, tag));
+        return;
+      end
+      if (restart_tag !== 7'(tag) || restart_element !== 9'(point) || trim_valid !== 8'hFF) begin
+        fail($sformatf("restart in cycle %0d of a vrst_n reset asserted in cycle %0d: tag %0d element %0d trim_valid %b, expected tag %0d element %0d trim_valid 11111111",
+                       t, vrst_first_edge, restart_tag, restart_element, trim_valid, tag, point));
+      end
+      for (int l = 0; l < LANES; l++) begin
+        if (trim_mask[64 * l +: 64] !== lane_trim(point, l)) begin
+          fail($sformatf("trim_mask lane %0d is %h for R %0d in cycle %0d of a vrst_n reset asserted in cycle %0d",
+                         l, trim_mask[64 * l +: 64], point, t, vrst_first_edge));
+        end
+      end
+    end else if (restart_valid !== 1'b0 || trim_valid !== 8'h00) begin
+      fail($sformatf("restart_valid %b trim_valid %b in cycle %0d of a vrst_n reset asserted in cycle %0d",
+                     restart_valid, trim_valid, t, vrst_first_edge));
+    end
+  endtask
+
+  task automatic check_planned_restart(input int t);
+    if (t == restart_due_edge && restart_valid !== 1'b1) begin
+      fail($sformatf("restart due in cycle %0d missing, vrst_n asserted in cycle %0d", t, planned_reset_edge));
+    end
+  endtask
+
+  function automatic bit reset_offering(input int t);
+    return reset_offer_edge != NEVER && t >= reset_offer_edge
+           && (t == reset_offer_edge || track_phase(t) != PHASE_NORMAL);
+  endfunction
+
+  // A dispatch of a free tag and a writeback of a valid tag on every lane
+  // port, offered from cycle a to the end of the reset. The model is not
+  // told of a transfer at edge a, because the reset removes it.
+  task automatic reset_offer_step(input int t);
+    logic [63:0] mask;
+    int          tag;
+
+    offer_held  = 1'b0;
+    tag         = next_tag();
+    disp_valid  = 4'b0001;
+    disp_tag    = 28'(tag);
+    disp_vstart = '0;
+    disp_vl     = 40'd8;
+
+    for (int l = 0; l < lane_count; l++) begin
+      wb_arith_tag[7 * l +: 7]         = 7'(reset_offer_tag);
+      wb_load_tag[7 * l +: 7]          = 7'(reset_offer_tag);
+      wb_store_tag[7 * l +: 7]         = 7'(reset_offer_tag);
+      mask                             = 64'(1) << ((3 * (t - reset_offer_edge)) % LANE_ELEMENTS);
+      wb_arith_mask[64 * l +: 64]      = mask;
+      wb_load_mask[64 * l +: 64]       = mask << 1;
+      wb_store_mask[64 * l +: 64]      = mask << 2;
+      wb_load_fault[l]                 = 1'b0;
+      wb_load_fault_index[6 * l +: 6]  = '0;
+      wb_store_fault[l]                = 1'b0;
+      wb_store_fault_index[6 * l +: 6] = '0;
+    end
+    wb_arith_valid = 8'hFF;
+    wb_load_valid  = 8'hFF;
+    wb_store_valid = 8'hFF;
+
+    if (t == reset_offer_edge + 1 && vrst_first_edge != reset_offer_edge) begin
+      fail($sformatf("testbench asserted vrst_n for edge %0d, planned for %0d", vrst_first_edge, reset_offer_edge));
+    end
+    if (t == reset_offer_edge && track_phase(t) == PHASE_NORMAL && disp_ready !== 1'b1) begin
+      fail($sformatf("disp_ready low in cycle %0d before vrst_n fell", t));
+    end
+    if (t > reset_offer_edge && disp_ready !== 1'b0) begin
+      fail($sformatf("dispatch of tag %0d taken at edge %0d, vrst_n asserted in cycle %0d", tag, t, reset_offer_edge));
+    end
+    if (t > reset_offer_edge && (wb_arith_ready !== 8'h00 || wb_load_ready !== 8'h00 || wb_store_ready !== 8'h00)) begin
+      fail($sformatf("writebacks of tag %0d taken at edge %0d, vrst_n asserted in cycle %0d: arith %b load %b store %b",
+                     reset_offer_tag, t, reset_offer_edge, wb_arith_ready, wb_load_ready, wb_store_ready));
+    end
+  endtask
+
+  // ==========================================================================
   // Cycle engine
   // ==========================================================================
   // Inputs are driven and outputs sampled at the falling vclk edge in the
@@ -1909,6 +2016,11 @@ module vrob_tb;
     count       = 0;
     retired_now = 0;
 
+    check_planned_restart(t);
+    if (phase == PHASE_ASSERTING) begin
+      check_reset_start(t);
+    end
+
     if (phase == PHASE_IN_RESET) begin
       if (!vrst_cleared) begin
         clear_tracking(t);
@@ -1925,6 +2037,10 @@ module vrob_tb;
         fail($sformatf("valid outputs during vrst_n reset asserted before edge %0d: retire %b restart %b trim %b",
                        vrst_first_edge, retire_valid, restart_valid, trim_valid));
       end
+      if (restart_checks_on && t == vrst_first_edge + 2 && (restart_valid !== 1'b0 || trim_valid !== 8'h00)) begin
+        fail($sformatf("restart_valid %b trim_valid %b in cycle %0d after vrst_n asserted in cycle %0d",
+                       restart_valid, trim_valid, t, vrst_first_edge));
+      end
     end else if (phase == PHASE_NORMAL) begin
       if (wb_arith_ready !== 8'hFF || wb_load_ready !== 8'hFF || wb_store_ready !== 8'hFF) begin
         fail($sformatf("writeback ready low out of reset: arith %b load %b store %b",
@@ -1940,9 +2056,14 @@ module vrob_tb;
       end
     end
 
-    dispatch_step(t, normal);
-    update_positions(t);
-    writeback_step(t, normal);
+    if (reset_offering(t)) begin
+      reset_offer_step(t);
+      update_positions(t);
+    end else begin
+      dispatch_step(t, normal);
+      update_positions(t);
+      writeback_step(t, normal);
+    end
 
     previous_normal  = normal;
     previous_restart = restart_valid === 1'b1;
@@ -2703,6 +2824,9 @@ module vrob_tb;
     end
     replay_none = 1'b0;
     wait_idle();
+
+    // Restart against a tracking reset asserted up to four cycles before it
+    reset_restart_cases();
   endtask
 
   task automatic test_contracts();
@@ -3084,6 +3208,9 @@ module vrob_tb;
     axi_op_t      op;
     int           tag;
     cycle_limit = 8000;
+
+    // Ready outputs from the cycle after assertion, the first at cycle 20
+    reset_ready_cases();
 
     // Tracking reset alone keeps the configuration
     axi_write(REG_CTRL, 32'h3);
@@ -3702,6 +3829,9 @@ module vrob_tb;
     end
     retire_groups(3, 3, 3, number);
     wait_idle();
+
+    // Writebacks in the cycle after retire
+    retired_writebacks();
   endtask
 
   task automatic test_random();
@@ -3763,6 +3893,203 @@ module vrob_tb;
     axi_read(REG_ERROR_STATUS);
     axi_read(REG_RETIRE_COUNT);
     axi_read(REG_RESTART_COUNT);
+  endtask
+
+  // A writeback to a tag that is no longer valid, at a given edge, and a
+  // read of ERROR_STATUS that must show WRITEBACK_ERROR alone
+  task automatic stale_writeback(input int tag, input int lane, input int port, input logic [63:0] mask,
+                                 input bit fault, input int at_edge, input int read_edge);
+    writeback_item_t item;
+    item          = '0;
+    item.tag      = 7'(tag);
+    item.mask     = mask;
+    item.fault    = fault;
+    item.index    = 6'(random_below(LANE_ELEMENTS));
+    item.probe    = 1'b1;
+    item.earliest = at_edge;
+    push_item(lane * PORTS + port, item);
+    axi_read_expect(REG_ERROR_STATUS, 32'h4, 32'h7, read_edge);
+    axi_write_at(REG_ERROR_STATUS, 32'h4, read_edge);
+    while (edge_count < at_edge) begin
+      @(posedge vclk);
+    end
+    expect_true(last_probe_edge == at_edge,
+                $sformatf("writeback to tag %0d in lane %0d port %0d presented at edge %0d, planned for %0d",
+                          tag, lane, port, last_probe_edge, at_edge));
+    wait_axi();
+  endtask
+
+  function automatic int read_edge_after(input int event_edge);
+    int edge_number;
+    edge_number = event_edge + ERROR_SEEN + 1;
+    return (edge_number % 2 == 0) ? edge_number : edge_number + 1;
+  endfunction
+
+  task automatic retired_writebacks();
+    uop_request_t request;
+    logic [63:0]  mask;
+    int           tag;
+    int           dispatch_edge;
+    int           retire_edge;
+    int           number;
+    int           head;
+
+    // Tag 2 alone in the block, then a load writeback to it at edge r + 1
+    for (int i = (ENTRIES + 2 - next_tag()) % ENTRIES; i > 0; i--) begin
+      push_uop(blank_request(0, 0));
+    end
+    wait_idle();
+    number = 60000;
+    dispatch_one(manual_request(0, 1, number), tag, dispatch_edge);
+    send_elements(tag, PORT_ARITH, element_range(0, 1), dispatch_edge + 3);
+    wait_resolved(number);
+    expect_true(tag == 2, $sformatf("first case on tag %0d, not 2", tag));
+    retire_edge = current_edge;
+    stale_writeback(tag, 3, PORT_LOAD, 64'h1, 1'b0, retire_edge + 1, read_edge_after(retire_edge + 1));
+
+    // Every port and lane at edge r + 1, masks of one element, a random
+    // element and every element, and memory writebacks with a fault report
+    for (int port = 0; port < PORTS; port++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        number++;
+        request = manual_request(0, 8 * (1 + lane), number);
+        dispatch_one(request, tag, dispatch_edge);
+        send_elements(tag, (port + lane) % PORTS, element_range(0, 8 * (1 + lane)), dispatch_edge + 3);
+        wait_resolved(number);
+        case (lane % 3)
+          0:       mask = 64'h1;
+          1:       mask = 64'(1) << random_below(LANE_ELEMENTS);
+          default: mask = '1;
+        endcase
+        retire_edge = current_edge;
+        stale_writeback(tag, lane, port, mask, port != PORT_ARITH && lane % 2 == 1, retire_edge + 1,
+                        read_edge_after(retire_edge + 1));
+      end
+    end
+
+    // Tags in slots 1 to 3 of a group retired in one cycle
+    for (int slot = 1; slot < 4; slot++) begin
+      number++;
+      head = next_tag();
+      push_group(4, number);
+      while (dispatch_queue.size() != 0) begin
+        @(posedge vclk);
+      end
+      send_elements(head, PORT_ARITH, element_range(0, 1), maximum(uop_dispatch_edge[head] + 3, edge_count + 1));
+      wait_resolved(number);
+      retire_edge = current_edge;
+      stale_writeback((head + slot) % ENTRIES, (3 * slot) % LANES, slot % PORTS, 64'(1) << slot, 1'b0,
+                      retire_edge + 1, read_edge_after(retire_edge + 1));
+    end
+
+    // Edge r + 2 on every port
+    for (int port = 0; port < PORTS; port++) begin
+      number++;
+      dispatch_one(manual_request(0, 1, number), tag, dispatch_edge);
+      send_elements(tag, PORT_ARITH, element_range(0, 1), dispatch_edge + 3);
+      wait_resolved(number);
+      retire_edge = current_edge;
+      stale_writeback(tag, 5, port, 64'h1, 1'b0, retire_edge + 2, read_edge_after(retire_edge + 2));
+    end
+    wait_idle();
+    cycles(16);
+    axi_read(REG_ERROR_STATUS);
+  endtask
+
+  // Dispatch and writebacks offered in every cycle of a tracking reset
+  // asserted at several phases of cycle a, the first with a = 20
+  task automatic reset_ready_cases();
+    int tag;
+    int dispatch_edge;
+    int reset_edge;
+    ready_checks_on   = 1'b1;
+    restart_checks_on = 1'b1;
+    for (int round = 0; round < 8; round++) begin
+      traffic_on = 1'b0;
+      dispatch_one(manual_request(0, 512, round + 1), tag, dispatch_edge);
+      traffic_on = 1'b1;
+      reset_edge = (round == 0) ? 20 : edge_count + 8 + random_below(24);
+      if (edge_count >= reset_edge - 1) begin
+        fail($sformatf("testbench at edge %0d, past the reset planned for cycle %0d", edge_count, reset_edge));
+        return;
+      end
+      reset_offer_tag  = tag;
+      reset_offer_edge = reset_edge;
+      while (edge_count < reset_edge - 1) begin
+        @(posedge vclk);
+      end
+      #(period_ns * real'(10 + 25 * (round % 4)) / 100.0);
+      assert_tracking_reset();
+      repeat (2 + round) @(posedge vclk);
+      #(period_ns * real'(random_below(90) + 5) / 100.0);
+      release_tracking_reset();
+      wait_tracking_ready();
+      reset_offer_edge = NEVER;
+      cycles(4 + random_below(12));
+    end
+    traffic_on = 1'b0;
+    wait_idle();
+    cycles(12);
+    axi_read(REG_ERROR_STATUS);
+  endtask
+
+  // A restart due in cycle a + offset, for a tracking reset asserted in
+  // cycle a. Each is timed first by the same restart without a reset.
+  task automatic reset_restart_cases();
+    int tag;
+    int dispatch_edge;
+    int point;
+    int latency;
+    int due;
+    int reset_edge;
+    int number;
+    restart_checks_on = 1'b1;
+    replay_none       = 1'b1;
+    number            = 60000;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int offset = 0; offset < 5; offset++) begin
+        point = 8 * (1 + (5 * lane + 3 * offset) % 60) + lane;
+
+        // Restart cycle without a reset
+        number++;
+        dispatch_one(manual_request(0, 512, number), tag, dispatch_edge);
+        send_elements(tag, PORT_ARITH, element_range(0, point), dispatch_edge + 3);
+        send_fault(tag, point, 1'b0, dispatch_edge + 3);
+        wait_resolved(number);
+        expect_true(case_point == point, $sformatf("restart at R %0d, not %0d", case_point, point));
+        latency = last_restart_edge - (dispatch_edge + 3);
+        cycles(2);
+
+        // The same restart with vrst_n falling offset cycles before it
+        number++;
+        dispatch_one(manual_request(0, 512, number), tag, dispatch_edge);
+        send_elements(tag, PORT_ARITH, element_range(0, point), dispatch_edge + 3);
+        send_fault(tag, point, 1'b0, dispatch_edge + 3);
+        due        = dispatch_edge + 3 + latency;
+        reset_edge = due - offset;
+        if (edge_count >= reset_edge - 1) begin
+          fail($sformatf("testbench at edge %0d, past the reset planned for cycle %0d", edge_count, reset_edge));
+          return;
+        end
+        planned_reset_edge = reset_edge;
+        restart_due_edge   = (offset <= 1) ? due : NEVER;
+        while (edge_count < reset_edge - 1) begin
+          @(posedge vclk);
+        end
+        #(period_ns * (((lane + offset) % 2 == 0) ? 0.2 : 0.7));
+        assert_tracking_reset();
+        repeat (3) @(posedge vclk);
+        #(period_ns * 0.4);
+        release_tracking_reset();
+        wait_tracking_ready();
+        restart_due_edge   = NEVER;
+        planned_reset_edge = NEVER;
+        cycles(2);
+      end
+    end
+    wait_idle();
+    cycles(12);
+    axi_read(REG_ERROR_STATUS);
   endtask
 
   task automatic run_test();

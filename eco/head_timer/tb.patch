@@ -32,7 +32,7 @@ diff -ruN a/tb/vrob_tb.sv b/tb/vrob_tb.sv
    // Retire limit
    int control_value     = 4;
    int limit_now         = 4;
-@@ -435,8 +459,8 @@
+@@ -443,8 +467,8 @@
      for (int i = 0; i < REGISTER_LIMIT; i++) begin
        register_row[i] = '1;
      end
@@ -43,7 +43,7 @@ diff -ruN a/tb/vrob_tb.sv b/tb/vrob_tb.sv
      case_count = 0;
      while (case_count < CASE_LIMIT && int'(element_case[case_count][1215:1188]) == case_count
             && (case_count == 0 || element_case[case_count] != '0)) begin
-@@ -448,6 +472,9 @@
+@@ -456,6 +480,9 @@
      end
      if (case_count < 20 || register_count < 8) begin
        fail($sformatf("case files incomplete: %0d element cases, %0d registers", case_count, register_count));
@@ -53,7 +53,7 @@ diff -ruN a/tb/vrob_tb.sv b/tb/vrob_tb.sv
      end
    endtask
  
-@@ -709,6 +736,90 @@
+@@ -717,6 +744,90 @@
    endfunction
  
    // ==========================================================================
@@ -144,7 +144,7 @@ diff -ruN a/tb/vrob_tb.sv b/tb/vrob_tb.sv
    // Resets
    // ==========================================================================
    function automatic reset_phase_t track_phase(input int t);
-@@ -784,6 +895,7 @@
+@@ -792,6 +903,7 @@
      slave_read         = 1'b0;
      control_value      = 4;
      limit_change(4, cfg_first_edge + 2);
@@ -152,7 +152,7 @@ diff -ruN a/tb/vrob_tb.sv b/tb/vrob_tb.sv
    endtask
  
    task automatic release_config_reset();
-@@ -965,6 +1077,7 @@
+@@ -973,6 +1085,7 @@
        empty_change_edge = t;
      end
      start_uop(tag, request, t);
@@ -160,7 +160,7 @@ diff -ruN a/tb/vrob_tb.sv b/tb/vrob_tb.sv
      valid_count++;
      accepted_tag  = tag;
      accepted_edge = t;
-@@ -1405,7 +1518,8 @@
+@@ -1413,7 +1526,8 @@
          end
        end
        older_complete_edge = maximum(older_complete_edge, uop_complete_edge[tag]);
@@ -170,7 +170,7 @@ diff -ruN a/tb/vrob_tb.sv b/tb/vrob_tb.sv
        head_tag = (head_tag + 1) % ENTRIES;
        valid_count--;
        retire_total++;
-@@ -1582,6 +1696,8 @@
+@@ -1590,6 +1704,8 @@
            value[b] = expected == 1;
            mask[b]  = expected != -1;
          end
@@ -179,7 +179,7 @@ diff -ruN a/tb/vrob_tb.sv b/tb/vrob_tb.sv
        end
        REG_COUNTER_CLEAR: begin
          mask = register_row[row][63:32];
-@@ -1650,8 +1766,9 @@
+@@ -1658,8 +1774,9 @@
      case (slave_address)
        REG_CTRL: begin
          if (slave_strobe[0]) begin
@@ -191,7 +191,7 @@ diff -ruN a/tb/vrob_tb.sv b/tb/vrob_tb.sv
          end
        end
        REG_ERROR_STATUS: begin
-@@ -1660,6 +1777,9 @@
+@@ -1668,6 +1785,9 @@
              error_clear(b, w);
            end
          end
@@ -201,15 +201,15 @@ diff -ruN a/tb/vrob_tb.sv b/tb/vrob_tb.sv
        end
        REG_COUNTER_CLEAR: begin
          if (slave_data[0]) begin
-@@ -1908,6 +2028,7 @@
+@@ -2015,6 +2135,7 @@
      normal      = phase == PHASE_NORMAL;
      count       = 0;
      retired_now = 0;
 +    timer_step(t);
  
-     if (phase == PHASE_IN_RESET) begin
-       if (!vrst_cleared) begin
-@@ -2069,7 +2190,7 @@
+     check_planned_restart(t);
+     if (phase == PHASE_ASSERTING) begin
+@@ -2190,7 +2311,7 @@
    endtask
  
    task automatic clear_errors();
@@ -218,7 +218,7 @@ diff -ruN a/tb/vrob_tb.sv b/tb/vrob_tb.sv
    endtask
  
    task automatic force_dispatch(input bit absolute, input logic [3:0] valid, input logic [3:0][6:0] tags,
-@@ -2275,10 +2396,132 @@
+@@ -2396,10 +2517,132 @@
      end
    endtask
  
@@ -351,7 +351,7 @@ diff -ruN a/tb/vrob_tb.sv b/tb/vrob_tb.sv
      cycle_limit = 2500;
      axi_read(REG_ID);
      axi_read(REG_CTRL);
-@@ -2294,6 +2537,22 @@
+@@ -2415,6 +2658,22 @@
      axi_read(REG_FAULT_STATUS);
      axi_read(REG_ERROR_STATUS);
      expect_true(restart_total == 1, $sformatf("smoke saw %0d restarts, not 1", restart_total));
@@ -374,7 +374,7 @@ diff -ruN a/tb/vrob_tb.sv b/tb/vrob_tb.sv
    endtask
  
    task automatic test_workload();
-@@ -2387,6 +2646,99 @@
+@@ -2508,6 +2767,99 @@
      end
      wait_idle();
      expect_true(restart_total >= 30, $sformatf("faults run saw only %0d restarts", restart_total));
@@ -474,7 +474,7 @@ diff -ruN a/tb/vrob_tb.sv b/tb/vrob_tb.sv
    endtask
  
    // Tag dispatched again after a slow load
-@@ -2909,6 +3261,112 @@
+@@ -3033,6 +3385,112 @@
      cycles(8);
      axi_read(REG_ERROR_STATUS);
      expect_true(same_edge_reads >= 3, $sformatf("only %0d reads met a write at one edge", same_edge_reads));
@@ -587,7 +587,7 @@ diff -ruN a/tb/vrob_tb.sv b/tb/vrob_tb.sv
    endtask
  
    // Error event at one edge
-@@ -2986,7 +3444,7 @@
+@@ -3110,7 +3568,7 @@
    task automatic test_axi();
      axi_op_t     op;
      logic [31:0] data;
@@ -596,7 +596,7 @@ diff -ruN a/tb/vrob_tb.sv b/tb/vrob_tb.sv
      cycles(16);
  
      // Every address at its reset value
-@@ -3077,6 +3535,17 @@
+@@ -3201,6 +3659,17 @@
      wait_idle();
      axi_read(REG_RETIRE_COUNT);
      expect_true(same_edge_reads >= 3, $sformatf("only %0d reads met a write at one edge", same_edge_reads));
@@ -614,7 +614,7 @@ diff -ruN a/tb/vrob_tb.sv b/tb/vrob_tb.sv
    endtask
  
    task automatic test_resets();
-@@ -3245,6 +3714,88 @@
+@@ -3372,6 +3841,88 @@
      cycles(16);
      axi_read(REG_ERROR_STATUS);
      axi_read(REG_RETIRE_COUNT);
@@ -703,7 +703,7 @@ diff -ruN a/tb/vrob_tb.sv b/tb/vrob_tb.sv
    endtask
  
    task automatic op_in_flight();
-@@ -3329,6 +3880,121 @@
+@@ -3456,6 +4007,121 @@
      wait_idle();
      set_limit(4);
      expect_true(drain_cycles >= 40, $sformatf("backlog drained in only %0d measured cycles", drain_cycles));
@@ -825,7 +825,7 @@ diff -ruN a/tb/vrob_tb.sv b/tb/vrob_tb.sv
    endtask
  
    // Stale rows against writebacks to other tags
-@@ -3787,10 +4453,19 @@
+@@ -4114,10 +4780,19 @@
    // ==========================================================================
    initial begin
      for (int tag = 0; tag < ENTRIES; tag++) begin
