@@ -70,6 +70,12 @@ load_ff   = 4
 
 # Scan shift, from the block's 4 ns plus 1 ns across the north strip
 [[timing.port]]
+name      = "lane_reset"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
 name      = "*"
 modes     = ["shift"]
 input_ns  = [0.0, 5.0]

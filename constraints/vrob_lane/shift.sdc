@@ -42,3 +42,7 @@ set_input_delay  {*}$outside -max 5000 [all_inputs -no_clocks]
 set_input_delay  {*}$outside -min 0    [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 5000 [all_outputs]
 set_output_delay {*}$outside -min 0    [all_outputs]
+
+# The lane reset, from the spine register beside the lane, keeps 1 ns of the
+# period for its path to the writeback ready outputs.
+set_input_delay  {*}$outside -max 4000 [get_ports lane_reset]
