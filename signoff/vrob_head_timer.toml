@@ -86,10 +86,10 @@ driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 2
 
 # ECO goals, set from the patch before its first layout run: the patch
-# copies 356 cells (310 cone gates and 46 registers) and touches 460 nets
+# copies 345 cells (299 cone gates and 46 registers) and touches 449 nets
 [[goal]]
 figure = "cells_added"
-max = 712                          # twice the patch's own cells
+max = 690                          # twice the patch's own cells
 
 [[goal]]
 figure = "cells_moved"
@@ -97,7 +97,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 920                          # twice the patch's own nets; def_wires.py holds every other net
+max = 898                          # twice the patch's own nets; def_wires.py holds every other net
 
 # Start of the ECO: the top after its flavour swap pass
 [frozen]
@@ -106,11 +106,14 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
           # Dead cells that the patch sweeps: the old read data cones of
           # u_config.axil_rdata[3] to [9] and their hold buffers
-          "_1092_", "_1093_", "_1095_", "_1096_", "_1097_", "_1098_", "_1099_", "_1101_", "_1102_",
-          "_1104_", "_1105_", "_1106_", "_1107_", "_1109_", "_1110_", "_1111_", "_1112_", "_1114_",
-          "_1115_", "_1116_", "_1117_", "_1118_", "_1120_", "_1121_", "hold9376", "hold9377",
-          "hold9379", "hold9380", "hold9381", "hold9382", "hold9403", "hold9404", "hold9406",
-          "hold9407", "hold9411", "hold9412", "hold9416",
+          "_1006_", "_1007_", "_1010_", "_1011_", "_1012_", "_1013_", "_1014_", "_1016_", "_1017_",
+          "_1018_", "_1020_", "_1021_", "_1022_", "_1023_", "_1024_", "_1027_", "_1028_", "_1029_",
+          "_1030_", "_1031_", "_1034_", "_1035_", "_1036_", "_1037_", "_1038_", "_1040_", "_1041_",
+          "_1042_", "hold8568", "hold8580", "hold8581", "hold8586", "hold8587", "hold8592",
+          "hold8593", "hold8594", "hold8596", "hold8664", "hold9206", "hold9207", "hold9208",
+          "hold9209", "hold9211", "hold9212", "hold9213", "hold9215", "hold9216", "hold9217",
+          "hold9227", "hold9228", "hold9229", "hold9233", "hold9234", "hold9248", "hold9249",
+          "hold9252",
           # New registers, in the clock tree at their leaf buffers
           "u_config.ctrl_head_timeout[0]$_SDFFE_PP0P_",
           "u_config.ctrl_head_timeout[1]$_SDFFE_PP0P_",
@@ -139,4 +142,4 @@ except = [
           "u_head_timer.head_timeout_q[3]$_DFF_P_", "u_head_timer.retire_enabled_copy_q$_DFF_P_",
           "u_head_timer.retire_enabled_q$_DFF_P_", "u_head_timer.valid_q$_DFF_P_"
 ]
-reason = "the ECO removes the 37 cells that its new read data cones leave dead, and adds the head timer's 46 registers, each a scan flop on an existing vclk or cfg_clk leaf buffer; every start cell that stays keeps its place, and ports, pins, their order and the outline are kept"
+reason = "the ECO removes the 56 cells that its new read data cones leave dead, and adds the head timer's 46 registers, each a scan flop on an existing vclk or cfg_clk leaf buffer; every start cell that stays keeps its place, and ports, pins, their order and the outline are kept"
