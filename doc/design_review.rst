@@ -33,7 +33,7 @@ The findings are listed below with the failing case that showed each one.
    * - R1
      - A dispatch accepted in the first cycle after reset reaches a lane that is still in reset, so its writebacks are dropped and the head hangs
      - high
-     - The top's tracking logic and ``disp_ready`` take the reset through the same two stages as the lanes
+     - The top's tracking logic takes the reset through the same two stages as the lanes, and ``disp_ready`` and the lanes' writeback ready outputs fall at the first
      - ``resets``
    * - R2
      - One fault raises ``restart_valid`` for several cycles while the lanes flush
@@ -186,7 +186,7 @@ steps of ``make signoff`` are named where a layout run covers a row.
    * - H4
      - The change did not say in which ``vclk`` cycle a CTRL write reaches the timer, so a bench cannot judge a write in mid-count
      - medium
-     - Stated: a CTRL write that takes effect at ``cfg_clk`` edge E governs retire from cycle E + 2 and enters the timer's view in cycle E + 3 (interface specification, section 3.6)
+     - Stated: a CTRL write that takes effect at ``cfg_clk`` edge E governs ``retire_valid`` from cycle E + 3 and enters the timer's view in the same cycle (interface specification, section 3.6)
      - ``contracts`` (HEAD_TIMEOUT changed in mid-count, raised and lowered, and set to 0)
    * - H5
      - A new crossing for the event would need its own latency rule

@@ -129,11 +129,13 @@ exact shape.
 =========
 
 ``vclk`` runs at 800 MHz. ``cfg_clk`` runs at 400 MHz and is divided from
-``vclk`` by two in the SoC's clock controller. Its rising edges must
-coincide with every second rising edge of ``vclk`` at the block's pins,
-because the block times every crossing between the two clocks as a
-synchronous single-cycle path from one origin. The phase of ``cfg_clk`` is
-not otherwise signalled to the block. In the shift mode both clocks run at
+``vclk`` by two in the SoC's clock controller. Its rising edges must fall
+on every second rising edge of ``vclk`` at the block's pins, each within
+25 ps of its ``vclk`` edge on either side, because every crossing between
+the two clocks is a single-cycle path without a synchroniser. Sign-off
+times those crossings with the 25 ps added to the clock uncertainty (63 ps
+for setup and 33 ps for hold). The phase of ``cfg_clk`` is not otherwise
+signalled to the block. In the shift mode both clocks run at
 10 ns and in phase.
 
 Every port budget counts from the mean arrival of the port's clock at the
@@ -165,7 +167,7 @@ The means are sign-off's. The port register ranges come from the flat
 timing script. In run 34 the earliest ``vclk`` port register lies 40.5 ps
 before the mean at SS, within sign-off's 62.5 ps. The ``cfg_clk`` registers
 are balanced to the ``vclk`` mean within 11 ps at every corner, so the two
-clocks' pins must be driven with the same latency.
+clocks' pins must be driven with the same latency, within the 25 ps above.
 
 4. Resets
 =========
@@ -184,7 +186,8 @@ gives the full behaviour, summarised as follows.
                                                                        release
    ==============  ==================================================  ========================
    ``vrst_n``      Every uop is removed. ``disp_ready`` and every      dispatch or writeback at
-                   ``wb_*_ready`` fall at the second ``vclk`` edge.    ``vclk`` edge 4
+                   ``wb_*_ready`` are low from the first ``vclk``      ``vclk`` edge 4
+                   edge after the assertion.
                    No retire, restart or trim is driven. The
                    configuration registers keep their values.
    ``cfg_rst_n``   The configuration registers return to their reset   AXI4-Lite address at

@@ -179,11 +179,13 @@ are not provided.
 ------------
 
 When ``disp_ready`` is high, every slot whose ``disp_valid`` bit is high is
-accepted at that edge. The core allocates tags in increasing order modulo
-``UOP_ENTRIES`` and dispatches them in that order, lower slots first, so the
-valid slots of one cycle carry consecutive tags. The block does not check
-the order. After a reset of ``vrst_n`` the head is the tag of the first uop
-dispatched.
+accepted at that edge. ``disp_ready`` is low only in cycles t - 1 and t of a
+restart whose ``restart_valid`` is in cycle t (section 3.3) and during a
+tracking reset (section 3.5). The core allocates tags in increasing order
+modulo ``UOP_ENTRIES`` and dispatches them in that order, lower slots first,
+so the valid slots of one cycle carry consecutive tags. The block does not
+check the order. After a reset of ``vrst_n`` the head is the tag of the
+first uop dispatched.
 
 The writebacks of a uop dispatched at edge h may be presented from cycle
 h + 3 onward. That is the first cycle after the dispatch reaches the lane's
@@ -199,7 +201,8 @@ must be written back exactly once, by one port. This includes elements that
 the vector mask or the tail policy leave unwritten, because the block sees
 no vector mask and counts only against ``[vstart, vl)``. Overlapping masks
 or bits outside the active range are a protocol violation and leave the
-uop's status undefined. A uop whose masked-off elements are not reported
+uop's status undefined. A writeback with an empty mask and no fault is legal
+and completes nothing. A uop whose masked-off elements are not reported
 never retires.
 
 The block retires ready uops in tag order from the head, up to four per
@@ -208,13 +211,14 @@ cycle and up to ``CTRL.RETIRE_LIMIT``. ``retire_valid[k]`` is high only if
 ``(head + k) mod UOP_ENTRIES``. A retired tag may be dispatched again from
 the cycle after its ``retire_valid`` is high.
 
-The retire latency is at most 8 cycles. It is counted from the latest of
-the edge of the writeback transfer of the last element of the uop or of any
-older uop, and the edge at which the uop becomes one of the four oldest
-valid uops, to the first cycle in which ``retire_valid`` names it. A uop becomes one of the four oldest at
-its dispatch edge, or at the edge that ends the cycle in which
-``retire_valid`` names the uop that was fourth ahead of it. A uop with no active element counts from
-the edge of its dispatch.
+The retire latency is at most 8 cycles while ``RETIRE_LIMIT`` is 4. It is
+counted from the latest of the edge of the writeback transfer of the last
+element of the uop or of any older uop, and the edge at which the uop
+becomes one of the four oldest valid uops, to the first cycle in which
+``retire_valid`` names it. A uop becomes one of the four oldest at its
+dispatch edge, or at the edge that ends the cycle in which ``retire_valid``
+names the uop that was fourth ahead of it. A uop with no active element
+counts from the edge of its dispatch.
 
 The retire rate is 4 uops per cycle whenever at least four uops are ready at
 the head and ``RETIRE_LIMIT`` is 4. Each lane port accepts one tag per
@@ -243,7 +247,7 @@ In the cycle t in which ``restart_valid`` is high:
 
 * ``restart_tag`` is the head tag and ``restart_element`` is R.
 * ``trim_valid`` is high in every lane, and trim bit j of lane L is set
-  exactly when 8j + L >= R.
+  exactly when 8j + L >= R. ``trim_valid`` is low in every other cycle.
 * ``disp_ready`` is low in cycles t - 1 and t. Every uop dispatched before
   cycle t, including the faulting uop, is removed.
 * Any dispatch offer that is not yet accepted is cancelled. The core holds
@@ -309,22 +313,35 @@ entry, register or port.
 through a synchroniser in their own domain. Edge 0 of a release is the first
 rising edge of the domain's clock at which the reset input is high.
 
-A reset of ``vrst_n`` alone removes every uop, drives ``disp_ready`` and
-every ``wb_X_ready`` low from the second ``vclk`` edge after assertion, and
-drives ``retire_valid``, ``restart_valid`` and ``trim_valid`` low. The
-configuration registers keep their values. After release the ready outputs
-rise in cycle 4, so the first dispatch or writeback is accepted at edge 4.
+A reset of ``vrst_n`` alone removes every uop. Below, ``vrst_n`` is asserted
+in cycle a, so edge a is the first ``vclk`` edge after the assertion.
+``disp_ready`` and every ``wb_X_ready`` are low from cycle a + 1, so no
+transfer is accepted from edge a + 1 on. ``restart_valid`` and
+``trim_valid`` are low from cycle a + 2, and ``retire_valid`` from cycle
+a + 3. A retire or restart in an earlier cycle is complete, and a restart
+comes out with its trim masks. The same holds at power-up once ``vrst_n``
+has been asserted. The configuration registers (CTRL and ERROR_STATUS) keep
+their values. After a tracking reset no tag is valid or removed, so a
+writeback before the tag's next dispatch sets WRITEBACK_ERROR. After release
+the ready outputs rise in cycle 4, so the first dispatch or writeback is
+accepted at edge 4.
 
 A reset of ``cfg_rst_n`` alone returns the configuration registers to their
 reset values, holds ``axil_awready``, ``axil_wready``, ``axil_arready``,
 ``axil_bvalid`` and ``axil_rvalid`` low, and drops any transfer in
-progress. Tracking continues with the reset configuration. After release the
-ready outputs rise in cycle 2 of ``cfg_clk``, so the first address is
-accepted at ``cfg_clk`` edge 2.
+progress. CTRL takes its reset value at the first ``cfg_clk`` edge after
+``cfg_rst_n`` is asserted, and governs ``retire_valid`` as a write at that
+edge does (section 3.6). Tracking continues with the reset configuration.
+An error event whose bit would load before ``cfg_clk`` edge 2 of the release
+is lost. After release the ready outputs rise in cycle 2 of ``cfg_clk``, so
+the first address is accepted at ``cfg_clk`` edge 2.
 
 A reset of either domain never creates or repeats a counter clear, and
 never sets an ERROR_STATUS bit by itself. Event counters lose no event while
-only ``cfg_rst_n`` is asserted.
+only ``cfg_rst_n`` is asserted. A write that would take effect at the first
+``cfg_clk`` edge after ``cfg_rst_n`` is asserted is lost, and a
+COUNTER_CLEAR among them clears nothing. A COUNTER_CLEAR that took effect at
+an earlier edge is applied in full.
 
 A reset of ``vrst_n`` alone clears the head timer. A reset of ``cfg_rst_n``
 alone returns CTRL.HEAD_TIMEOUT to 0, which stops and clears the timer
@@ -352,8 +369,8 @@ counted cycle when all of the following hold:
 * ``restart_valid`` is low in cycles c, c + 1 and c + 2, so no restart is
   in progress.
 * RETIRE_LIMIT and HEAD_TIMEOUT are both nonzero in the timer's view. A CTRL
-  write that takes effect at ``cfg_clk`` edge E governs retire from
-  ``vclk`` cycle E + 2 and enters the timer's view in cycle E + 3.
+  write that takes effect at ``cfg_clk`` edge E governs ``retire_valid``
+  from ``vclk`` cycle E + 3 and enters the timer's view in the same cycle.
 
 Every other cycle clears the count: a retire, a restart, a cycle in which
 no uop is seen, RETIRE_LIMIT = 0 (a retire held by the limit is not a stall)
@@ -392,10 +409,12 @@ ERROR_STATUS bits (section 4.3). The event of cycle c loads the bit at the
 first ``cfg_clk`` edge after edge c, and a read whose address is
 transferred at a later ``cfg_clk`` edge returns it. A clearing write that
 takes effect at the edge at which the bit is loaded loses to the event.
-While either reset is asserted no event reaches ERROR_STATUS, as for the
-other bits, so an event in the cycles between the assertion of
-``cfg_rst_n`` and the timer's view of HEAD_TIMEOUT = 0, or in the first
-cycles of a ``vrst_n`` reset, is lost.
+While ``cfg_rst_n`` is asserted no event reaches ERROR_STATUS. When
+``vrst_n`` is asserted in cycle a (section 3.5), an event whose bit loads at
+``vclk`` edge a or a + 1 still sets it, and one that would load at a later
+edge of the reset is lost. This holds for every bit, so a timer event in the
+cycles between the assertion of ``cfg_rst_n`` and the timer's view of
+HEAD_TIMEOUT = 0, or from cycle a + 1 of a ``vrst_n`` reset, is lost.
 
 4. Registers
 ============
@@ -403,17 +422,19 @@ cycles of a ``vrst_n`` reset, is lost.
 4.1 Access
 ----------
 
-The slave holds one write and one read in progress. ``axil_awready`` and
-``axil_wready`` are high while no write is held and no write response waits.
+The slave holds one write and one read in progress. ``axil_awready`` is
+high while no write address is held and no write response waits, and
+``axil_wready`` while no write data is held and no write response waits.
 An address and its data may arrive in either order. The write takes effect
-at the edge after the slave holds both, and ``axil_bvalid`` rises in the
-same cycle. ``axil_arready`` is high while no read response waits.
+at the edge after the slave holds both, and ``axil_bvalid`` is high from the
+cycle after that edge. ``axil_arready`` is high while no read response waits.
 ``axil_rvalid`` rises in the cycle after the address transfer, with data
 from the registers as they stood at that edge. Address bits 1 and 0 are
 ignored. Every writable field lies in the lowest byte, so only
 ``axil_wstrb[0]`` acts. An address that is not in the register map reads 0
 and returns SLVERR. A write to it has no effect and returns SLVERR. A write
-to a read-only register has no effect and returns OKAY.
+to a read-only register has no effect and returns OKAY. A read of
+COUNTER_CLEAR returns 0 and OKAY.
 
 4.2 Register map
 ----------------
@@ -488,10 +509,25 @@ Every bit not listed reads 0. The fields are as follows.
 
 RETIRE_COUNT, RESTART_COUNT and FAULT_STATUS are kept in the ``vclk``
 domain and are cleared by ``vrst_n`` and by COUNTER_CLEAR, which also clears
-FAULT_STATUS.VALID. An ERROR_STATUS bit is set in the second ``cfg_clk``
-cycle after the event at the latest, and a read in a later cycle sees it.
-A counter read returns the count of events at least two ``vclk`` cycles
-old.
+FAULT_STATUS.VALID. A COUNTER_CLEAR that takes effect at ``cfg_clk`` edge E
+clears the retires and restarts of ``vclk`` cycles up to E. Those from cycle
+E + 1 on are counted and kept in FAULT_STATUS.
+
+An event of the dispatch port at ``vclk`` edge e loads its ERROR_STATUS bit
+at the first ``cfg_clk`` edge at or after e + 2, and an event of a writeback
+port at the first ``cfg_clk`` edge at or after e + 3 (section 3.6 gives the
+head timer's). A read whose address is transferred at a later ``cfg_clk``
+edge returns the bit.
+
+A read whose address is transferred at edge A returns the state as follows.
+RETIRE_COUNT, RESTART_COUNT and FAULT_STATUS hold the ``retire_valid`` and
+``restart_valid`` of cycles up to A - 1. STATUS.EMPTY is 1 when no uop
+accepted at edge A - 2 or earlier is still in flight in cycle A. A uop
+leaves flight in the cycle of the ``retire_valid`` or ``restart_valid`` that
+retires or removes it, so a read can return EMPTY = 1 while a dispatch at
+edge A - 1 meets the last retire. STATUS.TRACK_RESET is 1 for an address
+edge from the second ``vclk`` edge after ``vrst_n`` is asserted to edge 4 of
+its release.
 
 4.4 Version 1
 -------------

@@ -35,7 +35,8 @@ and FMPP's multiple-response resolver.
 
 The lane partition is hardened once and placed eight times. Every input is
 captured by a register in the lane at the edge that ends the cycle in which
-it is presented, and every output comes from a register in the lane. The
+it is presented, and every output comes from a register in the lane, except
+that ``lane_reset`` also gates the writeback ready outputs directly. The
 lane's ports are as follows.
 
 .. table:: vrob_lane ports
@@ -86,9 +87,10 @@ figures.
    Input presented in cycle c                  Effect
    ==========================================  ==============================
    ``lane_reset`` high                         lane in reset from edge c,
-                                               ready, error and trim outputs
-                                               low from c + 1, status outputs
-                                               low from c + 2
+                                               ready outputs low in cycle c,
+                                               error and trim outputs low
+                                               from c + 1, status outputs low
+                                               from c + 2
    dispatch slot                               entry initialised at edge
                                                c + 1, seen in ``done_vec`` and
                                                ``fault_vec`` from cycle c + 3
@@ -628,11 +630,17 @@ detected by edge, so it acts once. The crossings are as follows.
                                                edge
    ==========================  ==============  ===================================
 
-Every receiving copy of a toggle or count follows the sender in every cycle,
-and no event is detected while either domain is in reset. The error counts
-clear one cycle ahead of the tracking reset, so they are already zero at
-every ``cfg_clk`` edge at which the reset is seen. A reset of either side
-therefore never creates or repeats an event.
+Every receiving copy of a toggle or count follows the sender in every cycle.
+No error event is detected while the configuration reset is active, nor at
+a ``cfg_clk`` edge at which the tracking reset is seen, which begins at the
+third ``vclk`` edge after ``vrst_n`` is asserted. The error counts clear one
+cycle ahead of the tracking reset, so they are already zero at every
+``cfg_clk`` edge at which the reset is seen. The counter clear toggle is
+reset from a ``cfg_clk`` register of the configuration reset, and the same
+register holds off the clear in the ``vclk`` domain, so only clocked signals
+reach the counters' clear term and a clear is applied in full or not at
+all. A reset of either side therefore never
+creates or repeats an event.
 
 6.3 Reset pipeline
 ------------------
@@ -659,13 +667,17 @@ The release of ``vrst_n`` at edge 0 proceeds as follows.
    4      first dispatch or writeback accepted
    =====  ==============================================================
 
-On assertion the synchronised reset rises at once, the spine register and
-the early tracking reset follow at the first ``vclk`` edge, and every ready
-output is low from the second. The ``cfg_clk`` reset holds the AXI4-Lite
-ready and valid outputs low combinationally, and they rise in ``cfg_clk``
-cycle 2 after its release. The configuration registers keep their values
-through a tracking reset, and tracking continues with the default
-configuration through a configuration reset.
+On assertion the synchronised reset rises at once, and the spine register,
+the early tracking reset and the ``disp_ready`` register follow at the first
+``vclk`` edge. Each lane gates its ready outputs with ``lane_reset``, so
+every ready output is low from the cycle after that edge. ``restart_valid``
+clears from the early tracking reset at the second edge, together with the
+lanes' trim registers, and the retire outputs clear at the third. The
+``cfg_clk`` reset holds the AXI4-Lite ready and valid outputs low
+combinationally, and they rise in ``cfg_clk`` cycle 2 after its release.
+The configuration registers keep their values through a tracking reset, and
+tracking continues with the default configuration through a configuration
+reset.
 
 7. Floorplan
 ============
@@ -978,7 +990,8 @@ clock-to-output, the wire and the port buffer.
 --------------
 
 The lane's budgets are derived from the block's and set in
-``constraints/vrob_lane/func.sdc``. Every lane port is registered. The writeback
+``constraints/vrob_lane/func.sdc``. Every lane port is registered, except
+the path from ``lane_reset`` to the writeback ready outputs. The writeback
 and trim ports meet the block pins through one port buffer and a straight
 M5 stub across the 2.7 um port buffer strip, so they take the block budget
 plus a fixed allowance for that stub. The spine ports leave 40% of the
@@ -993,12 +1006,18 @@ chain logic.
    ``wb_*`` inputs and ready           550 ps    block 500 ps + 50 ps stub
    ``trim_valid``, ``trim_mask``       600 ps    block 560 ps + 40 ps stub
    spine inputs (dispatch, head, R,    750 ps    1,250 ps less 500 ps (40%)
-   count, flush, trim, reset, index,             inside the lane
-   scan)
+   count, flush, trim, index, scan)              inside the lane
    spine outputs (``done_vec``,        750 ps    the same
    ``fault_vec``, head report,
    ``window_done``, errors, scan)
+   ``lane_reset``                      400 ps    its path to the ready outputs
+                                                 (below)
    ==================================  ========  ================================
+
+``lane_reset`` comes from the spine register just north of the lane and
+also lowers the writeback ready outputs in the same cycle. Its 400 ps leaves
+262 ps for that path across the lane to the south edge, after the ready
+outputs' 550 ps and the 38 ps setup uncertainty.
 
 The 750 ps outside a lane output holds the top's heaviest paths: lane 0's
 ``done_vec`` through eight chain gates and about 470 um of strip to the
@@ -1009,7 +1028,9 @@ between shift and capture while the test clocks run at 10 ns. Sign-off never
 reads that file. It times the functional mode with ``scan_en`` held at 0 by
 case analysis and the shift mode with it held at 1, so no sign-off timing
 rests on the exception. In the shift mode the lane's ports have 5 ns
-outside, the block's 4 ns plus 1 ns across the north strip. The status
+outside, the block's 4 ns plus 1 ns across the north strip, except
+``lane_reset`` with 4 ns, which leaves 1 ns of the 10 ns period for its
+path to the ready outputs. The status
 memory's arcs carry a 10% derate at every corner because its Liberty view
 is typical only.
 

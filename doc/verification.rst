@@ -112,7 +112,9 @@ and are the same for both levels. Each run ends with ``BENCH PASS`` or
                               restart point R and the eight trim masks of each.
                               A fault below a stale restart point, with the
                               faulting element's mask bit clear and with it
-                              set (section 2.3)
+                              set (section 2.3). A restart due from two cycles
+                              before to two cycles after an assertion of
+                              ``vrst_n``, with R in every lane
    ``test=contracts``         every case of interface section 3.4: ports that
                               meet on one tag, load and store faults in one cycle,
                               a later higher fault index, duplicate slots, a
@@ -128,6 +130,9 @@ and are the same for both levels. Each run ends with ``BENCH PASS`` or
                               writeback port (section 2.3)
    ``test=resets``            each reset alone, in mid-traffic at several phases,
                               while a restart is due, and overlapping either way.
+                              Dispatches and writebacks offered on every port
+                              through the first cycles of a tracking reset, with
+                              ``vrst_n`` falling at four phases of the cycle.
                               The first dispatch and writeback at edge 4 after
                               the release, configuration kept through a tracking
                               reset, no error bit and no repeated counter clear
@@ -149,7 +154,9 @@ and are the same for both levels. Each run ends with ``BENCH PASS`` or
                               first-fault sweep over every tag and lane, and a
                               writeback to every retired tag in every lane.
                               Groups of four and of three retired at every head
-                              position (section 2.3)
+                              position (section 2.3). A writeback on every port
+                              and lane in the cycle after ``retire_valid``, and
+                              one a cycle later
    ``test=random +seed=1``    random profiles with limit changes, counter clears,
    ``test=random +seed=2``    writeback probes, resets of either domain and
                               duplicate slots
@@ -333,9 +340,18 @@ to fail once on a bad input. They are as follows.
    ``scripts/four_state.sh``         Icarus simulation of the RTL with every    ``make four-state``,
                                      flop unknown at start. No control output   CI
                                      (43 handshake and valid bits) is unknown
-                                     from edge 0 of the first release, and the
-                                     ready outputs are low from the second
-                                     ``vclk`` edge after ``vrst_n`` falls
+                                     from edge 0 of the first release, and no
+                                     ready output is unknown from the second
+                                     ``vclk`` edge after ``vrst_n`` falls.
+                                     ``test=resets`` checks that they are low
+                                     from the first
+   ``scripts/reset_reach.py``        every flop whose next state depends on a   ``make reset-reach``,
+                                     reset synchroniser's output, traced in     CI
+                                     the elaborated RTL of both tops and of
+                                     the lane (``lane_reset`` taken as
+                                     asynchronous), must be forced to a
+                                     constant by the asserted reset, judged on
+                                     4,096 random values of every other input
    ``scripts/scan_shift.sh``         shift simulation of the stitched lane and  ``make scan-shift``
                                      top netlists through every chain, with
                                      the chains traced by
@@ -816,32 +832,32 @@ added to the existing runs as follows.
 
 .. table:: Head timer cases of the patched testbench
 
-   =================  ==========================================================
-   Run                Cases
-   =================  ==========================================================
-   ``test=smoke``     the VERSION read, and the timer off (a stall past the
-                      limits of n = 1 and n = 3 with HEAD_TIMEOUT at its reset
-                      value of 0)
-   ``test=faults``    a faulting head that waits for an element below its
-                      restart point, restarts in cycles that leave L - 1 and L
-                      counted cycles, a restart at a count near 40 followed by
-                      the replay from the restart point
-   ``test=contracts`` clearing writes that take effect at the edge that loads
-                      the event and at the next edge, an expired timer that
-                      raises no second event, the limit lowered from 256 to 64
-                      at counts of 64, 65, 100 and 101 and at a count near 30,
-                      the limit raised from 64 to 128 in mid-count, a change of
-                      RETIRE_LIMIT and a counter clear in mid-count
-   ``test=resets``    each reset alone at a count near 30 under a limit of 64,
-                      an access in the first cycle after each reset ends, an
-                      event count of two returned to zero by a tracking reset
-   ``test=axi``       limits n = 1, 2 and 3, each reached and just missed, with
-                      the event in cycles of either parity, and the new fields'
-                      reset values, writes and reads
-   ``test=backlog``   each kind of clearing cycle: a retire, no uop seen,
-                      RETIRE_LIMIT = 0 (ready uops held for over twice the
-                      limit), HEAD_TIMEOUT = 0, and both again after an event
-   =================  ==========================================================
+   ==================  ==========================================================
+   Run                 Cases
+   ==================  ==========================================================
+   ``test=smoke``      the VERSION read, and the timer off (a stall past the
+                       limits of n = 1 and n = 3 with HEAD_TIMEOUT at its reset
+                       value of 0)
+   ``test=faults``     a faulting head that waits for an element below its
+                       restart point, restarts in cycles that leave L - 1 and L
+                       counted cycles, a restart at a count near 40 followed by
+                       the replay from the restart point
+   ``test=contracts``  clearing writes that take effect at the edge that loads
+                       the event and at the next edge, an expired timer that
+                       raises no second event, the limit lowered from 256 to 64
+                       at counts of 64, 65, 100 and 101 and at a count near 30,
+                       the limit raised from 64 to 128 in mid-count, a change of
+                       RETIRE_LIMIT and a counter clear in mid-count
+   ``test=resets``     each reset alone at a count near 30 under a limit of 64,
+                       an access in the first cycle after each reset ends, an
+                       event count of two returned to zero by a tracking reset
+   ``test=axi``        limits n = 1, 2 and 3, each reached and just missed, with
+                       the event in cycles of either parity, and the new fields'
+                       reset values, writes and reads
+   ``test=backlog``    each kind of clearing cycle: a retire, no uop seen,
+                       RETIRE_LIMIT = 0 (ready uops held for over twice the
+                       limit), HEAD_TIMEOUT = 0, and both again after an event
+   ==================  ==========================================================
 
 The largest limit (n = 15) needs more than two million cycles, beyond the
 testbench's time. ``make head-timer-limit`` runs a directed testbench
