@@ -3518,6 +3518,7 @@ module vrob_tb;
 
   task automatic test_reuse();
     uop_request_t request;
+    int           number;
     cycle_limit = 15000;
     poll_on     = 1'b1;
     profile.stale_percent = 40;
@@ -3583,6 +3584,117 @@ module vrob_tb;
     cycles(600);
     traffic_on = 1'b0;
     wait_idle();
+
+    // Removed tags retired again, then written back in each lane alone
+    poll_on              = 1'b0;
+    replay_none          = 1'b1;
+    profile.burst_spread = 0;
+    cycles(16);
+    clear_errors();
+    number = 62000;
+    for (int lane = 0; lane < LANES; lane++) begin
+      removed_tag_sweep(lane, number);
+    end
+    replay_none = 1'b0;
+  endtask
+
+  // Every tag removed by a restart of the full block, dispatched again and
+  // retired one at a time, then written back in the given lane in the cycle
+  // after its retire_valid. The lane judges that writeback at the edge at
+  // which the entry retires, the last edge at which a removed mark left over
+  // from before the dispatch could still hide the error. ERROR_STATUS is the
+  // OR of all lanes, so every writeback gets its own read and clear.
+  task automatic removed_tag_sweep(input int lane, inout int number);
+    axi_op_t op;
+    int      first;
+    int      tag;
+    int      element;
+    int      retire_edge;
+    int      probe_edge;
+    int      read_edge;
+    int      planned;
+    int      latency;
+    int      send_edges [$];
+
+    // Full block behind a head that faults at element 0
+    number++;
+    push_uop(manual_request(0, 1, number));
+    for (int i = 1; i < ENTRIES; i++) begin
+      push_uop(blank_request(0, 0));
+    end
+    while (dispatch_queue.size() != 0) begin
+      @(posedge vclk);
+    end
+    first = head_tag;
+    expect_true(valid_count == ENTRIES, $sformatf("%0d tags valid before the fault at head %0d, not %0d",
+                                                  valid_count, first, ENTRIES));
+    send_fault(first, 0, lane % 2 == 1, edge_count + 1);
+    wait_resolved(number);
+    expect_true(case_point == 0, $sformatf("full block at head %0d restarted at %0d, not 0", first, case_point));
+
+    // Every tag dispatched again, completed by one element in the next lane
+    element = (lane + 1) % LANES;
+    for (int i = 0; i < ENTRIES; i++) begin
+      push_uop(manual_request(element, element + 1, number + 1 + i));
+    end
+    while (dispatch_queue.size() != 0) begin
+      @(posedge vclk);
+    end
+
+    // Retires spaced by the read of the previous writeback
+    // A writeback on a cfg_clk edge is read six edges later, and one between
+    // cfg_clk edges seven, with the response taken at once so that the next
+    // read can start six edges later. Each completion is sent two retires
+    // ahead, at the latency of the last retire, so that the next writeback
+    // lands on the edge of the read and clear before it.
+    send_edges.delete();
+    send_edges.push_back(edge_count + 1);
+    send_elements(first, 0, element_range(element, element + 1), send_edges[0]);
+    read_edge = 0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      tag = (first + i) % ENTRIES;
+      wait_resolved(number + 1 + i);
+      retire_edge = current_edge;
+      latency     = retire_edge - send_edges.pop_front();
+      if (i > 0) begin
+        expect_true(last_probe_edge == probe_edge,
+                    $sformatf("writeback to tag %0d in lane %0d presented at edge %0d, planned for %0d",
+                              (tag + ENTRIES - 1) % ENTRIES, lane, last_probe_edge, probe_edge));
+      end
+      expect_true(retire_edge + 1 >= read_edge,
+                  $sformatf("tag %0d retired in cycle %0d, before the read at edge %0d", tag, retire_edge, read_edge));
+
+      probe_edge = retire_edge + 1;
+      read_edge  = probe_edge + ((probe_edge % 2 == 0) ? 6 : 7);
+      send_probe(tag, lane, (tag + lane) % PORTS, probe_edge);
+      op                = make_op(1'b0, REG_ERROR_STATUS, '0, '0);
+      op.exact          = 1'b1;
+      op.expect_value   = 32'h4;
+      op.expect_mask    = 32'h7;
+      op.at_edge        = read_edge;
+      op.response_delay = 4'd0;
+      queue_read(op);
+      axi_write_at(REG_ERROR_STATUS, 32'h4, read_edge);
+
+      if (i == 0) begin
+        send_edges.push_back(maximum(edge_count + 1, read_edge - 1 - latency));
+        send_elements((tag + 1) % ENTRIES, 1, element_range(element, element + 1), send_edges[0]);
+      end
+      if (i + 2 < ENTRIES) begin
+        planned = send_edges[0] + latency + 1;
+        send_edges.push_back(planned + ((planned % 2 == 0) ? 6 : 7) - 1 - latency);
+        send_elements((tag + 2) % ENTRIES, (i + 2) % PORTS, element_range(element, element + 1), send_edges[1]);
+      end
+    end
+
+    while (edge_count < read_edge) begin
+      @(posedge vclk);
+    end
+    expect_true(last_probe_edge == probe_edge,
+                $sformatf("writeback to tag %0d in lane %0d presented at edge %0d, planned for %0d",
+                          tag, lane, last_probe_edge, probe_edge));
+    wait_axi();
+    number += ENTRIES;
   endtask
 
   // Probes queued back to back, each read alone a spacing of edges after

@@ -825,7 +825,7 @@ diff -ruN a/tb/vrob_tb.sv b/tb/vrob_tb.sv
    endtask
  
    // Stale rows against writebacks to other tags
-@@ -4114,10 +4780,19 @@
+@@ -4226,10 +4892,19 @@
    // ==========================================================================
    initial begin
      for (int tag = 0; tag < ENTRIES; tag++) begin
