@@ -218,6 +218,22 @@ The changes after the freeze are listed below with their reasons.
                                           already discards a window report in the cycle
                                           that R changes, so the clear is a second guard
                                           (Grison-VROB verification, section 7.1.2)
+   684033b    Entries that retire at an   A writeback in the cycle after ``retire_valid``
+              edge left out of the        set no WRITEBACK_ERROR; ``test=entries`` fails
+              writeback's valid test;     on release 1.4. The ready outputs stayed high
+              lane ready outputs gated    in the first cycle of the lanes' reset;
+              with ``lane_reset``         ``test=resets`` fails on release 1.4
+                                          (``rtl_r01_reset_repairs.rst``)
+   82a6ffb    ``disp_ready`` cleared      ``disp_ready`` high in the first cycle of the
+              from the synchronised       lanes' reset (``test=resets``); a restart due
+              reset; ``restart_valid``    two cycles after an assertion came out without
+              cleared with the trim       trim masks (``test=cases``); the counter clear
+              registers                   held the asynchronous configuration reset
+   beeffec    Counter clear held off by   ``scripts/reset_reach.py`` fails on release 1.4
+              a ``cfg_clk`` register of   with 127 flop bits that ``cfg_reset`` reaches
+              the configuration reset;    without forcing them
+              AXI fields loaded without
+              the reset term
    =========  ==========================  ===============================================
 
 4. Clean rebuild
