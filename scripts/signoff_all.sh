@@ -105,6 +105,7 @@ top_signoff=$!
   step ht-limit     make head-timer-limit
   step ht-limit-bad make head-timer-limit-bad
   step ht-four-state scripts/four_state.sh --design build/eco/head_timer --out build/checks/four_state_head_timer
+  step reset-reach  make reset-reach
   [[ $ht_rc -eq 0 ]] || exit 1
   step ht-signoff   signoff run signoff/vrob_head_timer.toml -j "$jobs" $record
   step ht-rules     openroad -python -exit scripts/check_yield_rules.py -- \
@@ -123,7 +124,6 @@ head_timer=$!
   step top-picture  make top-picture
   step top-scan     env TOP_VARIANT=eco scripts/scan_shift.sh --final top
   step four-state   scripts/four_state.sh
-  step reset-reach  make reset-reach
 ) &
 top_checks=$!
 wait $top_signoff
