@@ -445,9 +445,9 @@ Every row was run on the current RTL.
 7.1 Testbench results
 ---------------------
 
-The twelve runs were made on the RTL at 112 entries in the top function run
-of 2026-12-20, ``signoff run signoff/vrob.toml --only
-design,bench,coverage,mutants -j 4``, and all pass. The latencies are the
+The twelve runs were made on the RTL at 112 entries in the top's sign-off of
+top run 43 (``signoff run signoff/vrob.toml --record``, on commit
+``fd8053a``), and all pass. The latencies are the
 worst over each run, in cycles, and the rate is in uops per cycle.
 
 .. table:: Testbench results on RTL, 112 entries
@@ -459,13 +459,13 @@ worst over each run, in cycles, and the rate is in uops per cycle.
    ``test=workload``         PASS     3,173   6         4.00
    ``test=faults``           PASS     3,967   6         4.00      12
    ``test=smoke``            PASS     122     6                   11
-   ``test=cases``            PASS     5,865   7                   12
+   ``test=cases``            PASS     7,420   7                   12
    ``test=contracts``        PASS     2,286   7                   11
-   ``test=resets``           PASS     2,288   7                   12
+   ``test=resets``           PASS     2,680   7                   12
    ``test=axi``              PASS     3,916   7
    ``test=backlog``          PASS     1,128   6         4.00
-   ``test=reuse``            PASS     7,044   7         4.00      12
-   ``test=entries``          PASS     35,978  7         4.00      12
+   ``test=reuse``            PASS     13,104  7         4.00      12
+   ``test=entries``          PASS     36,796  7         4.00      12
    ``test=random +seed=1``   PASS     3,038   6         4.00      12
    ``test=random +seed=2``   PASS     3,334   7                   12
    ========================  =======  ======  ========  ========  ========
@@ -707,6 +707,16 @@ the low fault by 12 cycles as before. Both mutants are caught again, and a
 mutant of the window start of any lane at any index below 62 now meets a
 held element at that index.
 
+Sign-off of top run 43 and lane run 25 drew again on the repaired RTL. The
+top caught 28 of 30 mutants of all modules and 19 of 20 of the control
+logic, with the same three survivors as before under new numbers. The
+lane's first sign-off of run 25 left mutant 22 (entry 78 keeps its removed
+bit through a new dispatch) beside mutant 109. Since the repair of the
+writeback in the cycle after retire, that bit decides a writeback judged at
+the edge at which the entry retires, so the mutant drops it without
+WRITEBACK_ERROR. The removed-tag sweep at the end of ``test=reuse``
+catches it, and the lane's final sign-off caught 30 of 30 and 19 of 20.
+
 The four survivors are listed below.
 
 .. table:: Surviving mutants
@@ -716,10 +726,10 @@ The four survivors are listed below.
    ==========  ===============================  =====================================
    4 (top)     ``vrob_lane_head.sv`` 60         entry 9 valid stuck at 1 in the head
                                                 select, lane 4
-   20 (top)    ``vrob_lane_entries.sv`` 120     constant 6 of the retire-count compare
+   21 (top)    ``vrob_lane_entries.sv`` 121     constant 6 of the retire-count compare
                                                 read as 4, lane 6
-   103 (top)   ``vrob_lane_entries.sv`` 205     flush ignored for entry 48, lane 2
-   103 (lane)  ``vrob_lane_entries.sv`` 180     entry 74 takes a fault report while
+   104 (top)   ``vrob_lane_entries.sv`` 208     flush ignored for entry 48, lane 2
+   109 (lane)  ``vrob_lane_entries.sv`` 183     entry 74 takes a fault report while
                                                 not valid
    ==========  ===============================  =====================================
 
@@ -728,13 +738,13 @@ ports under any input that the interface specification allows, so no test
 at the ports can catch them and they stay listed as survivors. Line numbers
 are those of the RTL files.
 
-Mutant 20 changes the compare at ``vrob_lane_entries.sv`` line 120 only for
+Mutant 21 changes the compare at ``vrob_lane_entries.sv`` line 121 only for
 a lane retire count of 5 or 6, and the count is never above 4. The commit
 unit takes the ready run over a window of four entries and limits it to
 RETIRE_LIMIT, itself limited to 4 (``vrob_commit.sv`` lines 164 to 174). The
 count is registered at line 265, in the spine segment at
 ``vrob_spine_segment.sv`` line 83 and in the lane at
-``vrob_lane_entries.sv`` line 50, and each of these registers resets to 0.
+``vrob_lane_entries.sv`` line 51, and each of these registers resets to 0.
 The lane's own configuration (``designs/vrob_lane.json``) runs the same
 twelve runs with the lane in place in the top, so it cannot present 5 or 6
 either. A bench of the lane alone could, but a count above 4 is outside the
@@ -748,31 +758,31 @@ fault while its head tag is 9, also when the entry is not valid. An entry
 can hold a fault while not valid only after a restart removed it, or after a
 tracking reset before its tag is dispatched again, because the fault bit is
 set only while the entry is valid and cleared only at dispatch
-(``vrob_lane_entries.sv`` lines 180 and 197). Until tag 9 is dispatched
+(``vrob_lane_entries.sv`` lines 183 and 200). Until tag 9 is dispatched
 again the top holds the entry invalid, so the head is not eligible and no
-restart can be decided (``vrob_restart.sv`` line 99). For a dispatch
+restart can be decided (``vrob_restart.sv`` line 100). For a dispatch
 accepted at edge a, the lane initialises the entry at edge a + 3, its head
 report is clean from a + 4 and R from a + 5. The top makes the entry
 eligible at a + 5 and the head at a + 6 (``vrob_commit.sv`` lines 221 and
 267). The change of R at a + 5 loads the discard counter
-(``vrob_restart.sv`` line 127). The new uop's own R appears at a + 6 at the
+(``vrob_restart.sv`` line 128). The new uop's own R appears at a + 6 at the
 earliest, from a fault transferred at a + 3, and loads the counter again, so
 the first edge at which a restart can be decided is the same with and
 without the mutant. The stale R also reaches the lanes' window checks, whose
 reports the same counter discards.
 
-Mutant 103 of the top keeps entry 48 of lane 2 valid through a flush
-(``vrob_lane_entries.sv`` line 205). The flush still marks the entry flushed
-(line 206), so writebacks of the removed uop raise no WRITEBACK_ERROR with
-or without the mutant (``vrob_lane_writeback.sv`` line 107). In the mutant
+Mutant 104 of the top keeps entry 48 of lane 2 valid through a flush
+(``vrob_lane_entries.sv`` line 208). The flush still marks the entry flushed
+(line 209), so writebacks of the removed uop raise no WRITEBACK_ERROR with
+or without the mutant (``vrob_lane_writeback.sv`` line 112). In the mutant
 they are counted into the entry and can set its fault
-(``vrob_lane_entries.sv`` lines 160 and 180, ``vrob_lane_writeback.sv``
-line 189), and the entry shows in the lane's ``done_vec``, ``fault_vec``
+(``vrob_lane_entries.sv`` lines 163 and 183, ``vrob_lane_writeback.sv``
+line 194), and the entry shows in the lane's ``done_vec``, ``fault_vec``
 and head report. This lasts until tag 48 is dispatched again, which the core
 must do before the head reaches the tag, because tags are dispatched in
 order and the head stays at the faulting tag, or until a tracking reset
 clears the entry. The new dispatch replaces the completion count, the fault
-and the written bits (lines 197, 200 and 202). A writeback of the removed
+and the written bits (lines 200, 203 and 205). A writeback of the removed
 uop must be presented before that dispatch (interface section 3.3), so its
 count lands at least two edges before the entry is initialised. The top
 holds tag 48 invalid until the new dispatch, and the lane's status for the
@@ -781,10 +791,10 @@ eligible (design specification, section 4.6). The stale done and fault bits
 and the stale head report therefore never reach a retire or a restart, as
 for mutant 4.
 
-Mutant 103 of the lane lets entry 74 take a fault report while it is not
-valid (``vrob_lane_entries.sv`` line 180). Such a fault stays in the entry
+Mutant 109 of the lane lets entry 74 take a fault report while it is not
+valid (``vrob_lane_entries.sv`` line 183). Such a fault stays in the entry
 only until the tag is dispatched again, because the dispatch clears it
-(line 197), and until then ``fault_vec`` and the head report are gated by
+(line 200), and until then ``fault_vec`` and the head report are gated by
 the entry's valid bit, as for mutant 4. A fault reaches the new uop only if
 its report updates the entry at the edge at which the dispatch initialises
 it, which is edge a + 3 for a dispatch accepted at edge a. That report was

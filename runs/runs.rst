@@ -42,6 +42,7 @@ Run  Stage reached      WNS ps  TNS ps  Hold    Overflow  DRC    Area um2   Reco
 22   ECO, sign-off      +24.4   0       +3.2    0         0      5,104      ``release_r06_rebuild.rst``
 23   ECO, sign-off      +24.4   0       +3.2    0         0      5,104      ``release_r07_rebuild.rst``
 24   ECO, sign-off      +24.4   0       +3.2    0         0      5,104      ``release_r08_rebuild.rst``
+25   ECO, sign-off      +22.5   0       +9.2    0         0      5,136      ``release_r09_repairs.rst``
 ===  =================  ======  ======  ======  ========  =====  =========  ==============================
 
 Run 06's slacks and area are from global route, and its DRC count is the
@@ -127,6 +128,8 @@ Run  Stage reached      WNS ps  TNS ps  Hold    Overflow  DRC    Area um2   Reco
 40   ECO v2, sign-off   +21.4   0       +6.0    0         0      3,161      ``top_r36_head_timer_eco.rst``
 41   swaps, sign-off    +20.2   0       +7.6    0         0      3,110      ``release_r08_rebuild.rst``
 42   ECO v2, sign-off   +21.4   0       +6.0    0         0      3,161      ``release_r08_rebuild.rst``
+43   swaps, sign-off    +25.9   0       +7.4    0         0      3,102      ``release_r09_repairs.rst``
+44   ECO v2, sign-off   +23.3   0       +9.3    0         0      3,154      ``release_r09_repairs.rst``
 ===  =================  ======  ======  ======  ========  =====  =========  ==================================
 
 Run 02's slack is with ideal clocks. Run 03's hold figure is the worst left
@@ -187,6 +190,9 @@ ECO, since its sign-off was stopped after its electrical check failed. Run
 Runs 41 and 42 are release 1.3's top and the head timer ECO on it, built by
 release 1.4's ``make signoff`` of commit ``1c30c88`` from an empty folder on
 lane run 24; their final GDS files have the checksums of runs 34 and 40.
+Run 43 is the top after the reset repairs, on lane run 25, and run 44 the
+head timer ECO on it, each signed off in a run of its own
+(``release_r09_repairs.rst``). Their area is sign-off's cell area.
 
 3. RTL freeze
 =============
@@ -262,3 +268,9 @@ The rebuild for release 1.2 ran ``make signoff`` on a fresh clone beside
 the working checkout, first of commit ``5017b8f`` (lane run 20, and top
 run 29, whose ECO failed) and then, in the same clone, of commit
 ``058c404`` (top run 30), recorded in ``release_r05_rebuild.rst``.
+
+Lane run 25 and top runs 43 and 44 were built in one build folder, empty at
+the start, stage by stage on the commits of the repairs after release 1.4.
+``make signoff`` of commit ``fd8053a`` in the same clone was stopped in its
+lane step, which had begun to route the lane again, and each configuration
+was signed off in a run of its own (``release_r09_repairs.rst``).

@@ -4,51 +4,51 @@ vrob,bench_full_uop_rate,3
 vrob,bench_restart_latency,12
 vrob,bench_retire_latency,6
 vrob,bench_retire_rate,4
-vrob,cell_area_um2,3109.88
+vrob,cell_area_um2,3101.62
 vrob,core_area_um2,127335
 vrob,die_area_um2,129004
 vrob,excepted_endpoints,16
 vrob,exceptions,6
-vrob,hold_slack_ns,0.007647
+vrob,hold_slack_ns,0.007426
 vrob,max_delays_ns,1.25
 vrob,period_ns,1.25
-vrob,power_mw,84.7296
-vrob,setup_slack_ns,0.020185
-vrob,synth_cells,16168
-vrob,timed_endpoints,21224
-vrob,wire_length_um,429482
+vrob,power_mw,85.4358
+vrob,setup_slack_ns,0.0259
+vrob,synth_cells,16209
+vrob,timed_endpoints,21228
+vrob,wire_length_um,422241
 vrob_head_timer,bench_cycles,3173
 vrob_head_timer,bench_full_uop_rate,3
 vrob_head_timer,bench_restart_latency,12
 vrob_head_timer,bench_retire_latency,6
 vrob_head_timer,bench_retire_rate,4
-vrob_head_timer,cell_area_um2,3160.58
+vrob_head_timer,cell_area_um2,3154.16
 vrob_head_timer,core_area_um2,127335
 vrob_head_timer,die_area_um2,129004
 vrob_head_timer,excepted_endpoints,16
 vrob_head_timer,exceptions,6
-vrob_head_timer,hold_slack_ns,0.006003
+vrob_head_timer,hold_slack_ns,0.009311
 vrob_head_timer,max_delays_ns,1.25
 vrob_head_timer,period_ns,1.25
-vrob_head_timer,power_mw,84.7889
-vrob_head_timer,setup_slack_ns,0.021358
-vrob_head_timer,synth_cells,16597
-vrob_head_timer,timed_endpoints,21408
-vrob_head_timer,wire_length_um,435109
+vrob_head_timer,power_mw,85.5005
+vrob_head_timer,setup_slack_ns,0.023299
+vrob_head_timer,synth_cells,16474
+vrob_head_timer,timed_endpoints,21412
+vrob_head_timer,wire_length_um,429647
 vrob_lane,bench_cycles,3173
 vrob_lane,bench_full_uop_rate,3
 vrob_lane,bench_restart_latency,12
 vrob_lane,bench_retire_latency,6
 vrob_lane,bench_retire_rate,4
-vrob_lane,cell_area_um2,4261.81
+vrob_lane,cell_area_um2,4243.26
 vrob_lane,core_area_um2,9030.27
 vrob_lane,die_area_um2,9517.82
 vrob_lane,excepted_endpoints,0
 vrob_lane,exceptions,2
-vrob_lane,hold_slack_ns,0.003168
+vrob_lane,hold_slack_ns,0.009247
 vrob_lane,period_ns,1.25
-vrob_lane,power_mw,9.13105
-vrob_lane,setup_slack_ns,0.024415
-vrob_lane,synth_cells,26346
-vrob_lane,timed_endpoints,17878
-vrob_lane,wire_length_um,289394
+vrob_lane,power_mw,9.23205
+vrob_lane,setup_slack_ns,0.022479
+vrob_lane,synth_cells,26543
+vrob_lane,timed_endpoints,17932
+vrob_lane,wire_length_um,285132

@@ -10,67 +10,87 @@ cycle in order, and turns the lowest faulting element of the oldest uop into
 a restart point and eight trim masks. Configuration and fault status sit
 behind AXI4-Lite.
 
-![Top level of version 2 after the head timer ECO, top run 42](runs/head_timer_layout.png)
+![Top level of version 2 after the head timer ECO, top run 44](runs/head_timer_layout.png)
 
-*Top level of version 2 (release 1.4, top run 42, whose GDS equals top run
-40's): release 1.3's routed top (top run 41, equal to top run 34) with the
-head timer ECO. The eight lanes
-stand in a row on the south edge, the spine strip to the north and the
-fenced commit, dispatch and restart units in the east column.*
+*Top level of version 2 at this commit (top run 44): the head timer ECO on
+top run 43, the top built after the reset repairs. The eight lanes stand in
+a row on the south edge, the spine strip to the north and the fenced
+commit, dispatch and restart units in the east column.*
 
 ## Version 2
 
-Release 1.4 is version 2 of the block (ID.VERSION = 0x02). It adds a head
-timer that reports a retire stall in ERROR_STATUS.HEAD_TIMEOUT, with its
-limit in CTRL.HEAD_TIMEOUT (`doc/interface.rst` section 3.6). No port,
-latency or other register changes. The change is a functional ECO on
-release 1.3's routed top: release 1.3's RTL, constraints, scripts and
-locked testbench are as they were, and `make` still rebuilds and signs off
-its databases. The RTL, testbench and model changes are patches in `eco/`,
-which `make` applies to a copy under `build/eco/head_timer/`, and the ECO
-has its own sign-off configuration, `signoff/vrob_head_timer.toml`, with
-the same locked limits, a `[frozen]` table against the start database and
-its own goals (`runs/top_r36_head_timer_eco.rst`).
+Version 2 of the block (ID.VERSION = 0x02) adds a head timer that reports a
+retire stall in ERROR_STATUS.HEAD_TIMEOUT, with its limit in
+CTRL.HEAD_TIMEOUT (`doc/interface.rst` section 3.6). No port, latency or
+other register changes. The change is a functional ECO on the routed top of
+version 1: the committed RTL, constraints, scripts and locked testbench are
+version 1's, and `make` builds and signs off its databases. The RTL,
+testbench and model changes are patches in `eco/`, which `make` applies to
+a copy under `build/eco/head_timer/`, and the ECO has its own sign-off
+configuration, `signoff/vrob_head_timer.toml`, with the same locked limits,
+a `[frozen]` table against the start database and its own goals
+(`runs/top_r36_head_timer_eco.rst`). Every ECO script and patch is still
+needed by the new layout, so none has left the build.
+
+## Repairs after release 1.4
+
+Five faults of release 1.4 are repaired at this commit, in the RTL of both
+levels and in the functional constraints
+(`runs/rtl_r01_reset_repairs.rst`):
+
+| Fault | Repair | Test |
+|---|---|---|
+| A writeback in the cycle after `retire_valid` set no WRITEBACK_ERROR | the lane leaves entries that retire at the judging edge out of every entry-state test | `test=entries`, and a sweep of every removed tag in `test=reuse` |
+| `disp_ready` and the `wb_X_ready` outputs stayed high in the first cycle of the lanes' reset | the dispatch ready register clears from the synchronised reset, and each lane gates its ready outputs with `lane_reset` | `test=resets` |
+| A restart two cycles after a `vrst_n` assertion came out without trim masks | `restart_valid` clears at the edge at which the trim registers clear | `test=cases` |
+| The asynchronous configuration reset reached 81 `vclk` counter flops that it does not reset | a `cfg_clk` register of that reset resets the clear toggle and holds off the clear, and the AXI fields load without the reset term | `scripts/reset_reach.py` (`make reset-reach`), which fails on release 1.4 |
+| No tolerance between the `vclk` and `cfg_clk` pins was stated or timed | 25 ps either way, added to the uncertainty between the two clocks | sign-off's timing with `constraints/vrob/func.sdc` |
+
+Each new test fails on release 1.4's RTL and passes on this commit. The
+interface specification gives the new reset timing (section 3.5) and the
+corrected and added rules of sections 3.1 to 4.3, the integration notes the
+pin tolerance (section 3).
 
 ## Targets and results
 
 The table compares the specification's targets with sign-off's figures of
-release 1.4's `make signoff` of commit `1c30c88` from an empty folder: lane
-run 24, top run 41 (release 1.3's top) and top run 42 (version 2, the head
-timer ECO on top run 41), and with the project's own checks on the same
-databases (`runs/release_r08_rebuild.rst`). Each final GDS has the checksum
-of its earlier build (lane runs 22 and 23, top runs 34 and 37, ECO top run
-40), and every figure equals theirs. Figures that rest on the typical-only
-memory model are estimates.
+lane run 25, top run 43 (version 1) and top run 44 (version 2, the head
+timer ECO on top run 43), each from a `signoff run --record` of its own on
+the databases of one build folder (`runs/release_r09_repairs.rst`), and
+with the project's own checks on the same databases. No single `make
+signoff` of this commit has completed, so these figures are not a release
+(section Status). Figures that rest on the typical-only memory model are
+estimates.
 
-| Target | Specification | Lane run 24 | Top run 41 (version 1) | Top run 42 (version 2) |
+| Target | Specification | Lane run 25 | Top run 43 (version 1) | Top run 44 (version 2) |
 |---|---|---|---|---|
-| `vclk` setup at SS, 5% OCV | slack >= 0 | +24.4 ps | +20.2 ps | +21.4 ps |
-| Setup at TT and FF | slack >= 0 | +167.2, +216.8 ps | +207.6, +262.8 ps | +201.4, +264.0 ps |
-| Hold at SS, TT, FF | slack >= 0 | +11.1, +13.6, +3.2 ps | +27.5, +14.9, +7.6 ps | +23.2, +13.9, +6.0 ps |
-| Flat setup at SS, TT, FF | slack >= 0 | | +20.2, +207.6, +262.8 ps | +21.4, +201.4, +264.0 ps |
-| Flat hold at SS, TT, FF | slack >= 0 | | +18.3, +14.9, +7.6 ps | +18.7, +13.9, +6.0 ps |
-| Hold at the lane inputs, flat at FF | slack >= 0 | | +15.67 ps | +15.67 ps |
-| Skew | 100 ps | 48.6 ps within the lane | flat 76.4, 56.0, 45.1 ps (SS, TT, FF) | flat 81.2, 58.3, 47.0 ps |
-| Insertion, flat at SS | 600 ps `vclk`, 710 ps `cfg_clk` | | 545.7 ps, 505.5 ps | 550.6 ps, 507.9 ps |
-| SLVT share | at most 25% of cells | 0.4% | 1.4% | 1.4% |
+| `vclk` setup at SS, 5% OCV | slack >= 0 | +22.5 ps | +25.9 ps | +23.3 ps |
+| Setup at TT and FF | slack >= 0 | +72.5, +102.1 ps | +198.3, +277.8 ps | +198.3, +275.9 ps |
+| Hold at SS, TT, FF | slack >= 0 | +36.5, +22.2, +9.2 ps | +27.2, +16.4, +7.4 ps | +26.9, +16.4, +9.3 ps |
+| Flat setup at SS, TT, FF | slack >= 0 | | +22.5, +198.3, +277.8 ps | +22.5, +198.3, +275.9 ps |
+| Flat hold at SS, TT, FF | slack >= 0 | | +27.2, +16.4, +7.4 ps | +26.9, +16.4, +9.3 ps |
+| Hold at the lane inputs, flat at FF | slack >= 0 | | +12.34 ps | +12.34 ps |
+| Skew | 100 ps | 51.4 ps within the lane | flat 71.2, 57.2, 54.3 ps (SS, TT, FF) | flat 71.2, 57.2, 54.3 ps |
+| Insertion, flat at SS | 600 ps `vclk`, 710 ps `cfg_clk` | | 537.8 ps, 496.7 ps | 537.8 ps, 500.6 ps |
+| Pin offset between `vclk` and `cfg_clk` | stated and timed | | 25 ps, timed | 25 ps, timed |
+| SLVT share | at most 25% of cells | 0.4% | 0.7% | 0.7% |
 | Outline | 2.2:1 rectangle | 55.08 x 172.8 um | 532.656 x 242.190 um, 2.199:1 | unchanged |
-| Partition utilization | 52% at start | 52.7% final | | |
-| Static IR drop | 3% (2.2% top, 0.8% lane) | 0.24% VDD, 0.22% VSS | 0.52% VDD, 0.50% VSS | 0.52% VDD, 0.50% VSS |
+| Partition utilization | 52% at start | 52.4% final | | |
+| Static IR drop | 3% (2.2% top, 0.8% lane) | 0.25% VDD, 0.20% VSS | 0.58% VDD, 0.50% VSS | 0.58% VDD, 0.50% VSS |
 | Retire rate | 4 uops per cycle | | 4 | 4 |
 | Retire latency | at most 8 cycles | | 6 (7 at most in the bench) | 6 (7 at most in the bench) |
 | Restart latency | at most 13 cycles | | 12 | 12 |
-| Cells | about 24,000 a lane, 15,000 top at synthesis | 26,346 | 16,168 | 16,597 |
-| Padding rule | one site each side | pass (8,054 cells) | pass (5,753 cells) | pass (5,847 cells) |
-| Clock trunk layers | M5-M6 lane, M6-M7 top | pass, 0 wires | pass, 0 wires | pass, 0 wires |
-| Reserved M7 tracks | no block shape | | pass (9,919 M7 shapes) | pass (9,980 M7 shapes) |
+| Cells | about 24,000 a lane, 15,000 top at synthesis | 26,543 | 16,209 | 16,474 |
+| Padding rule | one site each side | pass (8,564 cells) | pass (5,724 cells) | pass (5,810 cells) |
+| Clock trunk layers | M5-M6 lane, M6-M7 top | **fail**, 1 wire (1.31 um on M2) | **fail**, 1 net without wire | **fail**, 1 net without wire |
+| Reserved M7 tracks | no block shape | | pass (9,866 M7 shapes) | pass (9,950 M7 shapes) |
 | Lane clock pin clearance to M7 straps and bands | 0.25 um | | 0.260 um | 0.260 um |
 | DRC, LVS | no error class beyond a stock block | 0, pass | 0, pass | 0, pass |
-| Scan shift | every chain | 4 chains | 36 chains | 36 chains (32: 77, 35: 1,084 stages) |
-| Power at the workload (TT) | | 9.13 mW | 84.73 mW, the eight lanes included | 84.79 mW, the eight lanes included |
-| Delay cells (`make hold-buffers`, project target) | at most 10,000 over the block | 1,002 | 1,429; block 9,445 | 1,450; block 9,466 |
-| Setup at SS (project target) | at least +10 ps | +24.4 ps | +20.2 ps | +21.4 ps |
-| ECO goals | cells added at most 712, start cells moved 0, nets rerouted at most 920 | | | 444 added, 0 moved (37 swept cells removed), 728 rerouted |
+| Scan shift | every chain | 4 chains | 36 chains | 36 chains |
+| Power at the workload (TT) | | 9.23 mW | 85.44 mW, the eight lanes included | 85.50 mW, the eight lanes included |
+| Delay cells (`make hold-buffers`, project target) | at most 10,000 over the block | 991 | 1,713; block 9,641 | 1,749; block 9,677 |
+| Setup at SS (project target) | at least +10 ps | +22.5 ps | +25.9 ps | +23.3 ps |
+| ECO goals | cells added at most 690, start cells moved 0, nets rerouted at most 898 | | | 478 added, 0 moved (56 swept cells removed), 811 rerouted |
 
 Each sign-off figure is a `report.json` figure of the level's sign-off
 folder (`build/signoff/vrob_lane/`, `build/signoff/vrob/`,
@@ -83,7 +103,7 @@ is `clock_skew_ns`, port skew is the `clocks` check's
 setup, hold and cell rows from two folders. The flat rows come from
 `scripts/flat_timing.tcl` (`make top-flat`), and the SLVT, utilization,
 padding, trunk and M7 rows from `make lane-rules lane-cells top-rules
-top-cells` and their ECO steps in `scripts/signoff_all.sh`.
+top-cells` and the same scripts on the ECO's database.
 
 ## Releases
 
@@ -104,71 +124,86 @@ the head timer ECO.
 | 1.3 | `13d9f61` | lane 22, top 34 | SIGNOFF PASS at both levels with `lock` compared, also with `--release`. Every own check passed, and every project target is met. Built by one `make signoff` from an empty build folder. | A setup pass of threshold voltage swaps alone after the top's ECO, which keeps every wire: three swaps take setup at SS from +5.0 to +20.2 ps at the top and flat. Hold, cells and cell area are release 1.2's, and power rises by 1.3 uW at the top. |
 | 1.4 | `1c30c88` (hand-off scripts `f46fa0d`) | lane 24, top 41, ECO top 42 | SIGNOFF PASS for the lane, release 1.3's top and the ECO (`signoff/vrob_head_timer.toml`, 30 checks) with `lock` compared, in one `make signoff` from an empty build folder; `--release` then read SIGNOFF PASS on all three (29, 30 and 31 checks). Every own check passed, and every project target is met. The hand-off step of that run stopped on a name check of its scripts, fixed in `f46fa0d` and run again on the same databases. | Version 2: the head timer as a functional ECO on release 1.3's routed top, with its own sign-off configuration. |
 
+The repairs after release 1.4 are not yet a release (section Status).
+
 ## Status
 
-Release 1.4 is version 2, built and signed off by one `make signoff` of
-commit `1c30c88` on a fresh clone with an empty build folder
-(`runs/release_r08_rebuild.rst`), from 12:05 to 15:29 UTC (203 minutes):
+This commit is **not signed off**, and it is not a release: release 1.4
+(`1c30c88`) is the last release. The RTL repairs change both levels, so
+lane run 25, top run 43 and the head timer ECO on it (top run 44) were
+built stage by stage in one build folder, empty at the start, on the
+commits of the repairs, `684033b` to `ecb0710`, and signed off at
+`fd8053a` (`runs/release_r09_repairs.rst`). The commits after it change
+only CI, the order of two steps of `make signoff`, records and documents.
 
-- It rebuilt the lane (lane run 24), release 1.3's top (top run 41) and the
-  head timer ECO on that top (top run 42), and all three configurations
-  read **SIGNOFF PASS** with `lock` compared: `signoff/vrob_lane.toml` (28
-  checks), `signoff/vrob.toml` (29) and `signoff/vrob_head_timer.toml`
-  (30). Each final GDS has the checksum of its earlier build (lane runs 22
-  and 23, top runs 34 and 37, ECO top run 40), so every figure of release
-  1.3 and of the ECO's top run 40 stands.
-- `signoff run signoff/NAME.toml --release` then read SIGNOFF PASS on the
-  lane (29 checks), on release 1.3's top (30) and on the ECO's
-  configuration (31), each with its own `--out` folder.
-- Every own check passed on both tops: the yield rules (trunk layers,
-  padding, reserved M7, lane clock pin clearance), utilization and SLVT
-  share, the block's delay cells (9,466 with the ECO), flat timing with
-  skew and insertion at every corner, hold at the lane inputs, scan shift
-  through all 36 chains, the four-state runs, and the directed run of the
-  largest limit (n = 15), whose copy that is one count late fails as it
-  must.
-- The ECO stage (the patched copy, its synthesis and every layout stage to
-  the final GDS) took 22 minutes of wall time, against 42 minutes for the
-  top's full flow in the same run. The ECO's goals read 444 cells added (at
-  most 712), 0 start cells moved and 728 nets rerouted (at most 920).
-- The patched copy's function checks (`make test-head-timer`) pass: all
-  twelve bench runs, coverage complete, 28 of 30 and 19 of 20 mutants
-  caught (the three survivors of version 1).
-- CI (`bash .ci/run`) passed all 7 steps on a fresh clone of `1c30c88` with
-  an empty environment (4 flow threads, 2 sign-off jobs), beside the lane's
-  flow of the same `make signoff`: `test` took 24m45s and
-  `test-head-timer` 25m15s side by side, past CI's 20-minute aim on this
-  shared machine. On commit `56d5c44` (hand-off scripts and documents
-  since), on the idle machine with the default 6 sign-off jobs, all 7 steps
-  passed again: `test` 13m07s, `test-head-timer` 13m27s.
+- Each configuration read **SIGNOFF PASS** with `lock` compared in a
+  `signoff run --record` of its own on those databases:
+  `signoff/vrob_lane.toml` (28 checks), `signoff/vrob.toml` (29) and
+  `signoff/vrob_head_timer.toml` (30).
+- One `make signoff` of this commit has not completed. The one started on
+  `fd8053a` was stopped in its first step: `make lane` runs the lane's trunk
+  escape rounds at every call, and lane run 25 has one escape that no round
+  shortens, so the rounds wrote the tree database again and the lane's
+  route, and after it the top and the ECO, would have been built again.
+  `--release` was not run.
+- Own checks: the clock trunk layer rule **fails** at both levels, on one
+  net each (`signoff/pending`). In the lane, `clknet_leaf_120_vclk` keeps a
+  1.31 um M2 escape beside the clock gate copies of entries 104 and 110
+  (the rule allows 1 um). In the top, the ECO stage's leaf reach move took
+  both sinks of the leaf buffer of `clknet_leaf_27_vclk_regs` to nearer
+  leaf buffers and left it with no load and no wire, and the ECO top
+  inherits it. Every other own check passed on both tops: padding, reserved
+  M7, lane clock pin clearance, utilization and SLVT share, the block's
+  delay cells (9,641, and 9,677 with the ECO), flat timing with skew and
+  insertion at every corner, hold at the lane inputs, scan shift through
+  all 36 chains, the four-state runs, the reset reach check, and the
+  directed run of the largest head timer limit (n = 15), whose copy that is
+  one count late fails as it must.
+- The function checks pass: all twelve bench runs, coverage complete, and
+  mutants at the top caught but for version 1's three survivors (numbers 4,
+  21 and 104 in this draw, `doc/verification.rst` section 7.2). The lane's
+  own draw left a new survivor, the removed bit of entry 78 kept through a
+  new dispatch, which the removed-tag sweep of `test=reuse` now catches.
+- CI (`bash .ci/run`) passed all 8 steps on a fresh clone of `4c9dfdd`
+  with an empty environment (4 flow threads, 2 sign-off jobs), beside the
+  sign-off runs: `test` took 31m45s and `test-head-timer` 33m07s, past
+  CI's 20-minute aim on this shared machine. The run before it, on
+  `fd8053a`, failed `test-head-timer` and `reset-reach`, which made the
+  head timer's patched copy at the same time; `4c9dfdd` runs them one
+  after the other.
 
 Open, and weaknesses:
 
-- The hand-off step of that `make signoff` stopped at the top: its
-  scripts required the sign-off report's name to equal the level's, and the
-  ECO's configuration is `vrob_head_timer`. Commit `f46fa0d` gives them the
-  configuration's name beside the level; `make handoff-release` of that
-  commit then wrote both levels' views from the same databases (69 files;
-  the manifest names the lane's final database and the ECO's). The release
-  commit is thus `1c30c88` for every database and sign-off, and `f46fa0d`
-  for the hand-off scripts; one `make signoff` of `f46fa0d` was not run.
-- `make views` was not run after `make signoff`: its targets `lane` and
-  `top` call flow stages that run again on every call (the trunk escape
-  rounds, the scripted ECO stages), so after `make signoff` it redoes part
-  of both levels' flows. Its last step, `make handoff-release`, writes the
-  views from the built databases alone.
-- The ECO rerouted nets that are not its own: the 147 held nets whose M1
-  or M2 wires cross a new cell, 6 of them of the commit unit
-  (`runs/top_r36_head_timer_eco.rst`). The goal of at most 920 rerouted
-  nets is met (728), but the change's rule that only the ECO's own nets
-  are rerouted is not. One approach was tried (rerouting the crossed
-  nets); placing new cells clear of held M1 and M2 wires was not.
-- Power at the top rises from 84.73 to 84.79 mW with the head timer
-  (sign-off of top run 42, which counts each lane with its own run's
-  9.13 mW).
+- The two trunk layer misses above need a flow change and new runs of the
+  lane, the top and the ECO: a padding or a placement rule for the lane's
+  leaf buffers beside clock gate copies, and removal of a leaf buffer that
+  the top's leaf reach move leaves without a sink.
+- `make lane` and `make top` are not idempotent while an escape is left:
+  each call of the trunk escape rounds rewrites the tree database. A round
+  that shortens nothing should leave it alone.
+- The ECO's patched copy was made again after the testbench changed, at
+  `fd8053a`, and its synthesis was not run again (the RTL is the same), so
+  `make` sees the ECO's synthesis as older than its copy.
+- `make handoff-release` of `fd8053a` wrote the views of lane run 25 and
+  top run 44 (69 files; the manifest names both databases, and the top's
+  reports give the trunk layer miss). The integration notes' measured
+  tables still give release 1.4's runs (lane run 22, top runs 34 and 40)
+  and were not written again for these runs.
+- A `vrob_lane` and the dispatch port can each see a `vrst_n` assertion
+  close to a `vclk` edge at that edge or the next, since the spine's reset
+  registers and the dispatch ready register sample the synchroniser's
+  output (`runs/rtl_r01_reset_repairs.rst`).
+- `scripts/reset_reach.py` decides "forced" from 4,096 random values of
+  each cone's inputs, not by proof.
+- The ECO reroutes nets that are not its own: in top run 44, the 176 held
+  nets whose M1 or M2 wires cross a new cell, 36 of them of the commit unit
+  (811 rerouted in all, against the goal of at most 898). The change's rule
+  that only the ECO's own nets are rerouted is not met, and placing new
+  cells clear of held M1 and M2 wires was not tried
+  (`runs/top_r36_head_timer_eco.rst`).
 - Carried from release 1.3: the top's M7 straps stand 0.272 um west of the
   positions that `flow/top/floorplan.py` intends (the clock pin clearance
-  rule passes at 0.260 um against 0.250 um), and the top has 16,168 cells
+  rule passes at 0.260 um against 0.250 um), and the top has 16,209 cells
   at synthesis against an estimate of 15,000.
 
 ## Work after release 1.2
@@ -221,11 +256,11 @@ clock delay buffers included).
 
 ## Hand-off views
 
-`make views` builds both levels and the ECO and writes release 1.4's views
-into `build/handoff/vrob_lane/` and `build/handoff/vrob/`: the lane of
-release 1.3 and the top after the head timer ECO, whose reports come from
-the ECO's sign-off folder (`make handoff-release`; `make handoff` alone
-hands over the release 1.3 top). The reports need each level's sign-off
+`make views` builds both levels and the ECO and writes their views into
+`build/handoff/vrob_lane/` and `build/handoff/vrob/`: the lane and the top
+after the head timer ECO, whose reports come from the ECO's sign-off folder
+(`make handoff-release`; `make handoff` alone hands over the version 1
+top). The reports need each level's sign-off
 folder, so after `make signoff` (which ends with this hand-off) run `make
 handoff-release` alone: `make views` would run some flow stages again. The
 manifest names the database that each level's views were written from and
@@ -264,7 +299,7 @@ KLayout and Python 3. `make model` also needs Debian's `rumur`.
 | Command | What it does |
 |---|---|
 | `make test` | the function checks of every landing: `signoff run signoff/vrob.toml --only lock,design,bench,coverage,mutants` |
-| `bash .ci/run` | the CI script: `make test`, the lane flow through global placement, `signoff run --early` on both levels, the floorplan check and the four-state reset simulation |
+| `bash .ci/run` | the CI script: `make test`, `make test-head-timer` and then `make reset-reach`, the lane flow through global placement, `signoff run --early` on both levels, the floorplan check and the four-state reset simulation |
 | `make lane`, `make lane-views` | the lane partition to GDS, then its abstract and timing views |
 | `make top` | the top level to GDS on the lane's views, with its clock trunks routed alone and held after the tree (`make top-trunks`) |
 | `make top-eco-vt` | the setup pass of threshold voltage swaps on the top ECO's kept result, with its wire comparison (a step of `make top`) |
@@ -272,6 +307,7 @@ KLayout and Python 3. `make model` also needs Debian's `rumur`.
 | `make signoff` | `scripts/signoff_all.sh`: both levels from committed files to GDS, `signoff run --record` at both levels (the lane's beside the top's build), the project's own checks, scan shift, the four-state run, the layout pictures and the hand-off views; each step's log and time and the wall time go to `build/signoff_all/` |
 | `make hold-buffers`, `make top-lane-hold` | every delay cell of both final databases by endpoint class, with the block's total against the target of 10,000, and hold at each lane input through the lane's timing view against flat timing |
 | `make model` | the Murphi models of the message protocol and the pipeline |
+| `make reset-reach` | `scripts/reset_reach.py` on both tops and on the lane alone: every flop whose next state depends on a reset synchroniser's output must be forced to a constant by the asserted reset |
 | `make test-head-timer` | the function checks of version 2 on the patched copy: `signoff run signoff/vrob_head_timer.toml --only lock,design,bench,coverage,mutants` (a CI step) |
 | `make head-timer` | the head timer ECO on the signed-off top: patched copy, its synthesis, cone copy, repair, placement, held-net route, fill, swap pass, final report and GDS |
 | `make head-timer-limit`, `make head-timer-limit-bad` | the directed run of the largest head timer limit, and the same run on a copy one count late, which must fail |
@@ -289,6 +325,6 @@ KLayout and Python 3. `make model` also needs Debian's `rumur`.
 | `flow/` | ORFS configurations and the Tcl and Python scripts of every stage, for both levels |
 | `eco/` | the head timer ECO: RTL, model and testbench patches of version 2, the directed limit bench and the ECO's make rules |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
-| `scripts/` | the project's own checks (yield rules, flat timing, cell mix, scan shift, four-state reset, floorplan) |
+| `scripts/` | the project's own checks (yield rules, flat timing, cell mix, scan shift, four-state reset, reset reach, floorplan) |
 | `doc/` | the design specification, the interface specification, integration notes, the review table, model checking and verification |
 | `runs/` | the table of runs, a record of each run that decided something, and the layout pictures |
