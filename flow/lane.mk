@@ -34,8 +34,9 @@ lane-place: lane-synth
 
 # The tree step routes and holds the clock trunks. Trunks whose pin escapes
 # run past the yield rule's 1 um are routed again alone, a round a session,
-# since the router reads the database once a session. Two rounds cleared
-# lane run 11's tree database, and a round with nothing to do only reads it.
+# since the router reads the database once a session. A round writes the
+# tree database only when it leaves fewer such trunks, so that make is not
+# started again by a round that mends nothing.
 lane: lane-place
 	$(LANE_PR) cts
 	for round in 1 2 3; do \

@@ -68,7 +68,7 @@ proc clock_trunk_nets {block {partitions {}}} {
 # Trunks alone
 # Every other signal net is marked special for the routers, so that only
 # the trunks are routed, globally on the clock layers and then in detail.
-proc route_clock_trunks {block trunks report} {
+proc route_clock_trunks {block trunks report {apart 0}} {
   set trunk_names {}
   foreach net $trunks {
     dict set trunk_names [$net getName] 1
@@ -107,6 +107,7 @@ proc route_clock_trunks {block trunks report} {
   set reach [expr {int($side * $units / 2)}]
   set margin [expr {int($margin * $units)}]
   set windows {}
+  set pins {}
   foreach net $trunks {
     foreach iterm [$net getITerms] {
       set box [$iterm getBBox]
@@ -115,7 +116,11 @@ proc route_clock_trunks {block trunks report} {
       set half_x [expr {min([$box dx] / 2 + $margin, $reach)}]
       set half_y [expr {min([$box dy] / 2 + $margin, $reach)}]
       lappend windows [list [expr {$x - $half_x}] [expr {$y - $half_y}] [expr {$x + $half_x}] [expr {$y + $half_y}]]
+      lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
+  }
+  if {$apart} {
+    set windows [windows_apart $windows $pins [lmap net $trunks {llength [$net getITerms]}] [expr {int(0.06 * $units)}]]
   }
   set blocked {}
   for {set level $lowest} {$level < $trunk_lowest} {incr level} {
@@ -140,6 +145,55 @@ proc route_clock_trunks {block trunks report} {
   foreach net $hidden {
     $net clearSpecial
   }
+}
+
+# Windows of one net kept apart
+# Where the windows of two pins of one trunk meet, the router can join the
+# pins below the trunk layers: lane run 25 ran clknet_leaf_120_vclk 1.31 um
+# on M2 along the leaf buffer's output pin to the clock pin of a clock gate
+# 0.14 um beside it, in every escape round. The escape rounds therefore cut
+# such windows apart with a blocked gap of the given width (dbu), midway
+# between the two pin boxes, across the axis on which the boxes lie further
+# apart. Windows and pin boxes come in the order of the nets' pins, and
+# counts gives the number of pins of each net. Pins less than the gap apart
+# on both axes are left joined.
+proc windows_apart {windows pins counts gap} {
+  set first 0
+  set half [expr {$gap / 2}]
+  foreach count $counts {
+    for {set i $first} {$i < $first + $count} {incr i} {
+      for {set j [expr {$i + 1}]} {$j < $first + $count} {incr j} {
+        lassign [lindex $windows $i] ax0 ay0 ax1 ay1
+        lassign [lindex $windows $j] bx0 by0 bx1 by1
+        if {$ax0 >= $bx1 + $gap || $bx0 >= $ax1 + $gap || $ay0 >= $by1 + $gap || $by0 >= $ay1 + $gap} {
+          continue
+        }
+        lassign [lindex $pins $i] px0 py0 px1 py1
+        lassign [lindex $pins $j] qx0 qy0 qx1 qy1
+        set apart_x [expr {max($qx0 - $px1, $px0 - $qx1)}]
+        set apart_y [expr {max($qy0 - $py1, $py0 - $qy1)}]
+        if {max($apart_x, $apart_y) <= $gap} {
+          continue
+        }
+        # Index of the low and high coordinate on the axis cut
+        if {$apart_x >= $apart_y} {
+          lassign {0 2} low high
+        } else {
+          lassign {1 3} low high
+        }
+        if {[lindex $pins $i $high] <= [lindex $pins $j $low]} {
+          lassign [list $i $j] below above
+        } else {
+          lassign [list $j $i] below above
+        }
+        set cut [expr {([lindex $pins $below $high] + [lindex $pins $above $low]) / 2}]
+        lset windows $below $high [expr {min([lindex $windows $below $high], $cut - $half)}]
+        lset windows $above $low [expr {max([lindex $windows $above $low], $cut + $half)}]
+      }
+    }
+    incr first $count
+  }
+  return $windows
 }
 
 # Rectangles that cover an area less a set of windows
