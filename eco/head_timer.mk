@@ -131,6 +131,14 @@ head-timer-layout:
 	  $(HEAD_TIMER_RESULTS)/6_0_routed.def
 	$(HEAD_TIMER_PR) run RUN_SCRIPT=$(abspath flow/top/head_timer_fill.tcl) RUN_LOG_NAME_STEM=6_0_fill
 
+# The ECO's goals and frozen exceptions in its sign-off configuration,
+# written from the patch report: the hold buffers that the patch sweeps
+# carry names from the top's ECO run. With HEAD_TIMER_FROZEN_CHECK=1 the
+# configuration is only compared.
+.PHONY: head-timer-frozen
+head-timer-frozen:
+	scripts/head_timer_frozen.py $(HEAD_TIMER_RESULTS)/6_0_patch.json $(if $(HEAD_TIMER_FROZEN_CHECK),--check)
+
 # Further route rounds, when the first leaves violations: the held nets
 # that the violations name are routed again with the ECO's nets, but for
 # those of the commit unit (head_timer_release.py), and a later round keeps

@@ -9,7 +9,10 @@
 # follow it.
 # Every step runs even when an earlier check fails; a step that cannot run
 # fails. Each step's log, return code and time go to build/signoff_all, with
-# the wall time of the whole run in summary.txt. The exit status is 1 when a
+# the wall time of the whole run in summary.txt. The head timer ECO's goals
+# and frozen exceptions are written from its patch report before its
+# sign-off (make head-timer-frozen), so that a changed top can leave
+# signoff/vrob_head_timer.toml changed, to be committed with the run. The exit status is 1 when a
 # step failed. 'signoff run' exits 0 on OPEN, so a design with pending items
 # does not fail here; its verdict line is copied into the summary.
 set -uo pipefail
@@ -107,6 +110,7 @@ top_signoff=$!
   step ht-four-state scripts/four_state.sh --design build/eco/head_timer --out build/checks/four_state_head_timer
   step reset-reach  make reset-reach
   [[ $ht_rc -eq 0 ]] || exit 1
+  step ht-frozen    make head-timer-frozen || exit 1
   step ht-signoff   signoff run signoff/vrob_head_timer.toml -j "$jobs" $record
   step ht-rules     openroad -python -exit scripts/check_yield_rules.py -- \
                       build/top/results/asap7/vrob/head_timer/6_final.odb \

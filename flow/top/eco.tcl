@@ -35,50 +35,12 @@ remove_fillers
 global_route -start_incremental
 
 # Far leaf sinks
-# The tree builder can leave a register far from its leaf buffer: in top
-# run 25 two spine registers hung 92 and 88 um from theirs, and sign-off read
-# 84 ps of clock slew at TT against 60. Such a register moves to the nearest
-# leaf buffer of the same tree, before the clock groups are measured.
-set leaf_reach 40.0
+# The tree stage has moved them (leaf_reach.tcl). Any that the route stage
+# left move here, but never the last sink of a leaf, whose routed buffer
+# would be left driving nothing.
+source $::env(TOP_DIR)/leaf_reach.tcl
 set units [$block getDbUnitsPerMicron]
-set leaf_drivers {}
-foreach net [$block getNets] {
-  if {![string match clknet_leaf_*_vclk_regs [$net getName]]} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  lassign [[$driver getInst] getLocation] x y
-  lappend leaf_drivers [list $net $x $y]
-}
-set moved_clock_nets {}
-foreach entry $leaf_drivers {
-  lassign $entry net x y
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    lassign [[$iterm getInst] getLocation] sink_x sink_y
-    set reach [expr {(abs($sink_x - $x) + abs($sink_y - $y)) / double($units)}]
-    if {$reach <= $leaf_reach} continue
-    set nearest $net
-    set nearest_reach $reach
-    foreach other $leaf_drivers {
-      lassign $other other_net other_x other_y
-      set other_reach [expr {(abs($sink_x - $other_x) + abs($sink_y - $other_y)) / double($units)}]
-      if {$other_reach < $nearest_reach} {
-        set nearest $other_net
-        set nearest_reach $other_reach
-      }
-    }
-    if {$nearest eq $net} {
-      utl::warn FLW 956 [format "%s: %.1f um from its leaf buffer, no nearer leaf" [[$iterm getInst] getName] $reach]
-      continue
-    }
-    $iterm disconnect
-    $iterm connect $nearest
-    dict set moved_clock_nets [$net getName] $net
-    dict set moved_clock_nets [$nearest getName] $nearest
-    utl::info FLW 957 [format "%s: from %s (%.1f um) to %s (%.1f um)" [[$iterm getInst] getName] \
-      [$net getName] $reach [$nearest getName] $nearest_reach]
-  }
-}
+set moved_clock_nets [move_far_sinks $block 40.0 1]
 
 # Flat skew counts the lanes' registers, which span the lane's own clock
 # paths from its slow view. Sign-off holds the port registers within 5% of

@@ -144,6 +144,16 @@ foreach inst [$block getInsts] {
 }
 
 # ---------------------------------------------------------------------------
+# Far leaf sinks
+# ---------------------------------------------------------------------------
+# Registers more than 40 um from their leaf buffer move to the nearest leaf
+# buffer, and leaf buffers left without a sink go, before the trunks are
+# routed.
+source $::env(TOP_DIR)/leaf_reach.tcl
+set far_nets [move_far_sinks $block 40.0 0]
+utl::info FLW 960 "[dict size $far_nets] leaf nets changed, [remove_unloaded_clock_buffers $block $far_nets] clock buffers without loads removed"
+
+# ---------------------------------------------------------------------------
 # Register groups into the skew window
 # ---------------------------------------------------------------------------
 estimate_parasitics -placement
