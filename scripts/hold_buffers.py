@@ -49,7 +49,9 @@ ORIGINS = (
     (r"place\d+",                "placement repair",   False),
     (r"(input|output)\d+",       "port buffer",        False),
     (r"scan_(in|out)_buffer_\d+", "scan port buffer",  False),
-    (r"(rebuffer|split|wire|max_length|max_cap|load_slew|fanout|clone|gate_clone)\d+",
+    # The resizer numbers these names from the second on: lane run 26 has
+    # a load split buffer named "split".
+    (r"(rebuffer|split|wire|max_length|max_cap|load_slew|fanout|clone|gate_clone)\d*",
                                  "timing repair",      False),
     (r"clk(buf|load|inv)_?\S*",  "clock tree",         False),
     (r"(delaybuf|cts_buf)\S*",   "clock tree",         False),

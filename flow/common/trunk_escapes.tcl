@@ -29,5 +29,5 @@ utl::info FLW 947 "[llength $left] clock trunk nets with long pin escapes left: 
 if {[llength $left] < [llength $nets]} {
   write_db $::env(RESULTS_DIR)/4_cts.odb
 } else {
-  utl::info FLW 948 "Tree database not written: the round shortened no trunk's escapes"
+  utl::info FLW 979 "Tree database not written: the round shortened no trunk's escapes"
 }

@@ -276,6 +276,38 @@ dict for {name net} $touched {
 utl::info FLW 950 "ECO: [dict size $touched] nets rerouted ($::env(ECO_REROUTE))"
 global_route -end_incremental
 
+# Touched nets that the incremental global route leaves without guides get
+# them from a global route of their own, with every other net hidden. In
+# top run 45 it left the port net vclk, whose load became a clock delay
+# buffer in front of lane_clock_root, without guides, and the detailed
+# router left it open.
+set unguided {}
+dict for {name net} $touched {
+  if {[$net getWire] eq "NULL" && ![llength [$net getGuides]] &&
+      [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    dict set unguided $name $net
+  }
+}
+if {[dict size $unguided]} {
+  utl::info FLW 981 "[dict size $unguided] rerouted nets without guides: [dict keys $unguided]"
+  set hidden {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $unguided [$net getName]]} {
+      $net setSpecial
+      lappend hidden $net
+    }
+  }
+  global_route
+  foreach net $hidden {
+    $net clearSpecial
+  }
+  dict for {name net} $unguided {
+    if {![llength [$net getGuides]]} {
+      utl::error FLW 982 "Net $name has no guides after its own global route"
+    }
+  }
+}
+
 # Route, fill and connect
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 30 -verbose 1
 filler_placement $::env(FILL_CELLS)
