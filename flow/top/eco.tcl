@@ -280,7 +280,10 @@ global_route -end_incremental
 # them from a global route of their own, with every other net hidden. In
 # top run 45 it left the port net vclk, whose load became a clock delay
 # buffer in front of lane_clock_root, without guides, and the detailed
-# router left it open.
+# router left it open. Given guides on all layers, the router then ran
+# vclk 42 um on M5. A clock trunk among them is therefore given guides on
+# the trunk layers alone, with which the router kept the same net on M6
+# and M7 but for its pin escapes.
 set unguided {}
 dict for {name net} $touched {
   if {[$net getWire] eq "NULL" && ![llength [$net getGuides]] &&
@@ -289,18 +292,33 @@ dict for {name net} $touched {
   }
 }
 if {[dict size $unguided]} {
-  utl::info FLW 981 "[dict size $unguided] rerouted nets without guides: [dict keys $unguided]"
-  set hidden {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && ![dict exists $unguided [$net getName]]} {
-      $net setSpecial
-      lappend hidden $net
+  set trunk_names {}
+  foreach net [clock_trunk_nets $block vrob_lane] {
+    dict set trunk_names [$net getName] 1
+  }
+  set groups [dict create trunk {} other {}]
+  dict for {name net} $unguided {
+    dict lappend groups [expr {[dict exists $trunk_names $name] ? "trunk" : "other"}] $net
+  }
+  utl::info FLW 981 "rerouted nets without guides: trunks [lmap net [dict get $groups trunk] {$net getName}], others [lmap net [dict get $groups other] {$net getName}]"
+  set signal_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  foreach {group layers} [list trunk $::env(CLOCK_TRUNK_LAYERS) other $signal_layers] {
+    set nets [dict get $groups $group]
+    if {![llength $nets]} continue
+    set hidden {}
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
+        $net setSpecial
+        lappend hidden $net
+      }
+    }
+    set_routing_layers -signal $layers -clock $::env(CLOCK_TRUNK_LAYERS)
+    global_route
+    foreach net $hidden {
+      $net clearSpecial
     }
   }
-  global_route
-  foreach net $hidden {
-    $net clearSpecial
-  }
+  set_routing_layers -signal $signal_layers -clock $::env(CLOCK_TRUNK_LAYERS)
   dict for {name net} $unguided {
     if {![llength [$net getGuides]]} {
       utl::error FLW 982 "Net $name has no guides after its own global route"

@@ -147,18 +147,44 @@ repair_timing_helper -hold -max_buffer_percent 10
 
 # Hold misses that the repair leaves on the ECO's endpoints (RSZ-0064, in
 # the second run on the new write data registers, 11 ps short with 842 ps
-# of setup to spare) get one buffer a round ahead of the pin.
+# of setup to spare) get one buffer a round ahead of the pin. A miss at a
+# start register whose path runs through the ECO's cells gets the buffer
+# ahead of the last load pin of the path on an ECO net: in top run 46 the
+# new read data cone of u_config.axil_rdata[9] left its hold from
+# u_counters.retire_count[9] at FF 20.6 ps short, beyond the resizer's
+# repair, and the stage stopped on it.
+proc eco_load_pin {path eco_nets} {
+  set points [get_property $path points]
+  for {set i [expr {[llength $points] - 1}]} {$i >= 0} {incr i -1} {
+    set pin [[lindex $points $i] pin]
+    if {$pin eq "NULL"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [[$iterm getNet] getName]
+    if {[dict exists $eco_nets $net] || [string match head_timer_hold_net_* $net]} {
+      return [list $pin $iterm]
+    }
+  }
+  return {}
+}
 set hold_mends 0
 for {set round 0} {$round < 6} {incr round} {
   set misses {}
   foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
                   -slack_max $::env(HOLD_SLACK_MARGIN)] {
     set iterm [sta::sta_to_db_pin [$path pin]]
-    if {$iterm eq "NULL" || [dict exists $start_cells [[$iterm getInst] getName]]} continue
+    if {$iterm eq "NULL"} continue
+    if {[dict exists $start_cells [[$iterm getInst] getName]]} {
+      lappend misses {*}[eco_load_pin $path $eco_nets]
+      continue
+    }
     lappend misses [$path pin] $iterm
   }
   if {![llength $misses]} break
+  set mended {}
   foreach {pin iterm} $misses {
+    if {[dict exists $mended [get_full_name $pin]]} continue
+    dict set mended [get_full_name $pin] 1
     lassign [$iterm getAvgXY] found x y
     set location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
     incr hold_mends
