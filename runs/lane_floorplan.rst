@@ -105,12 +105,12 @@ sign-off measured a mean register latency of 267.2 ps at SS and a skew of
 5. Layout picture
 =================
 
-``runs/lane_layout.png`` shows the routed lane of lane run 11 after its ECO
+``runs/lane_layout.png`` shows the routed lane of lane run 26 after its ECO
 stage, north up, at 6 pixels a micron (330 x 1037 pixels). It is drawn by
 ``make lane-picture`` from the final database with
 ``flow/common/layout_png.py``. The memory column is purple against the east
 edge. Flops are blue, clock buffers and clock gates amber and the other
-logic cells grey-green. The wires of the 208 clock trunk nets are red, with
+logic cells grey-green. The wires of the 231 clock trunk nets are red, with
 ``vclk`` entering at the middle of the north edge. Fill, decap and tap
 cells and the supply straps are left out, so that the placement stays
 readable.
@@ -118,7 +118,7 @@ readable.
 .. figure:: lane_layout.png
    :width: 165px
 
-   Lane run 11: memory column, placed cells and clock trunks.
+   Lane run 26: memory column, placed cells and clock trunks.
 
 The picture replaces the earlier one, which drew every metal layer from M2
 up over the cells and was too pale to read.

@@ -43,6 +43,7 @@ Run  Stage reached      WNS ps  TNS ps  Hold    Overflow  DRC    Area um2   Reco
 23   ECO, sign-off      +24.4   0       +3.2    0         0      5,104      ``release_r07_rebuild.rst``
 24   ECO, sign-off      +24.4   0       +3.2    0         0      5,104      ``release_r08_rebuild.rst``
 25   ECO, sign-off      +22.5   0       +9.2    0         0      5,136      ``release_r09_repairs.rst``
+26   ECO, sign-off      +26.8   0       +11.5   0         0      5,138      ``release_r10_trunks.rst``
 ===  =================  ======  ======  ======  ========  =====  =========  ==============================
 
 Run 06's slacks and area are from global route, and its DRC count is the
@@ -130,6 +131,7 @@ Run  Stage reached      WNS ps  TNS ps  Hold    Overflow  DRC    Area um2   Reco
 42   ECO v2, sign-off   +21.4   0       +6.0    0         0      3,161      ``release_r08_rebuild.rst``
 43   swaps, sign-off    +25.9   0       +7.4    0         0      3,102      ``release_r09_repairs.rst``
 44   ECO v2, sign-off   +23.3   0       +9.3    0         0      3,154      ``release_r09_repairs.rst``
+45   ECO swaps          +0.8    n/a     -1.4    0         n/a    n/a        ``release_r10_trunks.rst``, stopped
 ===  =================  ======  ======  ======  ========  =====  =========  ==================================
 
 Run 02's slack is with ideal clocks. Run 03's hold figure is the worst left

@@ -129,58 +129,40 @@ The repairs after release 1.4 are not yet a release (section Status).
 ## Status
 
 This commit is **not signed off**, and it is not a release: release 1.4
-(`1c30c88`) is the last release. The RTL repairs change both levels, so
-lane run 25, top run 43 and the head timer ECO on it (top run 44) were
-built stage by stage in one build folder, empty at the start, on the
-commits of the repairs, `684033b` to `ecb0710`, and signed off at
-`fd8053a` (`runs/release_r09_repairs.rst`). The commits after it change
-only CI, the order of two steps of `make signoff`, records and documents.
+(`1c30c88`) is the last release. The figures in the tables above are those
+of lane run 25 and top runs 43 and 44 (`runs/release_r09_repairs.rst`);
+the trunk rule repairs after them were run in part
+(`runs/release_r10_trunks.rst`):
 
-- Each configuration read **SIGNOFF PASS** with `lock` compared in a
-  `signoff run --record` of its own on those databases:
-  `signoff/vrob_lane.toml` (28 checks), `signoff/vrob.toml` (29) and
-  `signoff/vrob_head_timer.toml` (30).
-- One `make signoff` of this commit has not completed. The one started on
-  `fd8053a` was stopped in its first step: `make lane` runs the lane's trunk
-  escape rounds at every call, and lane run 25 has one escape that no round
-  shortens, so the rounds wrote the tree database again and the lane's
-  route, and after it the top and the ECO, would have been built again.
-  `--release` was not run.
-- Own checks: the clock trunk layer rule **fails** at both levels, on one
-  net each (`signoff/pending`). In the lane, `clknet_leaf_120_vclk` keeps a
-  1.31 um M2 escape beside the clock gate copies of entries 104 and 110
-  (the rule allows 1 um). In the top, the ECO stage's leaf reach move took
-  both sinks of the leaf buffer of `clknet_leaf_27_vclk_regs` to nearer
-  leaf buffers and left it with no load and no wire, and the ECO top
-  inherits it. Every other own check passed on both tops: padding, reserved
-  M7, lane clock pin clearance, utilization and SLVT share, the block's
-  delay cells (9,641, and 9,677 with the ECO), flat timing with skew and
-  insertion at every corner, hold at the lane inputs, scan shift through
-  all 36 chains, the four-state runs, the reset reach check, and the
-  directed run of the largest head timer limit (n = 15), whose copy that is
-  one count late fails as it must.
-- The function checks pass: all twelve bench runs, coverage complete, and
-  mutants at the top caught but for version 1's three survivors (numbers 4,
-  21 and 104 in this draw, `doc/verification.rst` section 7.2). The lane's
-  own draw left a new survivor, the removed bit of entry 78 kept through a
-  new dispatch, which the removed-tag sweep of `test=reuse` now catches.
-- CI (`bash .ci/run`) passed all 8 steps on a fresh clone of `4c9dfdd`
-  with an empty environment (4 flow threads, 2 sign-off jobs), beside the
-  sign-off runs: `test` took 31m45s and `test-head-timer` 33m07s, past
-  CI's 20-minute aim on this shared machine. The run before it, on
-  `fd8053a`, failed `test-head-timer` and `reset-reach`, which made the
-  head timer's patched copy at the same time; `4c9dfdd` runs them one
-  after the other.
+- Lane: **closed** in lane run 26, built and signed off by `make signoff`
+  of `4734992` and again of `4a2c025`: SIGNOFF PASS with `lock` compared
+  (28 checks), setup at SS +26.8 ps, hold at FF +11.5 ps, and every own
+  check passes, the clock trunk layer rule included (the trunk escape
+  rounds now cut apart meeting pin windows of one trunk). `make lane` no
+  longer routes the lane again when called twice.
+- Top: **open**. Top run 45 (on lane run 26) stops in its ECO stage's
+  flavour swap pass on a hold miss at FF of -1.42 ps from `axil_arvalid` to
+  `u_config.rresp_error_q`, so neither top configuration has a final
+  database or a sign-off at this commit. The empty leaf buffer of top run 43
+  is removed at the tree stage now; the unguided `vclk` route of the ECO
+  stage is given guides on M6 and M7, which passed the trunk rule on a
+  scratch database only.
+- Head timer ECO: **open**, not built on top run 45. On top run 45's first
+  database it missed hold by 21.6 ps through its new read data cone; the fix
+  in `4a2c025` has not run. Its goals and frozen exceptions are now written
+  from the patch report (`make head-timer-frozen`, a step of `make signoff`).
+- No `--release` run, and CI was not run on the commits after `3c9b4cc`
+  (CI passed 8 of 8 on `4c9dfdd`).
+- The function checks are unchanged since `4c9dfdd`: all twelve bench runs
+  pass, coverage is complete, and the mutant survivors are the top's
+  numbers 4, 21 and 104 and the lane's 109 (`doc/verification.rst` section
+  7.2).
 
 Open, and weaknesses:
 
-- The two trunk layer misses above need a flow change and new runs of the
-  lane, the top and the ECO: a padding or a placement rule for the lane's
-  leaf buffers beside clock gate copies, and removal of a leaf buffer that
-  the top's leaf reach move leaves without a sink.
-- `make lane` and `make top` are not idempotent while an escape is left:
-  each call of the trunk escape rounds rewrites the tree database. A round
-  that shortens nothing should leave it alone.
+- The top's ECO flavour swap pass needs a hold step that keeps every
+  wire; the pass of slower flavours that was tried crashed and is not
+  committed.
 - The ECO's patched copy was made again after the testbench changed, at
   `fd8053a`, and its synthesis was not run again (the RTL is the same), so
   `make` sees the ECO's synthesis as older than its copy.
