@@ -33,7 +33,7 @@ The findings are listed below with the failing case that showed each one.
    * - R1
      - A dispatch accepted in the first cycle after reset reaches a lane that is still in reset, so its writebacks are dropped and the head hangs
      - high
-     - The top's tracking logic takes the reset through the same two stages as the lanes, and ``disp_ready`` and the lanes' writeback ready outputs fall at the first
+     - The top's tracking logic takes the reset through the same two stages as the lanes, and ``disp_ready`` and the lanes' writeback ready outputs fall at the first ``vclk`` edge after ``vrst_n`` is asserted, so they are low from the cycle after it
      - ``resets``
    * - R2
      - One fault raises ``restart_valid`` for several cycles while the lanes flush

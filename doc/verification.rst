@@ -344,7 +344,8 @@ to fail once on a bad input. They are as follows.
                                      ready output is unknown from the second
                                      ``vclk`` edge after ``vrst_n`` falls.
                                      ``test=resets`` checks that they are low
-                                     from the first
+                                     from the cycle after the first ``vclk``
+                                     edge after ``vrst_n`` falls.
    ``scripts/reset_reach.py``        every flop whose next state depends on a   ``make reset-reach``,
                                      reset synchroniser's output, traced in     CI
                                      the elaborated RTL of both tops and of

@@ -32,25 +32,6 @@ a `[frozen]` table against the start database and its own goals
 (`runs/top_r36_head_timer_eco.rst`). Every ECO script and patch is still
 needed by the new layout, so none has left the build.
 
-## Repairs after release 1.4
-
-Five faults of release 1.4 are repaired at this commit, in the RTL of both
-levels and in the functional constraints
-(`runs/rtl_r01_reset_repairs.rst`):
-
-| Fault | Repair | Test |
-|---|---|---|
-| A writeback in the cycle after `retire_valid` set no WRITEBACK_ERROR | the lane leaves entries that retire at the judging edge out of every entry-state test | `test=entries`, and a sweep of every removed tag in `test=reuse` |
-| `disp_ready` and the `wb_X_ready` outputs stayed high in the first cycle of the lanes' reset | the dispatch ready register clears from the synchronised reset, and each lane gates its ready outputs with `lane_reset` | `test=resets` |
-| A restart two cycles after a `vrst_n` assertion came out without trim masks | `restart_valid` clears at the edge at which the trim registers clear | `test=cases` |
-| The asynchronous configuration reset reached 81 `vclk` counter flops that it does not reset | a `cfg_clk` register of that reset resets the clear toggle and holds off the clear, and the AXI fields load without the reset term | `scripts/reset_reach.py` (`make reset-reach`), which fails on release 1.4 |
-| No tolerance between the `vclk` and `cfg_clk` pins was stated or timed | 25 ps either way, added to the uncertainty between the two clocks | sign-off's timing with `constraints/vrob/func.sdc` |
-
-Each new test fails on release 1.4's RTL and passes on this commit. The
-interface specification gives the new reset timing (section 3.5) and the
-corrected and added rules of sections 3.1 to 4.3, the integration notes the
-pin tolerance (section 3).
-
 ## Targets and results
 
 The table compares the specification's targets with sign-off's figures of
