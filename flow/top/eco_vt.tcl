@@ -12,7 +12,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_eco.odb 6_1_eco.sdc
 
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 
 # Wires before the swaps
@@ -24,6 +23,16 @@ set spef $::env(RESULTS_DIR)/6_1_eco.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
+
+# The constraints come after the parasitics: the port budgets count from the
+# register nearest the mean clock arrival, and that register is chosen from
+# the latencies loaded when the SDC is read. Chosen without parasitics on
+# top run 45's ECO result, it arrived 12.2 ps earlier at FF than the one
+# chosen on the extracted latencies: a lane input read a hold miss of
+# -1.42 ps that reads +10.80 ps with the extracted choice, whose worst hold
+# at FF is +4.22 ps.
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
 
 proc slacks {label} {
   set setup [sta::worst_slack_cmd max]
