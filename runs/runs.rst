@@ -131,7 +131,9 @@ Run  Stage reached      WNS ps  TNS ps  Hold    Overflow  DRC    Area um2   Reco
 42   ECO v2, sign-off   +21.4   0       +6.0    0         0      3,161      ``release_r08_rebuild.rst``
 43   swaps, sign-off    +25.9   0       +7.4    0         0      3,102      ``release_r09_repairs.rst``
 44   ECO v2, sign-off   +23.3   0       +9.3    0         0      3,154      ``release_r09_repairs.rst``
-45   ECO swaps          +0.8    n/a     -1.4    0         n/a    n/a        ``release_r10_trunks.rst``, stopped
+45   swaps, sign-off    +21.7   0       +7.3    0         0      3,102      ``release_r11_signoff.rst``
+46   ECO v2, swaps      +22.5   n/a     -21.6   n/a       n/a    n/a        ``release_r10_trunks.rst``, stopped
+47   ECO v2, sign-off   +23.8   0       +5.4    0         0      3,152      ``release_r11_signoff.rst``
 ===  =================  ======  ======  ======  ========  =====  =========  ==================================
 
 Run 02's slack is with ideal clocks. Run 03's hold figure is the worst left
@@ -195,6 +197,12 @@ lane run 24; their final GDS files have the checksums of runs 34 and 40.
 Run 43 is the top after the reset repairs, on lane run 25, and run 44 the
 head timer ECO on it, each signed off in a run of its own
 (``release_r09_repairs.rst``). Their area is sign-off's cell area.
+Run 45 is the top on lane run 26; its ECO stage's swap pass stopped on
+hold in ``release_r10_trunks.rst`` and ran again on the kept ECO result in
+``release_r11_signoff.rst``. Run 46 is the head timer ECO on run 45's
+first database, which stopped in its swap pass on hold; its setup figure
+is that stage's. Run 47 is the head timer ECO on run 45, signed off in the
+same ``make signoff``.
 
 3. RTL freeze
 =============

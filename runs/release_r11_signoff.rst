@@ -1,0 +1,136 @@
+.. ===========================================================================
+.. release_r11_signoff.rst  Top run 45 finished, head timer ECO top run 47
+.. ===========================================================================
+
+=====================================================================
+make signoff of b67238e: lane run 26, top run 45 and top run 47
+=====================================================================
+
+1. What changed
+===============
+
+``b67238e``: the top ECO's flavour swap pass (``flow/top/eco_vt.tcl``)
+reads the functional SDC after the extracted parasitics. The SDC's port
+budgets count from the register nearest the mean clock arrival
+(``at_mean_arrival``), and that register is chosen from the latencies that
+are loaded when the SDC is read. Read before the parasitics, on top run
+45's ECO result, it chose ``g_lane[3].u_segment/disp_vl[39]``, which
+arrives at 273.35 ps at FF; read after them it chose
+``g_lane[4].u_segment/head_tag[4]``, at 285.58 ps. The stage's hold gate
+(FLW-0969) had stopped on -1.42 ps at the lane input
+``g_lane[6].u_lane/wb_store_tag[2]``; with the register chosen on the
+extracted latencies that input reads +10.80 ps, and the worst hold at FF
+is +4.22 ps (``g_lane[3].u_lane/retire_count[2]``), both with the flow's
+19 ps of hold uncertainty at the lane clock pins. The ECO stage itself
+(``flow/top/eco.tcl``) and the head timer ECO's repair
+(``flow/top/head_timer_place.tcl``) still read the SDC before the
+parasitics; they were not changed.
+
+2. Runs
+=======
+
+One build folder that held lane run 26 and top run 45 up to its ECO stage,
+in a clone at 8 flow threads a level. The swap pass of top run 45 ran on
+its kept ECO result (``make top-eco-vt``: setup WNS +0.81 ps before, four
+swaps, +21.75 ps after; hold +4.22 ps), followed by the flow's final
+report and GDS steps, as the ECO rule runs them. ``make signoff`` of
+``b67238e`` then found the lane and the top up to date and ran everything
+else from 15:33 to 18:26 UTC:
+
+.. code-block:: text
+
+   lane           rc=0     60 s
+   top            rc=0    224 s
+   lane-signoff   rc=0   1111 s
+   lane-rules     rc=0      3 s
+   lane-cells     rc=0      2 s
+   lane-scan      rc=0     50 s
+   lane-picture   rc=0      3 s
+   top-rules      rc=0     29 s
+   top-cells      rc=0      2 s
+   hold-buffers   rc=0      5 s
+   top-picture    rc=0      3 s
+   top-scan       rc=0    705 s
+   four-state     rc=0      5 s
+   ht-build       rc=0   1651 s
+   ht-limit       rc=0   1229 s
+   top-signoff    rc=0   3130 s
+   top-flat       rc=0    465 s
+   lane-hold      rc=0    489 s
+   ht-limit-bad   rc=0   1260 s
+   ht-four-state  rc=0      7 s
+   reset-reach    rc=0     13 s
+   ht-frozen      rc=0      1 s
+   ht-signoff     rc=0   3237 s
+   ht-rules       rc=0     41 s
+   ht-cells       rc=0      2 s
+   ht-holdbufs    rc=0      6 s
+   ht-scan        rc=0    769 s
+   ht-picture     rc=0      3 s
+   ht-flat        rc=0    451 s
+   ht-lane-hold   rc=0    468 s
+   handoff        rc=0    936 s
+
+Sign-off, each with ``lock`` compared and ``--record``:
+
+.. code-block:: text
+
+   vrob_lane:        SIGNOFF PASS vrob_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   vrob:             SIGNOFF PASS vrob: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   vrob_head_timer:  SIGNOFF PASS vrob_head_timer: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+3. Figures
+==========
+
+Top run 45 (version 1): setup at SS, TT, FF +21.7, +202.1, +268.6 ps;
+hold at SS, TT, FF +27.6, +15.4, +7.3 ps (the FF figure is the shift
+mode's; functional +9.6 ps); 16,209 cells at synthesis, 22,559 placed;
+85.39 mW; static IR drop 0.49% VDD, 0.50% VSS. Flat timing over both
+netlists: setup +21.7, +202.1, +268.6 ps, hold +27.6, +15.4, +8.1 ps; flat
+skew of ``vclk`` 83.8, 65.3, 59.6 ps; flat insertion at SS 554.3 ps
+``vclk``, 532.4 ps ``cfg_clk``. Hold at the lane inputs, flat at FF, is
++8.05 ps at ``g_lane[3].u_lane/head_vstart[1]``, and the lane view reads
+hold at the lane inputs 5.9 to 10.9 ps better than flat timing. Own checks:
+trunk layers pass (115 trunk nets, 5,654 um on M6 and M7, 0 wires
+elsewhere), reserved M7 tracks, lane clock pin clearance (0.260 um),
+padding, SLVT 0.8%, scan shift over 36 chains, 1,657 delay cells (block
+9,617 against the target of 10,000).
+
+Top run 47 (version 2, the head timer ECO on top run 45): the repair left
+hold misses on the ECO's endpoints (RSZ-0064), and the stage put 31
+buffers ahead of them, those at start registers on the last ECO net of the
+path (FLW-0978); the swap pass read setup +22.42 ps and hold +4.23 ps and
+made no swap. Sign-off: setup at SS, TT, FF +23.8, +202.3, +267.7 ps; hold
+at SS, TT, FF +25.3, +12.6, +5.4 ps (shift mode at SS and TT; functional
++27.6, +14.5 ps); 16,474 cells at synthesis, 22,965 placed; 85.45 mW;
+ECO goals: 472 cells added (at most 690), 66 swept cells removed, 0 start
+cells moved, 803 nets rerouted (at most 902); every frozen item 0
+changes. Flat timing: setup +23.8, +202.3, +267.7 ps, hold +27.6, +14.5,
++5.4 ps; flat skew of ``vclk`` 83.3, 65.0, 59.3 ps; flat insertion at SS
+554.2 ps ``vclk``, 535.4 ps ``cfg_clk``; hold at the lane inputs, flat at
+FF, +8.05 ps. Own checks: trunk layers pass (115 trunk nets, 0 wires
+elsewhere), reserved M7 tracks (9,893 shapes), clearance 0.260 um,
+padding (5,810 cells), SLVT 0.8%, scan shift over 36 chains, 1,678 delay
+cells (block 9,638), the largest head timer limit and its late copy
+(which failed, as it must), the four-state run and ``reset_reach.py``.
+
+The mutant survivors are those of ``doc/verification.rst`` section 7.2:
+the top's 4, 21 and 104 (4, 22 and 104 in the head timer ECO's run) and
+the lane's 109.
+
+4. Not done
+===========
+
+- The build folder was not empty: lane run 26 and top run 45's flow up to
+  its ECO stage were built by ``make signoff`` of ``4734992`` and
+  ``4a2c025``, whose flow inputs for those stages are the same files. A
+  ``make signoff`` of ``b67238e`` from an empty build folder was started in
+  a second clone at 17:01; its result is in section 5.
+- No ``--release`` run.
+
+5. Rebuild from an empty build folder
+=====================================
+
+``make signoff`` of ``b67238e`` in a second clone, with its build folder
+under ``/var/cache`` empty at the start, began at 17:01 UTC and had not
+finished when this record was written.

@@ -10,12 +10,12 @@ cycle in order, and turns the lowest faulting element of the oldest uop into
 a restart point and eight trim masks. Configuration and fault status sit
 behind AXI4-Lite.
 
-![Top level of version 2 after the head timer ECO, top run 44](runs/head_timer_layout.png)
+![Top level of version 2 after the head timer ECO, top run 47](runs/head_timer_layout.png)
 
-*Top level of version 2 at this commit (top run 44): the head timer ECO on
-top run 43, the top built after the reset repairs. The eight lanes stand in
-a row on the south edge, the spine strip to the north and the fenced
-commit, dispatch and restart units in the east column.*
+*Top level of version 2 at this commit (top run 47): the head timer ECO on
+top run 45. The eight lanes stand in a row on the south edge, the spine
+strip to the north and the fenced commit, dispatch and restart units in
+the east column.*
 
 ## Version 2
 
@@ -35,43 +35,41 @@ needed by the new layout, so none has left the build.
 ## Targets and results
 
 The table compares the specification's targets with sign-off's figures of
-lane run 25, top run 43 (version 1) and top run 44 (version 2, the head
-timer ECO on top run 43), each from a `signoff run --record` of its own on
-the databases of one build folder (`runs/release_r09_repairs.rst`), and
-with the project's own checks on the same databases. No single `make
-signoff` of this commit has completed, so these figures are not a release
-(section Status). Figures that rest on the typical-only memory model are
+lane run 26, top run 45 (version 1) and top run 47 (version 2, the head
+timer ECO on top run 45), all from one `make signoff` of `b67238e`
+(`runs/release_r11_signoff.rst`), and with the project's own checks of the
+same run. Figures that rest on the typical-only memory model are
 estimates.
 
-| Target | Specification | Lane run 25 | Top run 43 (version 1) | Top run 44 (version 2) |
+| Target | Specification | Lane run 26 | Top run 45 (version 1) | Top run 47 (version 2) |
 |---|---|---|---|---|
-| `vclk` setup at SS, 5% OCV | slack >= 0 | +22.5 ps | +25.9 ps | +23.3 ps |
-| Setup at TT and FF | slack >= 0 | +72.5, +102.1 ps | +198.3, +277.8 ps | +198.3, +275.9 ps |
-| Hold at SS, TT, FF | slack >= 0 | +36.5, +22.2, +9.2 ps | +27.2, +16.4, +7.4 ps | +26.9, +16.4, +9.3 ps |
-| Flat setup at SS, TT, FF | slack >= 0 | | +22.5, +198.3, +277.8 ps | +22.5, +198.3, +275.9 ps |
-| Flat hold at SS, TT, FF | slack >= 0 | | +27.2, +16.4, +7.4 ps | +26.9, +16.4, +9.3 ps |
-| Hold at the lane inputs, flat at FF | slack >= 0 | | +12.34 ps | +12.34 ps |
-| Skew | 100 ps | 51.4 ps within the lane | flat 71.2, 57.2, 54.3 ps (SS, TT, FF) | flat 71.2, 57.2, 54.3 ps |
-| Insertion, flat at SS | 600 ps `vclk`, 710 ps `cfg_clk` | | 537.8 ps, 496.7 ps | 537.8 ps, 500.6 ps |
+| `vclk` setup at SS, 5% OCV | slack >= 0 | +26.8 ps | +21.7 ps | +23.8 ps |
+| Setup at TT and FF | slack >= 0 | +95.3, +124.5 ps | +202.1, +268.6 ps | +202.3, +267.7 ps |
+| Hold at SS, TT, FF | slack >= 0 | +36.0, +22.6, +11.5 ps | +27.6, +15.4, +7.3 ps | +25.3, +12.6, +5.4 ps |
+| Flat setup at SS, TT, FF | slack >= 0 | | +21.7, +202.1, +268.6 ps | +23.8, +202.3, +267.7 ps |
+| Flat hold at SS, TT, FF | slack >= 0 | | +27.6, +15.4, +8.1 ps | +27.6, +14.5, +5.4 ps |
+| Hold at the lane inputs, flat at FF | slack >= 0 | | +8.05 ps | +8.05 ps |
+| Skew | 100 ps | 49.5 ps within the lane | flat 83.8, 65.3, 59.6 ps (SS, TT, FF) | flat 83.3, 65.0, 59.3 ps |
+| Insertion, flat at SS | 600 ps `vclk`, 710 ps `cfg_clk` | | 554.3 ps, 532.4 ps | 554.2 ps, 535.4 ps |
 | Pin offset between `vclk` and `cfg_clk` | stated and timed | | 25 ps, timed | 25 ps, timed |
-| SLVT share | at most 25% of cells | 0.4% | 0.7% | 0.7% |
+| SLVT share | at most 25% of cells | 0.5% | 0.8% | 0.8% |
 | Outline | 2.2:1 rectangle | 55.08 x 172.8 um | 532.656 x 242.190 um, 2.199:1 | unchanged |
-| Partition utilization | 52% at start | 52.4% final | | |
-| Static IR drop | 3% (2.2% top, 0.8% lane) | 0.25% VDD, 0.20% VSS | 0.58% VDD, 0.50% VSS | 0.58% VDD, 0.50% VSS |
+| Partition utilization | 52% at start | 52.5% final | | |
+| Static IR drop | 3% (2.2% top, 0.8% lane) | 0.26% VDD, 0.20% VSS | 0.49% VDD, 0.50% VSS | 0.49% VDD, 0.50% VSS |
 | Retire rate | 4 uops per cycle | | 4 | 4 |
 | Retire latency | at most 8 cycles | | 6 (7 at most in the bench) | 6 (7 at most in the bench) |
 | Restart latency | at most 13 cycles | | 12 | 12 |
 | Cells | about 24,000 a lane, 15,000 top at synthesis | 26,543 | 16,209 | 16,474 |
 | Padding rule | one site each side | pass (8,564 cells) | pass (5,724 cells) | pass (5,810 cells) |
-| Clock trunk layers | M5-M6 lane, M6-M7 top | **fail**, 1 wire (1.31 um on M2) | **fail**, 1 net without wire | **fail**, 1 net without wire |
-| Reserved M7 tracks | no block shape | | pass (9,866 M7 shapes) | pass (9,950 M7 shapes) |
+| Clock trunk layers | M5-M6 lane, M6-M7 top | pass (231 trunk nets) | pass (115 trunk nets) | pass (115 trunk nets) |
+| Reserved M7 tracks | no block shape | | pass (9,780 M7 shapes) | pass (9,893 M7 shapes) |
 | Lane clock pin clearance to M7 straps and bands | 0.25 um | | 0.260 um | 0.260 um |
 | DRC, LVS | no error class beyond a stock block | 0, pass | 0, pass | 0, pass |
 | Scan shift | every chain | 4 chains | 36 chains | 36 chains |
-| Power at the workload (TT) | | 9.23 mW | 85.44 mW, the eight lanes included | 85.50 mW, the eight lanes included |
-| Delay cells (`make hold-buffers`, project target) | at most 10,000 over the block | 991 | 1,713; block 9,641 | 1,749; block 9,677 |
-| Setup at SS (project target) | at least +10 ps | +22.5 ps | +25.9 ps | +23.3 ps |
-| ECO goals | cells added at most 690, start cells moved 0, nets rerouted at most 898 | | | 478 added, 0 moved (56 swept cells removed), 811 rerouted |
+| Power at the workload (TT) | | 9.23 mW | 85.39 mW, the eight lanes included | 85.45 mW, the eight lanes included |
+| Delay cells (`make hold-buffers`, project target) | at most 10,000 over the block | 995 | 1,657; block 9,617 | 1,678; block 9,638 |
+| Setup at SS (project target) | at least +10 ps | +26.8 ps | +21.7 ps | +23.8 ps |
+| ECO goals | cells added at most 690, start cells moved 0, nets rerouted at most 902 | | | 472 added, 0 moved (66 swept cells removed), 803 rerouted |
 
 Each sign-off figure is a `report.json` figure of the level's sign-off
 folder (`build/signoff/vrob_lane/`, `build/signoff/vrob/`,
@@ -109,113 +107,59 @@ The repairs after release 1.4 are not yet a release (section Status).
 
 ## Status
 
-This commit is **not signed off**, and it is not a release: release 1.4
-(`1c30c88`) is the last release. The figures in the tables above are those
-of lane run 25 and top runs 43 and 44 (`runs/release_r09_repairs.rst`);
-the trunk rule repairs after them were run in part
-(`runs/release_r10_trunks.rst`):
+This commit's design is **signed off at every level by one `make signoff`
+of `b67238e`**, on a build folder that already held lane run 26 and top
+run 45 up to its ECO stage (`runs/release_r11_signoff.rst`): SIGNOFF PASS
+with `lock` compared for the lane (28 checks), the version 1 top (29) and
+the head timer ECO (30), and every step of `scripts/signoff_all.sh`
+passed, the project's own checks, scan shift, flat timing, hold at the
+lane inputs and the hand-off included. It is not a release: release 1.4
+(`1c30c88`) is the last release. A `make signoff` of the same commit from
+an empty build folder is section 5 of that record; no `--release` run has
+been made.
 
-- Lane: **closed** in lane run 26, built and signed off by `make signoff`
-  of `4734992` and again of `4a2c025`: SIGNOFF PASS with `lock` compared
-  (28 checks), setup at SS +26.8 ps, hold at FF +11.5 ps, and every own
-  check passes, the clock trunk layer rule included (the trunk escape
-  rounds now cut apart meeting pin windows of one trunk). `make lane` no
-  longer routes the lane again when called twice.
-- Top: **open**. Top run 45 (on lane run 26) stops in its ECO stage's
-  flavour swap pass on a hold miss at FF of -1.42 ps from `axil_arvalid` to
-  `u_config.rresp_error_q`, so neither top configuration has a final
-  database or a sign-off at this commit. The empty leaf buffer of top run 43
-  is removed at the tree stage now; the unguided `vclk` route of the ECO
-  stage is given guides on M6 and M7, which passed the trunk rule on a
-  scratch database only.
-- Head timer ECO: **open**, not built on top run 45. On top run 45's first
-  database it missed hold by 21.6 ps through its new read data cone; the fix
-  in `4a2c025` has not run. Its goals and frozen exceptions are now written
-  from the patch report (`make head-timer-frozen`, a step of `make signoff`).
-- No `--release` run, and CI was not run on the commits after `3c9b4cc`
-  (CI passed 8 of 8 on `4c9dfdd`).
+- Lane: **closed** in lane run 26. The clock trunk layer rule passes.
+- Top, version 1: **closed** in top run 45. The ECO stage's swap pass now
+  reads the functional SDC after the extracted parasitics, so that the port
+  budgets' reference register is the one that the extracted latencies
+  give; chosen without them it had stopped the stage on a hold miss of
+  -1.42 ps that the extracted choice reads as +10.80 ps. The clock trunk
+  layer rule passes (115 trunk nets, 0 wires off M6 and M7).
+- Head timer ECO, version 2: **closed** in top run 47 on top run 45. Its
+  repair put 31 hold buffers ahead of the ECO's endpoints, those at start
+  registers on the ECO's nets, and the 21.6 ps hold miss of its earlier
+  run on top run 45's first database is gone (+5.4 ps at FF).
 - The function checks are unchanged since `4c9dfdd`: all twelve bench runs
   pass, coverage is complete, and the mutant survivors are the top's
-  numbers 4, 21 and 104 and the lane's 109 (`doc/verification.rst` section
-  7.2).
+  numbers 4, 21 (22 in the head timer ECO's numbering) and 104 and the
+  lane's 109 (`doc/verification.rst` section 7.2).
 
 Open, and weaknesses:
 
-- The top's ECO flavour swap pass needs a hold step that keeps every
-  wire; the pass of slower flavours that was tried crashed and is not
-  committed.
-- The ECO's patched copy was made again after the testbench changed, at
-  `fd8053a`, and its synthesis was not run again (the RTL is the same), so
-  `make` sees the ECO's synthesis as older than its copy.
-- `make handoff-release` of `fd8053a` wrote the views of lane run 25 and
-  top run 44 (69 files; the manifest names both databases, and the top's
-  reports give the trunk layer miss). The integration notes' measured
-  tables still give release 1.4's runs (lane run 22, top runs 34 and 40)
-  and were not written again for these runs.
+- The top's ECO stage (`flow/top/eco.tcl`) and the head timer ECO's repair
+  (`flow/top/head_timer_place.tcl`) still read the functional SDC before
+  the parasitics, so their repairs count port budgets from a reference
+  register chosen without parasitics.
+- The integration notes' measured tables give release 1.4's runs (lane
+  run 22, top runs 34 and 40) and were not written again for this run.
 - A `vrob_lane` and the dispatch port can each see a `vrst_n` assertion
   close to a `vclk` edge at that edge or the next, since the spine's reset
   registers and the dispatch ready register sample the synchroniser's
   output (`runs/rtl_r01_reset_repairs.rst`).
 - `scripts/reset_reach.py` decides "forced" from 4,096 random values of
   each cone's inputs, not by proof.
-- The ECO reroutes nets that are not its own: in top run 44, the 176 held
-  nets whose M1 or M2 wires cross a new cell, 36 of them of the commit unit
-  (811 rerouted in all, against the goal of at most 898). The change's rule
-  that only the ECO's own nets are rerouted is not met, and placing new
-  cells clear of held M1 and M2 wires was not tried
+- The head timer ECO reroutes nets that are not its own: sign-off counts
+  803 rerouted nets in top run 47 (goal at most 902), while the ECO after
+  repair has 578 nets of its own and its route stage routed 742. Which
+  held nets make up the difference was not broken down for this run; in
+  top run 44 they were held nets whose M1 or M2 wires cross a new cell.
+  The change's rule that only the ECO's own nets are rerouted is not met,
+  and placing new cells clear of held M1 and M2 wires was not tried
   (`runs/top_r36_head_timer_eco.rst`).
 - Carried from release 1.3: the top's M7 straps stand 0.272 um west of the
   positions that `flow/top/floorplan.py` intends (the clock pin clearance
   rule passes at 0.260 um against 0.250 um), and the top has 16,209 cells
   at synthesis against an estimate of 15,000.
-
-## Work after release 1.2
-
-- Setup at SS: `make top-eco-vt` runs after the top's ECO. It extracts the
-  ECO's routed result in a session of its own, repairs setup with
-  threshold voltage swaps alone (`repair_timing -sequence vt_swap`, 20 ps
-  margin), applies the swaps to the database with OpenDB alone, and
-  compares both DEF files' wires net by net (`scripts/def_wires.py`). Its
-  trials found that a database written after OpenRCX had lost 43,000
-  routing patches and that a swap with the global router loaded stripped
-  its nets' wires, and the stage keeps both out
-  (`runs/top_r33_eco_vt.rst`).
-- `scripts/doc_tables.py` prints the measured tables of
-  `doc/integration.rst` from a release's sign-off folders and logs, and
-  stops when a figure is missing.
-
-## Work after release 1.1
-
-The commits between release 1.1 and release 1.2 recover hold repair, which
-held 2,055 delay cells in each lane and 3,553 in the top, 19,993 over the
-block by `make hold-buffers` (which counts every cell that only adds delay,
-clock delay buffers included).
-
-- Causes: `runs/hold_r01_causes.rst` splits every repaired hold check of
-  lane run 16 and top run 21 (release 1.1's flow rebuilt) into its terms.
-- Attempt 1 (commit `1b7a99c`, `runs/hold_r02_delay_cells.rst`): hold
-  repair with `HB4xp67` delay cells at both levels, and the east foot
-  branch at the vclk mean. The block fell to 10,160, and the top's setup at
-  SS to +8.9 ps.
-- Attempt 2 (commit `727d9b5`, `runs/hold_r03_scan_order.rst`): the lane's
-  scan chains reordered by clock arrival after the tree, and the top's ECO
-  repairing setup to 25 ps before its hold pass. The rebuild of that commit
-  (`runs/release_r04_rebuild.rst`, lane run 19, top run 25) met the hold
-  target with 9,445 delay cells, but the top failed sign-off's clock slew
-  check.
-- The far leaf sink fix (commit `d84c7e3`, `runs/top_r26_leaf_reach.rst`)
-  cleared the clock slew and left setup at SS at +5.0 ps (top run 26); a
-  40 ps setup pass gave +6.0 ps (top run 27) and was not taken.
-- A second ECO round (commit `5017b8f`, `runs/top_r28_eco_round2.rst`) did
-  not route, and commit `058c404` takes it back out.
-- Equal databases give equal GDS files: `scripts/gds_timestamps.py` clears
-  KLayout's write dates after each GDS step.
-- `make views` compares every hand-off SDC with the committed SDC of its
-  mode at SS, TT and FF at both levels, port by port, within 0.06 ps.
-- The Makefile and the datasheet give both measured shift-mode means.
-  Sign-off's equals the functional one, while OpenSTA on the kit's clock
-  gate view leaves the gated registers out (260.25 against 281.44 ps at
-  SS on lane run 16).
 
 ## Hand-off views
 
