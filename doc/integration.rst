@@ -16,8 +16,8 @@ instances of the hardened lane partition ``vrob_lane`` (55.08 x 172.8 um),
 each with three status memories.
 
 The hand-off views of both levels are built by ``make views`` into
-``build/handoff/``. For release 1.4 they are the lane of release 1.3 and the
-top after the head timer ECO (section 12): ``make views`` builds the ECO and
+``build/handoff/``. They are the lane and the top after the head timer
+ECO (section 12): ``make views`` builds the ECO and
 calls ``make handoff-release``, which reads the ECO's database and sign-off
 folder, and the manifest's header names the database of each level.
 ``make handoff`` writes them from the routed databases
@@ -26,15 +26,18 @@ level. The reports and the constraints' clock arrivals are taken from each
 level's sign-off folder, which must have judged the GDS that is handed over,
 so ``make signoff`` comes first. A missing input stops the hand-off.
 
-The figures in this document come from one ``make signoff`` of release
-1.3 (commit ``13d9f61``) on a clean checkout with an empty build folder,
-which gave lane run 22 and top run 34 (``runs/release_r06_rebuild.rst``).
-Both levels read SIGNOFF PASS, flat timing over both levels passes at every
-corner, and the yield rules pass (section 11). Each table names its run.
-The tables of sections 3, 5, 6, 8, 9 and 10 are printed by
-``scripts/doc_tables.py`` from that run's sign-off folders and logs. The
-pin table of section 2 comes from top run 20 and was not measured again.
-The top's setup at SS is +20.2 ps, and its hold at FF +7.6 ps.
+The figures in this document come from one ``make signoff`` of commit
+``b67238e``, which gave lane run 26, the version 1 top of top run 45 and
+the head timer ECO on it, top run 47 (``runs/release_r11_signoff.rst``).
+Its build folder already held lane run 26 and top run 45 up to the top's
+ECO stage. All three read SIGNOFF PASS, flat timing over both levels passes
+at every corner, and the yield rules pass (section 11). Each table names
+its run. The tables of sections 3, 5, 6, 8, 9 and 10 are printed by
+``scripts/doc_tables.py`` from that run's sign-off folders and logs and
+from a hand-off of version 1 written from them (``make handoff
+HANDOFF=build/handoff_v1``). The pin table of section 2 comes from top run
+20 and was not measured again. The version 1 top's setup at SS is +21.7 ps,
+and its hold at FF +7.3 ps.
 
 The hand-off holds the following files for each level (``LEVEL`` is
 ``vrob`` or ``vrob_lane``).
@@ -149,24 +152,24 @@ budget. The skew allowed over the block is the specification's 100 ps.
 Sign-off holds the block's own port registers within 62.5 ps of the mean at
 SS (5% of the period), and the range column shows where they stand.
 
-.. table:: Register clock latency, top run 34 (sign-off parasitics)
+.. table:: Register clock latency, top run 45 (sign-off parasitics)
 
    ===========  ======  ==========  =================
    Clock        Corner  Mean (ps)   Port registers
                                     (ps)
    ===========  ======  ==========  =================
-   ``vclk``     SS      511.7       471.2 to 539.1
-   ``vclk``     TT      377.7       356.2 to 396.3
-   ``vclk``     FF      300.3       288.9 to 314.7
-   ``cfg_clk``  SS      501.2       499.9 to 505.5
-   ``cfg_clk``  TT      369.1       368.0 to 372.9
-   ``cfg_clk``  FF      290.7       289.5 to 294.2
+   ``vclk``     SS      517.3       470.5 to 547.2
+   ``vclk``     TT      381.8       348.4 to 407.5
+   ``vclk``     FF      303.5       276.6 to 330.5
+   ``cfg_clk``  SS      531.1       529.8 to 532.4
+   ``cfg_clk``  TT      390.2       389.1 to 391.3
+   ``cfg_clk``  FF      306.0       305.0 to 307.1
    ===========  ======  ==========  =================
 
 The means are sign-off's. The port register ranges come from the flat
-timing script. In run 34 the earliest ``vclk`` port register lies 40.5 ps
+timing script. In run 45 the earliest ``vclk`` port register lies 46.8 ps
 before the mean at SS, within sign-off's 62.5 ps. The ``cfg_clk`` registers
-are balanced to the ``vclk`` mean within 11 ps at every corner, so the two
+are balanced to the ``vclk`` mean within 14 ps at every corner, so the two
 clocks' pins must be driven with the same latency, within the 25 ps above.
 
 4. Resets
@@ -254,21 +257,22 @@ which writes each delay to 0.1 ps from arrivals written to 0.01 ps.
 ``reports/sdc_compare.tsv`` gives the worst slacks of each port group under
 both SDCs and the largest difference within the group.
 
-In release 1.3 the comparison passed at both levels in both modes at
-every corner, with a largest difference of 0.054 ps. The following table
+For lane run 26 and top run 45 the comparison passed at both levels in
+both modes at every corner, with a largest difference of 0.053 ps, and for
+the hand-off of top run 47 with 0.044 ps. The following table
 gives the worst input and output slacks of the functional mode at two of
 those points, the lane at FF and the top at SS.
 
-.. table:: Worst port slack, committed and stand-alone SDC, lane run 22 and top run 34
+.. table:: Worst port slack, committed and stand-alone SDC, lane run 26 and top run 45
 
    ============================  ==========  ==========  ==========  ==========
    Level and corner              Input       Input       Output      Output
                                  setup       hold        setup       hold
    ============================  ==========  ==========  ==========  ==========
-   lane run 22, FF, committed    216.828 ps  12.197 ps   298.946 ps  38.354 ps
-   lane run 22, FF, stand-alone  216.864 ps  12.203 ps   298.909 ps  38.349 ps
-   top run 34, SS, committed     87.570 ps   95.506 ps   103.035 ps  65.862 ps
-   top run 34, SS, stand-alone   87.566 ps   95.479 ps   103.039 ps  65.889 ps
+   lane run 26, FF, committed    124.505 ps  11.493 ps   124.505 ps  41.997 ps
+   lane run 26, FF, stand-alone  124.505 ps  11.503 ps   124.505 ps  41.987 ps
+   top run 45, SS, committed     23.598 ps   80.752 ps   111.495 ps  45.333 ps
+   top run 45, SS, stand-alone   23.629 ps   80.776 ps   111.464 ps  45.309 ps
    ============================  ==========  ==========  ==========  ==========
 
 The lane's figures cover every port but the clock. The top's figures are
@@ -288,9 +292,9 @@ obstruction. ``flow/top/views.tcl`` cuts the obstruction, and
 ``scripts/handoff_reports.py`` fails the hand-off if any obstruction
 overlaps a band.
 
-The block's own M7 use is as follows (top run 34).
+The block's own M7 use is as follows (top run 45).
 
-.. table:: Block's own M7 use, top run 34
+.. table:: Block's own M7 use, top run 45
 
    ==============================  ==============================================
    Use                             Figure
@@ -299,9 +303,9 @@ The block's own M7 use is as follows (top run 34).
                                    tracks 26 to 34 of every second group
    clock pins                      ``vclk`` and ``cfg_clk`` at the middle of the
                                    north edge (266.32 and 267.34 um)
-   signal and clock routing        3,362 um of wire
-   global route demand             0.30% of M7's capacity (1,930 of 654,159)
-   shapes on reserved tracks       0 of 9,919 M7 shapes
+   signal and clock routing        2,893 um of wire
+   global route demand             0.21% of M7's capacity (1,396 of 676,278)
+   shapes on reserved tracks       0 of 9,780 M7 shapes
    ==============================  ==============================================
 
 7. Power
@@ -318,23 +322,22 @@ The power at the workload, at TT, and the static IR drop of each level are
 as follows. The static IR limit of 3% per rail is shared out as 2.2% for the
 top level and 0.8% for each lane, because the drops of the two levels add.
 
-.. table:: Power and static IR drop, top run 34 and lane run 22 (release 1.3)
+.. table:: Power and static IR drop, top run 45 and lane run 26
 
    =====================  ==================  ==================  ==================
    Figure                 Top level           One lane            Limit
    =====================  ==================  ==================  ==================
-   Power at the workload  84.73 mW, 121 mA    9.13 mW             none
+   Power at the workload  85.39 mW, 122 mA    9.23 mW             none
                           at 0.7 V
-   IR drop, VDD           0.52% (3.65 mV)     0.24% (1.70 mV)     2.2% top, 0.8% lane
-   IR drop, VSS           0.50% (3.48 mV)     0.22% (1.55 mV)     2.2% top, 0.8% lane
+   IR drop, VDD           0.49% (3.42 mV)     0.26% (1.79 mV)     2.2% top, 0.8% lane
+   IR drop, VSS           0.50% (3.52 mV)     0.20% (1.39 mV)     2.2% top, 0.8% lane
    =====================  ==================  ==================  ==================
 
-The top's power counts each lane with the 9.13 mW of the lane's own
+The top's power counts each lane with the 9.23 mW of the lane's own
 sign-off run. Activity comes from a zero-delay run, so glitch power is left
-out. The sum of the two levels' drops is 0.76% on VDD and 0.72% on VSS.
-Release 1.1 (top run 20, lane run 15) drew 87.03 mW at the top and 9.37 mW
-a lane, and release 1.2 (top run 30) 84.728 mW at the top. Release 1.3's
-three SLVT cells add 1.3 uW.
+out. The sum of the two levels' drops is 0.74% on VDD and 0.70% on VSS.
+The head timer ECO (top run 47) draws 85.45 mW at the top, with the same
+drops.
 
 8. Scan
 =======
@@ -345,24 +348,24 @@ with ``scan_en`` at 1, and ``scan_en`` must be 0 in the functional mode.
 The chains never mix clock domains and do not include the reset
 synchronisers. The scan flops have only an inverted output, so a chain may
 invert its data. The chains are as follows, traced on the final netlists of
-top run 34 and lane run 22 by ``scripts/scan_chains.py``.
+top run 45 and lane run 26 by ``scripts/scan_chains.py``.
 
-.. table:: Scan chains, top run 34 and lane run 22
+.. table:: Scan chains, top run 45 and lane run 26
 
    ================  ============  ==================
    Chains            Length        Data at the output
    ================  ============  ==================
    4L to 4L + 2      932 each      not inverted
    4L + 3            931           inverted
-   32                65            inverted
+   32                66            not inverted
    33, 34            1,051 each    inverted
    35                1,050         not inverted
    ================  ============  ==================
 
-In the shift mode, sign-off of top run 34 gave +7.6 ps of hold at FF. Its
+In the shift mode, sign-off of top run 45 gave +7.3 ps of hold at FF. Its
 tightest late check at SS is the recovery check at
-``u_reset_control.u_vclk_sync.stage_q[1]$_DFF_PN1_/SETN`` (+1.23 ns), and
-the worst shift setup path keeps 5.26 ns.
+``u_reset_control.u_cfg_sync.stage_q[0]$_DFF_PN1_/SETN`` (+1.24 ns), and the
+worst shift setup path keeps 4.90 ns.
 
 9. Memories
 ===========
@@ -371,11 +374,11 @@ Each lane holds three ``fakeregfile_128x64`` status memories, one for each
 writeback port, 24 in the block. Their Liberty view is typical only, so
 every figure below is an estimate. The specification budgets 1.5 mW per
 macro, also an estimate. The following table gives each memory's power at
-the workload, from the lane's sign-off power report (lane run 22, TT). The
+the workload, from the lane's sign-off power report (lane run 26, TT). The
 top counts every lane with the lane's own run, so the three figures hold for
 each of the eight lanes.
 
-.. table:: Status memory power at the workload, lane run 22 (estimate)
+.. table:: Status memory power at the workload, lane run 26 (estimate)
 
    =================  =========  ===========  ===========  ===========  =========
    Memory             Lanes      Clock and    Leakage      Total        Budget
@@ -396,30 +399,30 @@ pending on the head, which keeps every memory under its budget.
 The specification names four risks. The following table gives how each was
 met and the figure that shows it.
 
-.. table:: Known risks, top run 34 and lane run 22
+.. table:: Known risks, top run 45 and lane run 26
 
    ====================  ========================================  ====================================
    Risk                  How it was met                            Figure
    ====================  ========================================  ====================================
-   Commit scan           head pointer, window of eight, find-      entry state update +20.2 ps, head
-                         first-not-ready and head update in one    update +69.3 ps, retire valid
-                         cycle, with the window's tags held in     +140.6 ps setup at SS (top run 34)
+   Commit scan           head pointer, window of eight, find-      entry state update +32.8 ps, head
+                         first-not-ready and head update in one    update +36.1 ps, retire valid
+                         cycle, with the window's tags held in     +194.2 ps setup at SS (top run 45)
                          registers
    Retire bound          six stages from the writeback handshake   6 to 7 cycles against 8 in the bench
-                         to ``retire_valid``                       runs, 4.00 uops a cycle (top run 34
+                         to ``retire_valid``                       runs, 4.00 uops a cycle (top run 45
                                                                    sign-off bench)
    Restart bound         eleven stages from the fault report to    11 to 12 cycles against 13 in the
-                         ``restart_valid``                         bench runs (top run 34 sign-off
+                         ``restart_valid``                         bench runs (top run 45 sign-off
                                                                    bench)
    Done and fault wires  chains along the strip carry 256 status   global route overflow 0 on every
-                         wires a cut instead of 2,048, and M7      layer, M7 at 0.30% of capacity, 0
+                         wires a cut instead of 2,048, and M7      layer, M7 at 0.21% of capacity, 0
                          keeps three quarters of its tracks        router violations, 0 shapes on
-                                                                   reserved tracks (top run 34)
-   Padding and SLVT      one site each side of every scan flop     padding clean on 8,054 lane and
-                         and four-input cell, LVT arrays, SLVT     5,753 top instances, SLVT 0.4% in
-                         left to repair                            the lane and 1.4% at the top, lane
-                                                                   setup +24.4 ps at SS (lane run 22,
-                                                                   top run 34)
+                                                                   reserved tracks (top run 45)
+   Padding and SLVT      one site each side of every scan flop     padding clean on 8,564 lane and
+                         and four-input cell, LVT arrays, SLVT     5,724 top instances, SLVT 0.5% in
+                         left to repair                            the lane and 0.8% at the top, lane
+                                                                   setup +26.8 ps at SS (lane run 26,
+                                                                   top run 45)
    ====================  ========================================  ====================================
 
 11. Yield rule set-up
@@ -456,10 +459,10 @@ database of the same levels.
 
 ``scripts/check_yield_rules.py`` measures the three rules on a final
 database (``make lane-rules``, ``make top-rules``), and the hand-off's
-``reports/yield_rules.txt`` holds its result for each level. In lane run 22
-and top run 34 every rule passes at each level. The lane's 224 trunk
-nets lie on M5 and M6 (3,883 um), and the top's 130 trunk nets on M6 and M7
-(5,826 um), with no wire on another layer.
+``reports/yield_rules.txt`` holds its result for each level. In lane run 26
+and top runs 45 and 47 every rule passes at each level. The lane's 231
+trunk nets lie on M5 and M6 (3,860 um), and the top's 115 trunk nets on M6
+and M7 (5,654 um), with no wire on another layer.
 
 12. Version 2
 =============
@@ -467,11 +470,11 @@ nets lie on M5 and M6 (3,883 um), and the top's 130 trunk nets on M6 and M7
 Version 2 (ID.VERSION = 0x02) adds the head timer, CTRL.HEAD_TIMEOUT and
 ERROR_STATUS.HEAD_TIMEOUT (interface specification, sections 3.6 and 4.3).
 Version 1 lacks all three. Ports, pins, port budgets, latencies and the
-retire rate are unchanged, and the lanes are release 1.3's. Version 2 is an
-ECO on release 1.3's routed top (design specification, section 10), and the
+retire rate are unchanged, and the lanes are version 1's. Version 2 is an
+ECO on version 1's routed top (design specification, section 10), and the
 hand-off of ``make signoff`` is of version 2. The other sections of this
-document give release 1.3's figures, which the ECO keeps except where this
-section says otherwise.
+document give version 1's figures (top run 45), which the ECO keeps except
+where this section says otherwise.
 
 A software driver that must work with both versions reads ID.VERSION
 before it writes CTRL.HEAD_TIMEOUT. On version 1 the field reads 0, its
@@ -488,29 +491,27 @@ follows.
    ================  ============  ==================
    4L to 4L + 2      932 each      not inverted
    4L + 3            931           inverted
-   32                77            inverted
+   32                78            not inverted
    33, 34            1,051 each    inverted
    35                1,084         not inverted
    ================  ============  ==================
 
-Sign-off of version 2 (top run 40) gave the following figures against
-release 1.3's top run 37. Release 1.4's ``make signoff`` of commit
-``1c30c88`` from an empty folder rebuilt both as top runs 41 and 42, whose
-final GDS files have the checksums of runs 37 and 40, with the same
-sign-off figures.
+Sign-off of version 2 (top run 47) gave the following figures against
+version 1's top run 45, both from the same ``make signoff``. The chain
+lengths of version 2 are those of ``scripts/scan_shift.sh`` on top run 47.
 
-.. table:: Version 2 against release 1.3, top level
+.. table:: Version 2 against version 1, top level
 
    ==============================  ====================  ====================
-   Figure                          Top run 37 (1.3)      Top run 40 (v2)
+   Figure                          Top run 45 (v1)       Top run 47 (v2)
    ==============================  ====================  ====================
-   setup at SS, TT, FF (ps)        +20.2, +207.6,        +21.4, +201.4,
-                                   +262.8                +264.0
-   hold at SS, TT, FF (ps)         +27.5, +14.9, +7.6    +23.2, +13.9, +6.0
-   flat hold at FF (ps)            +7.6                  +6.0
-   port skew, ``vclk`` at SS (ps)  27.4                  33.5
-   IR drop, VDD and VSS            0.52%, 0.50%          0.52%, 0.50%
-   power at the workload (mW)      84.73                 84.79
+   setup at SS, TT, FF (ps)        +21.7, +202.1,        +23.8, +202.3,
+                                   +268.6                +267.7
+   hold at SS, TT, FF (ps)         +27.6, +15.4, +7.3    +25.3, +12.6, +5.4
+   flat hold at FF (ps)            +8.1                  +5.4
+   port skew, ``vclk`` at SS (ps)  46.8                  46.0
+   IR drop, VDD and VSS            0.49%, 0.50%          0.49%, 0.50%
+   power at the workload (mW)      85.39                 85.45
    ==============================  ====================  ====================
 
-The power counts each lane with the 9.13 mW of its own sign-off run.
+The power counts each lane with the 9.23 mW of its own sign-off run.

@@ -118,6 +118,14 @@ The mutant survivors are those of ``doc/verification.rst`` section 7.2:
 the top's 4, 21 and 104 (4, 22 and 104 in the head timer ECO's run) and
 the lane's 109.
 
+The measured tables of the integration notes were printed by
+``scripts/doc_tables.py`` from this run's sign-off folders and a hand-off
+of version 1 written from them after the run (``make handoff
+HANDOFF=build/handoff_v1 HANDOFF_SLACKS=build/checks/handoff_sdc_v1``,
+69 files; every hand-off SDC within 0.053 ps of the committed SDC's port
+slacks). ``make signoff`` itself hands over version 2, whose SDC
+comparison came within 0.044 ps.
+
 4. Not done
 ===========
 

@@ -140,8 +140,6 @@ Open, and weaknesses:
   (`flow/top/head_timer_place.tcl`) still read the functional SDC before
   the parasitics, so their repairs count port budgets from a reference
   register chosen without parasitics.
-- The integration notes' measured tables give release 1.4's runs (lane
-  run 22, top runs 34 and 40) and were not written again for this run.
 - A `vrob_lane` and the dispatch port can each see a `vrst_n` assertion
   close to a `vclk` edge at that edge or the next, since the spine's reset
   registers and the dispatch ready register sample the synchroniser's
