@@ -107,8 +107,8 @@ The repairs after release 1.4 are not yet a release (section Status).
 
 ## Status
 
-This commit's design is **signed off at every level by one `make signoff`
-of `b67238e`**, on a build folder that already held lane run 26 and top
+This commit's design has **SIGNOFF PASS at every level in one `make
+signoff` of `b67238e`**, on a build folder that already held lane run 26 and top
 run 45 up to its ECO stage (`runs/release_r11_signoff.rst`): SIGNOFF PASS
 with `lock` compared for the lane (28 checks), the version 1 top (29) and
 the head timer ECO (30), and every step of `scripts/signoff_all.sh`
@@ -129,6 +129,9 @@ been made.
   repair put 31 hold buffers ahead of the ECO's endpoints, those at start
   registers on the ECO's nets, and the 21.6 ps hold miss of its earlier
   run on top run 45's first database is gone (+5.4 ps at FF).
+- CI (`.ci/run`) last passed on `032e3e2`; the commits after it change
+  the top ECO's swap pass, the documents and the generated goals and
+  frozen exceptions of `signoff/vrob_head_timer.toml`.
 - The function checks are unchanged since `4c9dfdd`: all twelve bench runs
   pass, coverage is complete, and the mutant survivors are the top's
   numbers 4, 21 (22 in the head timer ECO's numbering) and 104 and the
