@@ -139,6 +139,62 @@ comparison came within 0.044 ps.
 5. Rebuild from an empty build folder
 =====================================
 
-``make signoff`` of ``b67238e`` in a second clone, with its build folder
-under ``/var/cache`` empty at the start, began at 17:01 UTC and had not
-finished when this record was written.
+The rebuild of ``b67238e`` begun at 17:01 built the lane (4,428 s) and the
+top (3,162 s), whose final GDS files were equal byte for byte to those of the run of
+section 2, and was stopped with its machine during the top's
+sign-off and the head timer ECO's build; its build folder was lost. ``make signoff`` was
+then started on a new machine (15 cores, 48 GiB), on a fresh
+clone of ``548e132``, whose build inputs are those of ``b67238e`` (the
+commits after it change documents, run records, pictures,
+``runs/signoff.csv`` and the generated part of
+``signoff/vrob_head_timer.toml``), with its build folder under
+``/var/cache`` empty at the start. It began at 19:48:48 UTC on
+2026-12-24, at 8 flow threads a level and 6 sign-off jobs. CI
+(``.ci/run``, with an empty ``HOME``) ran beside its first 40 minutes.
+
+Steps ended by 00:57 UTC on 2026-12-25:
+
+.. code-block:: text
+
+   lane           rc=0   7475 s
+   lane-signoff   rc=0   1468 s
+   lane-rules     rc=0      6 s
+   lane-cells     rc=0      3 s
+   lane-scan      rc=0     74 s
+   lane-picture   rc=0      3 s
+   top            rc=0   5441 s
+   top-rules      rc=0     56 s
+   top-cells      rc=0      3 s
+   hold-buffers   rc=0      8 s
+   top-picture    rc=0      4 s
+   top-scan       rc=0    833 s
+   four-state     rc=0     11 s
+   ht-build       rc=0   3460 s
+   ht-limit       rc=0   1703 s
+   top-signoff    rc=0   5575 s
+
+.. code-block:: text
+
+   lane-signoff: SIGNOFF PASS vrob_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   top-signoff:  SIGNOFF PASS vrob: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Both ``--record`` runs left ``runs/signoff.csv`` unchanged, and the lane
+and top pictures came out byte for byte as committed. The lane's figures
+are lane run 26's (setup at SS +26.8 ps, hold at FF +11.5 ps, 26,543 cells
+at synthesis, 9.233 mW), and the top's are top run 45's (setup at SS, TT,
+FF +21.7, +202.1, +268.6 ps; hold +27.6, +15.4, +7.3 ps; 16,209 cells at
+synthesis, 22,559 placed; 85.39 mW; IR drop 0.50%). The top's swap pass
+read +21.75 ps after its swaps, as in top run 45. The head timer ECO's
+patch report agrees with the goals and frozen exceptions committed in
+``signoff/vrob_head_timer.toml`` (``make head-timer-frozen``). Steps took 1.3 to
+2.1 times as long as on the earlier machine (``top`` 5,441 s against
+3,162 s, ``lane-signoff`` 1,468 s against 1,111 s, ``ht-build`` 3,460 s
+against 1,651 s).
+
+Not finished when this section was written: ``ht-limit-bad`` was running,
+and ``ht-four-state``, ``reset-reach``, ``ht-frozen``, ``ht-signoff``, the
+head timer's own checks and scan shift, both flat timing runs, both runs
+of hold at the lane inputs and the hand-off were still to run. Beside the
+script, ``signoff run signoff/vrob_head_timer.toml -j 6 --out
+build/signoff_ht_par`` was started at 00:22 UTC on the rebuilt head timer
+database.

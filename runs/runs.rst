@@ -284,3 +284,9 @@ the start, stage by stage on the commits of the repairs after release 1.4.
 ``make signoff`` of commit ``fd8053a`` in the same clone was stopped in its
 lane step, which had begun to route the lane again, and each configuration
 was signed off in a run of its own (``release_r09_repairs.rst``).
+
+``make signoff`` of commit ``548e132`` (the build inputs of ``b67238e``) on
+a fresh clone with an empty build folder rebuilt lane run 26 and top run 45
+with their sign-off figures (both SIGNOFF PASS, ``signoff.csv`` unchanged);
+its head timer ECO steps are recorded in ``release_r11_signoff.rst``
+section 5.

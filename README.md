@@ -114,9 +114,12 @@ with `lock` compared for the lane (28 checks), the version 1 top (29) and
 the head timer ECO (30), and every step of `scripts/signoff_all.sh`
 passed, the project's own checks, scan shift, flat timing, hold at the
 lane inputs and the hand-off included. It is not a release: release 1.4
-(`1c30c88`) is the last release. A `make signoff` of the same commit from
-an empty build folder is section 5 of that record; no `--release` run has
-been made.
+(`1c30c88`) is the last release. A `make signoff` of `548e132`, whose build
+inputs are those of `b67238e`, from an empty build folder on a new machine
+rebuilt the lane and the top with SIGNOFF PASS at both levels and the
+figures of lane run 26 and top run 45 (`runs/signoff.csv` unchanged); its
+head timer ECO steps had not finished when this was written (section 5 of
+that record). No `--release` run has been made.
 
 - Lane: **closed** in lane run 26. The clock trunk layer rule passes.
 - Top, version 1: **closed** in top run 45. The ECO stage's swap pass now
@@ -129,9 +132,8 @@ been made.
   repair put 31 hold buffers ahead of the ECO's endpoints, those at start
   registers on the ECO's nets, and the 21.6 ps hold miss of its earlier
   run on top run 45's first database is gone (+5.4 ps at FF).
-- CI (`.ci/run`) last passed on `032e3e2`; the commits after it change
-  the top ECO's swap pass, the documents and the generated goals and
-  frozen exceptions of `signoff/vrob_head_timer.toml`.
+- CI (`.ci/run`, with an empty `HOME`) passed on `548e132` (8 passed, 0
+  failed); the commits after it change documents and run records only.
 - The function checks are unchanged since `4c9dfdd`: all twelve bench runs
   pass, coverage is complete, and the mutant survivors are the top's
   numbers 4, 21 (22 in the head timer ECO's numbering) and 104 and the
