@@ -152,7 +152,7 @@ commits after it change documents, run records, pictures,
 2026-12-24, at 8 flow threads a level and 6 sign-off jobs. CI
 (``.ci/run``, with an empty ``HOME``) ran beside its first 40 minutes.
 
-Steps ended by 00:57 UTC on 2026-12-25:
+The script ended at 01:51:50 UTC (21,782 s, 363 min):
 
 .. code-block:: text
 
@@ -172,29 +172,68 @@ Steps ended by 00:57 UTC on 2026-12-25:
    ht-build       rc=0   3460 s
    ht-limit       rc=0   1703 s
    top-signoff    rc=0   5575 s
+   lane-hold      rc=0    784 s
+   top-flat       rc=0    827 s
+   ht-limit-bad   rc=0   1719 s
+   ht-four-state  rc=0     11 s
+   reset-reach    rc=0     25 s
+   ht-frozen      rc=0      1 s
+   ht-signoff     rc=143     21 s
+   ht-rules       rc=0     70 s
+   ht-cells       rc=0      2 s
+   ht-holdbufs    rc=0      8 s
+   ht-scan        rc=0    954 s
+   ht-picture     rc=0      5 s
+   handoff        rc=2    780 s
+   ht-lane-hold   rc=0    859 s
+   ht-flat        rc=0    887 s
 
 .. code-block:: text
 
    lane-signoff: SIGNOFF PASS vrob_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    top-signoff:  SIGNOFF PASS vrob: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-Both ``--record`` runs left ``runs/signoff.csv`` unchanged, and the lane
-and top pictures came out byte for byte as committed. The lane's figures
-are lane run 26's (setup at SS +26.8 ps, hold at FF +11.5 ps, 26,543 cells
-at synthesis, 9.233 mW), and the top's are top run 45's (setup at SS, TT,
-FF +21.7, +202.1, +268.6 ps; hold +27.6, +15.4, +7.3 ps; 16,209 cells at
-synthesis, 22,559 placed; 85.39 mW; IR drop 0.50%). The top's swap pass
-read +21.75 ps after its swaps, as in top run 45. The head timer ECO's
-patch report agrees with the goals and frozen exceptions committed in
-``signoff/vrob_head_timer.toml`` (``make head-timer-frozen``). Steps took 1.3 to
-2.1 times as long as on the earlier machine (``top`` 5,441 s against
-3,162 s, ``lane-signoff`` 1,468 s against 1,111 s, ``ht-build`` 3,460 s
-against 1,651 s).
+On this machine the script's head timer chain (``ht-limit``,
+``ht-limit-bad`` and then ``ht-signoff``, in that order) would have ended
+after the session that ran it. Once ``ht-build`` had ended, ``make
+head-timer-frozen`` (which found ``signoff/vrob_head_timer.toml`` in
+agreement with the ECO's patch report) and ``signoff run
+signoff/vrob_head_timer.toml -j 6 --out build/signoff_ht_par`` were
+started beside the script at 00:22 UTC, without ``--record``, so that its
+``record`` check compared the figures with the committed
+``runs/signoff.csv``. The script's own ``ht-signoff`` was then stopped by
+hand 21 s after it began (rc=143), and ``build/signoff/vrob_head_timer``
+was made a link to ``build/signoff_ht_par``, so that the flat timing and
+hold at the lane inputs of the ECO read that run's parasitics. The
+run beside the script ended at 01:58 UTC:
 
-Not finished when this section was written: ``ht-limit-bad`` was running,
-and ``ht-four-state``, ``reset-reach``, ``ht-frozen``, ``ht-signoff``, the
-head timer's own checks and scan shift, both flat timing runs, both runs
-of hold at the lane inputs and the hand-off were still to run. Beside the
-script, ``signoff run signoff/vrob_head_timer.toml -j 6 --out
-build/signoff_ht_par`` was started at 00:22 UTC on the rebuilt head timer
-database.
+.. code-block:: text
+
+   SIGNOFF PASS vrob_head_timer: 31 passed; not applicable: antenna, rebuilt, faults
+
+The script's hand-off step began before that run had written its
+``report.json`` and stopped on it (``handoff_sdc: missing input
+build/signoff/vrob_head_timer/report.json``, rc=2). ``make handoff-release
+LANE_RUN="make signoff of 548e132" TOP_RUN="make signoff of 548e132"`` was
+run again afterwards on the same databases and sign-off folders; it
+ended with rc=0 at 02:30 UTC, 69 files in ``build/handoff/`` at
+``548e132``, both levels' report summaries read sign-off PASS and every
+own rule PASS, and the hand-off SDCs time every port group within 0.052 ps
+of the committed SDCs' slacks at both levels.
+
+Every figure is that of the runs of section 2. The ``--record`` runs of
+the lane and the top left ``runs/signoff.csv`` unchanged, the ``record``
+check of the head timer ECO's run passed (20 of 20 items), and the three
+pictures came out byte for byte as committed. Lane: setup at SS +26.8 ps,
+hold at FF +11.5 ps, 26,543 cells at synthesis, 9.233 mW. Top run 45:
+setup at SS, TT, FF +21.7, +202.1, +268.6 ps; hold +27.6, +15.4, +7.3 ps;
+16,209 cells at synthesis, 22,559 placed; 85.39 mW; IR drop 0.50%; the
+swap pass read +21.75 ps after its swaps. Top run 47: setup +23.8,
++202.3, +267.7 ps; hold +25.3, +12.6, +5.4 ps; 16,474 cells at synthesis,
+22,965 placed; 85.45 mW; 472 cells added, 66 removed, 0 moved, 803 nets
+rerouted. Flat hold at the lane inputs at FF is +8.05 ps in both
+versions, and the flat skew of ``vclk`` at FF is 59.6 ps (version 1) and
+59.3 ps (version 2). Steps took 1.3 to 2.1 times as long as on the
+earlier machine (``top`` 5,441 s against 3,162 s, ``lane-signoff``
+1,468 s against 1,111 s, ``ht-build`` 3,460 s against 1,651 s). No
+``--release`` run was made.

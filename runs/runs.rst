@@ -286,7 +286,8 @@ lane step, which had begun to route the lane again, and each configuration
 was signed off in a run of its own (``release_r09_repairs.rst``).
 
 ``make signoff`` of commit ``548e132`` (the build inputs of ``b67238e``) on
-a fresh clone with an empty build folder rebuilt lane run 26 and top run 45
-with their sign-off figures (both SIGNOFF PASS, ``signoff.csv`` unchanged);
-its head timer ECO steps are recorded in ``release_r11_signoff.rst``
-section 5.
+a fresh clone with an empty build folder rebuilt lane run 26, top run 45
+and top run 47 with their sign-off figures (all three SIGNOFF PASS,
+``signoff.csv`` unchanged); the head timer ECO's sign-off ran beside the
+script and the hand-off was run again after it, as recorded in
+``release_r11_signoff.rst`` section 5.

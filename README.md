@@ -116,10 +116,14 @@ passed, the project's own checks, scan shift, flat timing, hold at the
 lane inputs and the hand-off included. It is not a release: release 1.4
 (`1c30c88`) is the last release. A `make signoff` of `548e132`, whose build
 inputs are those of `b67238e`, from an empty build folder on a new machine
-rebuilt the lane and the top with SIGNOFF PASS at both levels and the
-figures of lane run 26 and top run 45 (`runs/signoff.csv` unchanged); its
-head timer ECO steps had not finished when this was written (section 5 of
-that record). No `--release` run has been made.
+rebuilt all three configurations with the same figures and pictures
+(`runs/signoff.csv` unchanged): SIGNOFF PASS for the lane (28 checks) and
+the top (29) in the script, and for the head timer ECO (31, its `record`
+check included) in a sign-off run started beside the script on the rebuilt
+database, once the script's own ECO sign-off was seen to end too late for
+the session and was stopped; every other step passed but the hand-off,
+which began before that run's report existed and was run again after it
+(section 5 of that record). No `--release` run has been made.
 
 - Lane: **closed** in lane run 26. The clock trunk layer rule passes.
 - Top, version 1: **closed** in top run 45. The ECO stage's swap pass now
