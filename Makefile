@@ -229,6 +229,25 @@ reset-reach: $(HEAD_TIMER)/copy.done
 	  --out $(RESET_REACH)/vrob_head_timer || status=1; \
 	exit $$status
 
+# The same check on a copy whose vrst_n and cfg_rst_n synchronisers set both
+# stages asynchronously, so that every register behind them samples the
+# asynchronous assertion. Passes only when the check fails there for that
+# reason and no other.
+RESET_REACH_BAD := $(BUILD)/checks/reset_reach_bad
+
+.PHONY: reset-reach-bad
+reset-reach-bad:
+	rm -rf $(RESET_REACH_BAD)
+	mkdir -p $(RESET_REACH_BAD)/copy
+	cp -r rtl tb designs $(RESET_REACH_BAD)/copy/
+	patch -d $(RESET_REACH_BAD)/copy -p1 --forward --no-backup-if-mismatch --reject-file=- < tests/reset_entry/async_output.patch
+	python3 scripts/reset_reach.py --design $(RESET_REACH_BAD)/copy/designs/vrob.json --out $(RESET_REACH_BAD)/vrob \
+	  > $(RESET_REACH_BAD)/vrob.log 2>&1; status=$$?; cat $(RESET_REACH_BAD)/vrob.log; \
+	  test $$status -eq 1 || { echo "reset-reach-bad: exit $$status, expected 1"; exit 1; }
+	grep -Eq '^RESET REACH FAIL: 0 flops not forced, 2 synchroniser outputs sampled by [1-9][0-9]* ' $(RESET_REACH_BAD)/vrob.log
+	grep -q '^  u_reset_control.track_reset_early_q ' $(RESET_REACH_BAD)/vrob.log
+	grep -q '^  u_dispatch_input.ready_q ' $(RESET_REACH_BAD)/vrob.log
+
 scan-shift:
 	scripts/scan_shift.sh lane top
 

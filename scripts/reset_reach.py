@@ -12,6 +12,14 @@ because a flop that samples the asynchronous edge then at worst enters reset
 one cycle late. Any other flop can take a mix of old and new data. The design
 file's macros are left as black boxes, so a hardened level is checked on its
 own (for the lane, with --async-input lane_reset).
+
+A synchroniser's output, the last asynchronously reset flops of a chain, may
+reach the next state of one flop or black box input bit besides the chain's
+own flops, and no more: flops that sample an assertion close to a clock edge
+decide each on its own, so two of them can take it at different edges. One
+flop deciding the edge, and every other register following that flop, keeps
+the domain's registers in step. The rule does not apply to the ports named
+by --async-input.
 """
 
 import argparse
@@ -504,10 +512,13 @@ def main():
         fail(f"no asynchronously reset flop or named port in {top}")
 
     rows = defaultdict(list)
+    samplers = []
     generator = random.Random(args.seed)
     for reset, description, fixed, group in sources:
         sinks = sorted(sinks_reached(netlist, list(fixed), group))
         print(f"{top}: {reset} ({description}) reaches {len(sinks)} flop inputs")
+        if group and len(sinks) > 1:
+            samplers.append((reset, sinks))
         if not sinks:
             continue
 
@@ -532,9 +543,26 @@ def main():
         print("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
     print()
 
+    # Synchroniser outputs sampled by more than one flop
+    for reset, sinks in samplers:
+        print(f"{reset} is sampled by {len(sinks)} flop or black box input bits, at most 1 allowed:")
+        registers = defaultdict(list)
+        for sink in sinks:
+            register, position, width, clock = describe(netlist, sink)
+            registers[(register, width, clock)].append(position)
+        for (register, width, clock), positions in sorted(registers.items()):
+            name = register if width == 1 else register + ranges(positions)
+            print(f"  {name} ({len(positions)} bits, {clock})")
+        print()
+
     failing = sum(len(positions) for key, positions in rows.items() if key[-1] == "not forced")
-    print(f"RESET REACH FAIL: {failing} flops" if failing else "RESET REACH PASS")
-    return 1 if failing else 0
+    sampled = sum(len(sinks) for _, sinks in samplers)
+    if failing or sampled:
+        print(f"RESET REACH FAIL: {failing} flops not forced, {len(samplers)} synchroniser outputs "
+              f"sampled by {sampled} flop or black box input bits")
+        return 1
+    print("RESET REACH PASS")
+    return 0
 
 
 if __name__ == "__main__":

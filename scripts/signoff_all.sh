@@ -109,6 +109,7 @@ top_signoff=$!
   step ht-limit-bad make head-timer-limit-bad
   step ht-four-state scripts/four_state.sh --design build/eco/head_timer --out build/checks/four_state_head_timer
   step reset-reach  make reset-reach
+  step reset-reach-bad make reset-reach-bad
   [[ $ht_rc -eq 0 ]] || exit 1
   step ht-frozen    make head-timer-frozen || exit 1
   step ht-signoff   signoff run signoff/vrob_head_timer.toml -j "$jobs" $record
