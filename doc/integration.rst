@@ -189,13 +189,14 @@ gives the full behaviour, summarised as follows.
                                                                        release
    ==============  ==================================================  ========================
    ``vrst_n``      Every uop is removed. ``disp_ready`` and every      dispatch or writeback at
-                   ``wb_*_ready`` are low from the first ``vclk``      ``vclk`` edge 4
+                   ``wb_*_ready`` are low from the second ``vclk``     ``vclk`` edge 4
                    edge after the assertion.
                    No retire, restart or trim is driven. The
                    configuration registers keep their values.
    ``cfg_rst_n``   The configuration registers return to their reset   AXI4-Lite address at
                    values. The AXI4-Lite ready and valid outputs are   ``cfg_clk`` edge 2
-                   low and a transfer in progress is dropped.
+                   low from the first ``cfg_clk`` edge after the
+                   assertion and a transfer in progress is dropped.
                    Tracking continues with the reset configuration.
    ==============  ==================================================  ========================
 
@@ -345,8 +346,9 @@ drops.
 The block has 36 scan chains. Chains 4L to 4L + 3 run through lane L, and
 chains 32 to 35 through the top level. Shift runs at 100 MHz on both clocks
 with ``scan_en`` at 1, and ``scan_en`` must be 0 in the functional mode.
-The chains never mix clock domains and do not include the reset
-synchronisers. The scan flops have only an inverted output, so a chain may
+The chains never mix clock domains and do not include the first stages of
+the reset synchronisers, which have an asynchronous set; the second stages
+are scan flops like any other. The scan flops have only an inverted output, so a chain may
 invert its data. The chains are as follows, traced on the final netlists of
 top run 45 and lane run 26 by ``scripts/scan_chains.py``.
 

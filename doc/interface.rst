@@ -314,11 +314,13 @@ through a synchroniser in their own domain. Edge 0 of a release is the first
 rising edge of the domain's clock at which the reset input is high.
 
 A reset of ``vrst_n`` alone removes every uop. Below, ``vrst_n`` is asserted
-in cycle a, so edge a is the first ``vclk`` edge after the assertion.
-``disp_ready`` and every ``wb_X_ready`` are low from cycle a + 1, so no
-transfer is accepted from edge a + 1 on. ``restart_valid`` and
-``trim_valid`` are low from cycle a + 2, and ``retire_valid`` from cycle
-a + 3. A retire or restart in an earlier cycle is complete, and a restart
+in cycle a, so edge a is the first ``vclk`` edge after the assertion. The
+block takes the assertion at edge a, wherever in cycle a it falls.
+``disp_ready`` and every ``wb_X_ready`` are low from cycle a + 2, so no
+transfer is accepted from edge a + 2 on. A transfer accepted at edge a or
+a + 1 is removed with every other uop. ``restart_valid`` and
+``trim_valid`` are low from cycle a + 3, and ``retire_valid`` from cycle
+a + 4. A retire or restart in an earlier cycle is complete, and a restart
 comes out with its trim masks. The same holds at power-up once ``vrst_n``
 has been asserted. The configuration registers (CTRL and ERROR_STATUS) keep
 their values. After a tracking reset no tag is valid or removed, so a
@@ -328,8 +330,9 @@ accepted at edge 4.
 
 A reset of ``cfg_rst_n`` alone returns the configuration registers to their
 reset values, holds ``axil_awready``, ``axil_wready``, ``axil_arready``,
-``axil_bvalid`` and ``axil_rvalid`` low, and drops any transfer in
-progress. CTRL takes its reset value at the first ``cfg_clk`` edge after
+``axil_bvalid`` and ``axil_rvalid`` low from the cycle after the first
+``cfg_clk`` edge after ``cfg_rst_n`` is asserted, and drops any transfer in
+progress. CTRL takes its reset value at the second ``cfg_clk`` edge after
 ``cfg_rst_n`` is asserted, and governs ``retire_valid`` as a write at that
 edge does (section 3.6). Tracking continues with the reset configuration.
 An error event whose bit would load before ``cfg_clk`` edge 2 of the release
@@ -338,7 +341,7 @@ the first address is accepted at ``cfg_clk`` edge 2.
 
 A reset of either domain never creates or repeats a counter clear, and
 never sets an ERROR_STATUS bit by itself. Event counters lose no event while
-only ``cfg_rst_n`` is asserted. A write that would take effect at the first
+only ``cfg_rst_n`` is asserted. A write that would take effect at the second
 ``cfg_clk`` edge after ``cfg_rst_n`` is asserted is lost, and a
 COUNTER_CLEAR among them clears nothing. A COUNTER_CLEAR that took effect at
 an earlier edge is applied in full.
@@ -411,10 +414,10 @@ transferred at a later ``cfg_clk`` edge returns it. A clearing write that
 takes effect at the edge at which the bit is loaded loses to the event.
 While ``cfg_rst_n`` is asserted no event reaches ERROR_STATUS. When
 ``vrst_n`` is asserted in cycle a (section 3.5), an event whose bit loads at
-``vclk`` edge a or a + 1 still sets it, and one that would load at a later
-edge of the reset is lost. This holds for every bit, so a timer event in the
-cycles between the assertion of ``cfg_rst_n`` and the timer's view of
-HEAD_TIMEOUT = 0, or from cycle a + 1 of a ``vrst_n`` reset, is lost.
+``vclk`` edge a + 2 or earlier still sets it, and one that would load at a
+later edge of the reset is lost. This holds for every bit, so a timer event
+in the cycles between the assertion of ``cfg_rst_n`` and the timer's view of
+HEAD_TIMEOUT = 0, or from cycle a + 2 of a ``vrst_n`` reset, is lost.
 
 4. Registers
 ============

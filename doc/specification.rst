@@ -646,8 +646,15 @@ creates or repeats an event.
 ------------------
 
 Each reset is asserted asynchronously and released by a two-flop
-synchroniser in its own domain (``vrob_reset_sync.sv``). All other flops use
-synchronous reset, because the kit's scan flops have no asynchronous reset.
+synchroniser in its own domain (``vrob_reset_sync.sv``). Only the first
+stage takes the reset input, as an asynchronous set. The second stage
+samples the first like any other register, so it is the one flop that
+decides at which clock edge the domain takes an assertion that falls close
+to an edge, and the synchronised reset is a register output at both
+assertion and release. Every other register that a reset reaches samples
+the synchronised reset or a register behind it, and none samples an
+asynchronous signal. All other flops use synchronous reset, because the
+kit's scan flops have no asynchronous reset.
 The synchronised ``vclk`` reset reaches the lanes through the spine
 register, and the top's tracking logic takes a copy through two registers of
 its own, so the top and every lane enter and leave reset on the same edge.
@@ -667,14 +674,17 @@ The release of ``vrst_n`` at edge 0 proceeds as follows.
    4      first dispatch or writeback accepted
    =====  ==============================================================
 
-On assertion the synchronised reset rises at once, and the spine register,
-the early tracking reset and the ``disp_ready`` register follow at the first
-``vclk`` edge. Each lane gates its ready outputs with ``lane_reset``, so
-every ready output is low from the cycle after that edge. ``restart_valid``
-clears from the early tracking reset at the second edge, together with the
-lanes' trim registers, and the retire outputs clear at the third. The
-``cfg_clk`` reset holds the AXI4-Lite ready and valid outputs low
-combinationally, and they rise in ``cfg_clk`` cycle 2 after its release.
+On assertion in ``vclk`` cycle a the synchronised reset rises at edge a,
+and the spine registers, the early tracking reset and the ``disp_ready``
+register follow at edge a + 1. Each lane gates its ready outputs with
+``lane_reset``, so every ready output is low from cycle a + 2.
+``restart_valid`` clears from the early tracking reset at edge a + 2,
+together with the lanes' trim registers, and the retire outputs clear at
+edge a + 3. The synchronised ``cfg_clk`` reset rises at the first
+``cfg_clk`` edge after the assertion and holds the AXI4-Lite ready and valid
+outputs low combinationally from that edge on; the configuration registers
+take their reset values at the second ``cfg_clk`` edge. The AXI4-Lite
+outputs rise in ``cfg_clk`` cycle 2 after the release.
 The configuration registers keep their values through a tracking reset, and
 tracking continues with the default configuration through a configuration
 reset.

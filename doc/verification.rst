@@ -344,7 +344,7 @@ to fail once on a bad input. They are as follows.
                                      ready output is unknown from the second
                                      ``vclk`` edge after ``vrst_n`` falls.
                                      ``test=resets`` checks that they are low
-                                     from the cycle after the first ``vclk``
+                                     from the cycle after the second ``vclk``
                                      edge after ``vrst_n`` falls.
    ``scripts/reset_reach.py``        every flop whose next state depends on a   ``make reset-reach``,
                                      reset synchroniser's output, traced in     CI
@@ -352,7 +352,15 @@ to fail once on a bad input. They are as follows.
                                      the lane (``lane_reset`` taken as
                                      asynchronous), must be forced to a
                                      constant by the asserted reset, judged on
-                                     4,096 random values of every other input
+                                     4,096 random values of every other input,
+                                     and a synchroniser's output may reach
+                                     the next state of one flop or black box
+                                     input bit beside the synchroniser's own
+                                     flops, no more. ``make reset-reach-bad``
+                                     (CI) runs it on a copy whose
+                                     synchronisers set both stages
+                                     asynchronously and passes only when it
+                                     fails there with 103 such bits
    ``scripts/scan_shift.sh``         shift simulation of the stitched lane and  ``make scan-shift``
                                      top netlists through every chain, with
                                      the chains traced by

@@ -723,7 +723,7 @@ module vrob_tb;
     if (vrst_first_edge == NEVER) begin
       return PHASE_NORMAL;
     end
-    if (t <= vrst_first_edge + 1) begin
+    if (t <= vrst_first_edge + 2) begin
       return PHASE_ASSERTING;
     end
     if (vrst_release_edge < vrst_first_edge || t < vrst_release_edge + 4) begin
@@ -1889,12 +1889,12 @@ module vrob_tb;
   // First cycles of a tracking reset
   // ==========================================================================
   // Cycle a is the one in which vrst_n falls. Every ready output is low from
-  // cycle a + 1, restart_valid and trim_valid from cycle a + 2, and a restart
-  // in cycle a or a + 1 carries its trim masks in every lane.
+  // cycle a + 2, restart_valid and trim_valid from cycle a + 3, and a restart
+  // in cycles a to a + 2 carries its trim masks in every lane.
   task automatic check_reset_start(input int t);
     int tag;
     int point;
-    if (ready_checks_on && t == vrst_first_edge + 1
+    if (ready_checks_on && t == vrst_first_edge + 2
         && (disp_ready !== 1'b0 || wb_arith_ready !== 8'h00 || wb_load_ready !== 8'h00 || wb_store_ready !== 8'h00)) begin
       fail($sformatf("ready outputs high in cycle %0d after vrst_n asserted in cycle %0d: disp %b arith %b load %b store %b",
                      t, vrst_first_edge, disp_ready, wb_arith_ready, wb_load_ready, wb_store_ready));
@@ -1927,6 +1927,26 @@ module vrob_tb;
     end
   endtask
 
+  // Retires and restarts in the first cycles of a tracking reset are
+  // complete, and the event counters and FAULT_STATUS take them until the
+  // tracking reset clears them, so the register view counts them too.
+  task automatic count_reset_start_events(input int t);
+    for (int position = 0; position < 4; position++) begin
+      if (retire_valid[position] === 1'b1) begin
+        retire_total++;
+      end
+    end
+    if (restart_valid === 1'b1) begin
+      restart_total++;
+      restart_event_edge.push_back(t);
+      restart_event_value.push_back(int'({1'b1, 8'd0, restart_tag, 7'd0, restart_element}));
+      if (restart_event_edge.size() > 4) begin
+        void'(restart_event_edge.pop_front());
+        void'(restart_event_value.pop_front());
+      end
+    end
+  endtask
+
   task automatic check_planned_restart(input int t);
     if (t == restart_due_edge && restart_valid !== 1'b1) begin
       fail($sformatf("restart due in cycle %0d missing, vrst_n asserted in cycle %0d", t, planned_reset_edge));
@@ -1940,7 +1960,7 @@ module vrob_tb;
 
   // A dispatch of a free tag and a writeback of a valid tag on every lane
   // port, offered from cycle a to the end of the reset. The model is not
-  // told of a transfer at edge a, because the reset removes it.
+  // told of a transfer at edge a or a + 1, because the reset removes it.
   task automatic reset_offer_step(input int t);
     logic [63:0] mask;
     int          tag;
@@ -1975,10 +1995,10 @@ module vrob_tb;
     if (t == reset_offer_edge && track_phase(t) == PHASE_NORMAL && disp_ready !== 1'b1) begin
       fail($sformatf("disp_ready low in cycle %0d before vrst_n fell", t));
     end
-    if (t > reset_offer_edge && disp_ready !== 1'b0) begin
+    if (t > reset_offer_edge + 1 && disp_ready !== 1'b0) begin
       fail($sformatf("dispatch of tag %0d taken at edge %0d, vrst_n asserted in cycle %0d", tag, t, reset_offer_edge));
     end
-    if (t > reset_offer_edge && (wb_arith_ready !== 8'h00 || wb_load_ready !== 8'h00 || wb_store_ready !== 8'h00)) begin
+    if (t > reset_offer_edge + 1 && (wb_arith_ready !== 8'h00 || wb_load_ready !== 8'h00 || wb_store_ready !== 8'h00)) begin
       fail($sformatf("writebacks of tag %0d taken at edge %0d, vrst_n asserted in cycle %0d: arith %b load %b store %b",
                      reset_offer_tag, t, reset_offer_edge, wb_arith_ready, wb_load_ready, wb_store_ready));
     end
@@ -2019,6 +2039,7 @@ module vrob_tb;
     check_planned_restart(t);
     if (phase == PHASE_ASSERTING) begin
       check_reset_start(t);
+      count_reset_start_events(t);
     end
 
     if (phase == PHASE_IN_RESET) begin
@@ -2033,11 +2054,11 @@ module vrob_tb;
       end
       // The specification gives no cycle for the valid outputs to fall, so
       // they are judged one cycle after the ready outputs.
-      if (t > vrst_first_edge + 2 && (retire_valid !== 4'h0 || restart_valid !== 1'b0 || trim_valid !== 8'h00)) begin
+      if (t > vrst_first_edge + 3 && (retire_valid !== 4'h0 || restart_valid !== 1'b0 || trim_valid !== 8'h00)) begin
         fail($sformatf("valid outputs during vrst_n reset asserted before edge %0d: retire %b restart %b trim %b",
                        vrst_first_edge, retire_valid, restart_valid, trim_valid));
       end
-      if (restart_checks_on && t == vrst_first_edge + 2 && (restart_valid !== 1'b0 || trim_valid !== 8'h00)) begin
+      if (restart_checks_on && t == vrst_first_edge + 3 && (restart_valid !== 1'b0 || trim_valid !== 8'h00)) begin
         fail($sformatf("restart_valid %b trim_valid %b in cycle %0d after vrst_n asserted in cycle %0d",
                        restart_valid, trim_valid, t, vrst_first_edge));
       end
@@ -4184,7 +4205,7 @@ module vrob_tb;
           return;
         end
         planned_reset_edge = reset_edge;
-        restart_due_edge   = (offset <= 1) ? due : NEVER;
+        restart_due_edge   = (offset <= 2) ? due : NEVER;
         while (edge_count < reset_edge - 1) begin
           @(posedge vclk);
         end
