@@ -69,6 +69,26 @@ global_route -start_incremental
 # extracted parasitics are read again after each pass, and a pass is run
 # again while it gains and setup stays under the margin.
 set_dont_use $::env(DONT_USE_CELLS)
+
+# A cell whose master the flow may not use (the xp sizes, the hold buffers
+# among them) has no flavour twin that the resizer may take, so its only
+# "equivalent" is another cell: on top run 48's ECO result the resizer
+# turned hold buffer hold9251 (HB4xp67, R) into a BUFx4 (SL) of the same
+# width, which the check below refuses. Such cells are held, which removes
+# only changes that the check would refuse.
+set held 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $master]} {
+      $inst setDoNotTouch 1
+      incr held
+      break
+    }
+  }
+}
+utl::info FLW 971 "$held instances of cells that the flow may not use held"
+
 set margin $::env(ECO_VT_SETUP_MARGIN)
 set sequence $::env(ECO_VT_SEQUENCE)
 set previous $setup_before
