@@ -1929,8 +1929,18 @@ module vrob_tb;
 
   // Retires and restarts in the first cycles of a tracking reset are
   // complete, and the event counters and FAULT_STATUS take them until the
-  // tracking reset clears them, so the register view counts them too.
+  // tracking reset clears them, so the register view counts them too. A
+  // reset asserted while the block was not tracking (at power-up, or within
+  // another reset) has no such events: the outputs before it are unknown.
+  bit reset_from_normal = 1'b0;
+
   task automatic count_reset_start_events(input int t);
+    if (t == vrst_first_edge) begin
+      reset_from_normal = previous_normal;
+    end
+    if (!reset_from_normal) begin
+      return;
+    end
     for (int position = 0; position < 4; position++) begin
       if (retire_valid[position] === 1'b1) begin
         retire_total++;
