@@ -29,6 +29,11 @@ so ``make signoff`` comes first. A missing input stops the hand-off.
 The figures in this document come from one ``make signoff`` of commit
 ``b67238e``, which gave lane run 26, the version 1 top of top run 45 and
 the head timer ECO on it, top run 47 (``runs/release_r11_signoff.rst``).
+They were not measured again on top runs 48 and 49, the tops that carry
+the reset entry repair and are signed off at this commit
+(``runs/release_r12_reset_entry.rst``); the README gives the sign-off
+figures of those runs, and the reset edges of section 4 are the repaired
+design's.
 Its build folder already held lane run 26 and top run 45 up to the top's
 ECO stage. All three read SIGNOFF PASS, flat timing over both levels passes
 at every corner, and the yield rules pass (section 11). Each table names

@@ -826,6 +826,17 @@ own bit in ``vrob_lane_writeback.sv`` in a way that keeps the own bit. Such
 a mutant cannot be caught at the ports, for the reason given in section
 7.1.2.
 
+On the reset entry repair (commit ``43d441d``), the top's sign-off of top
+run 48 (``build/signoff/vrob_s2``) and ``make test`` left the same
+survivors, the top's 4, 21 and 104. The head timer ECO's sign-off of top
+run 49 and ``make test-head-timer`` left 4, 22, 95 and 104. Its mutant 95,
+a stuck-at-1 of the term ``retire_select[t] | head_select[...]`` of lane
+7 (``vrob_lane_entries.sv`` line 122), is the mutant that the version 1
+draw, under the same number, proves equivalent; the lane's RTL is the same
+in both. In the head timer runs sign-off's proof of it did not conclude,
+so it stands as a survivor there, and no test can catch it if the version
+1 proof holds.
+
 8. Version 2
 ============
 

@@ -134,6 +134,8 @@ Run  Stage reached      WNS ps  TNS ps  Hold    Overflow  DRC    Area um2   Reco
 45   swaps, sign-off    +21.7   0       +7.3    0         0      3,102      ``release_r11_signoff.rst``
 46   ECO v2, swaps      +22.5   n/a     -21.6   n/a       n/a    n/a        ``release_r10_trunks.rst``, stopped
 47   ECO v2, sign-off   +23.8   0       +5.4    0         0      3,152      ``release_r11_signoff.rst``
+48   swaps, sign-off    +26.1   0       +10.1   0         0      3,048      ``release_r12_reset_entry.rst``
+49   ECO v2, sign-off   +29.3   0       +5.2    0         0      3,098      ``release_r12_reset_entry.rst``
 ===  =================  ======  ======  ======  ========  =====  =========  ==================================
 
 Run 02's slack is with ideal clocks. Run 03's hold figure is the worst left
@@ -203,6 +205,10 @@ hold in ``release_r10_trunks.rst`` and ran again on the kept ECO result in
 first database, which stopped in its swap pass on hold; its setup figure
 is that stage's. Run 47 is the head timer ECO on run 45, signed off in the
 same ``make signoff``.
+Run 48 is the top after the reset entry repair, on lane run 26, and run 49
+the head timer ECO on it, built and signed off in one build folder by the
+steps of ``make signoff`` run by hand (``release_r12_reset_entry.rst``).
+Their area is sign-off's cell area.
 
 3. RTL freeze
 =============
@@ -250,6 +256,13 @@ The changes after the freeze are listed below with their reasons.
               the configuration reset;    without forcing them
               AXI fields loaded without
               the reset term
+   ca4201e    Second stage of each reset  The synchronisers' outputs were sampled by 103
+              synchroniser samples the    flop bits (90 behind ``vclk_reset``, 13 behind
+              first instead of taking     ``cfg_reset``), which could take one assertion
+              the asynchronous set        at different edges; ``make reset-reach-bad``
+                                          shows ``scripts/reset_reach.py`` failing on the
+                                          former synchroniser
+                                          (``rtl_r02_reset_entry.rst``)
    =========  ==========================  ===============================================
 
 4. Clean rebuild

@@ -4,37 +4,37 @@ vrob,bench_full_uop_rate,3
 vrob,bench_restart_latency,12
 vrob,bench_retire_latency,6
 vrob,bench_retire_rate,4
-vrob,cell_area_um2,3101.72
+vrob,cell_area_um2,3048.12
 vrob,core_area_um2,127335
 vrob,die_area_um2,129004
-vrob,excepted_endpoints,16
+vrob,excepted_endpoints,8
 vrob,exceptions,6
-vrob,hold_slack_ns,0.007281
+vrob,hold_slack_ns,0.010058
 vrob,max_delays_ns,1.25
 vrob,period_ns,1.25
-vrob,power_mw,85.3904
-vrob,setup_slack_ns,0.021746
-vrob,synth_cells,16209
+vrob,power_mw,85.3451
+vrob,setup_slack_ns,0.026148
+vrob,synth_cells,16273
 vrob,timed_endpoints,21228
-vrob,wire_length_um,419842
+vrob,wire_length_um,423859
 vrob_head_timer,bench_cycles,3173
 vrob_head_timer,bench_full_uop_rate,3
 vrob_head_timer,bench_restart_latency,12
 vrob_head_timer,bench_retire_latency,6
 vrob_head_timer,bench_retire_rate,4
-vrob_head_timer,cell_area_um2,3152.33
+vrob_head_timer,cell_area_um2,3098.08
 vrob_head_timer,core_area_um2,127335
 vrob_head_timer,die_area_um2,129004
-vrob_head_timer,excepted_endpoints,16
+vrob_head_timer,excepted_endpoints,8
 vrob_head_timer,exceptions,6
-vrob_head_timer,hold_slack_ns,0.005357
+vrob_head_timer,hold_slack_ns,0.005219
 vrob_head_timer,max_delays_ns,1.25
 vrob_head_timer,period_ns,1.25
-vrob_head_timer,power_mw,85.4517
-vrob_head_timer,setup_slack_ns,0.023788
-vrob_head_timer,synth_cells,16474
+vrob_head_timer,power_mw,85.4086
+vrob_head_timer,setup_slack_ns,0.029294
+vrob_head_timer,synth_cells,16443
 vrob_head_timer,timed_endpoints,21412
-vrob_head_timer,wire_length_um,427397
+vrob_head_timer,wire_length_um,430410
 vrob_lane,bench_cycles,3173
 vrob_lane,bench_full_uop_rate,3
 vrob_lane,bench_restart_latency,12
@@ -47,7 +47,7 @@ vrob_lane,excepted_endpoints,0
 vrob_lane,exceptions,2
 vrob_lane,hold_slack_ns,0.011493
 vrob_lane,period_ns,1.25
-vrob_lane,power_mw,9.23349
+vrob_lane,power_mw,9.23275
 vrob_lane,setup_slack_ns,0.026848
 vrob_lane,synth_cells,26543
 vrob_lane,timed_endpoints,17932

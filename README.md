@@ -10,10 +10,10 @@ cycle in order, and turns the lowest faulting element of the oldest uop into
 a restart point and eight trim masks. Configuration and fault status sit
 behind AXI4-Lite.
 
-![Top level of version 2 after the head timer ECO, top run 47](runs/head_timer_layout.png)
+![Top level of version 2 after the head timer ECO, top run 49](runs/head_timer_layout.png)
 
-*Top level of version 2 at this commit (top run 47): the head timer ECO on
-top run 45. The eight lanes stand in a row on the south edge, the spine
+*Top level of version 2 at this commit (top run 49): the head timer ECO on
+top run 48. The eight lanes stand in a row on the south edge, the spine
 strip to the north and the fenced commit, dispatch and restart units in
 the east column.*
 
@@ -35,44 +35,45 @@ needed by the new layout, so none has left the build.
 ## Targets and results
 
 The table compares the specification's targets with sign-off's figures of
-lane run 26, top run 45 (version 1) and top run 47 (version 2, the head
-timer ECO on top run 45), all from one `make signoff` of `b67238e`
-(`runs/release_r11_signoff.rst`), and with the project's own checks of the
-same run. Figures that rest on the typical-only memory model are
+lane run 26, top run 48 (version 1) and top run 49 (version 2, the head
+timer ECO on top run 48), all signed off on `43d441d`
+(`runs/release_r12_reset_entry.rst`), and with the project's own checks of
+the same build folder. Top run 48's sign-off folder is
+`build/signoff/vrob_s2/`. Figures that rest on the typical-only memory model are
 estimates.
 
-| Target | Specification | Lane run 26 | Top run 45 (version 1) | Top run 47 (version 2) |
+| Target | Specification | Lane run 26 | Top run 48 (version 1) | Top run 49 (version 2) |
 |---|---|---|---|---|
-| `vclk` setup at SS, 5% OCV | slack >= 0 | +26.8 ps | +21.7 ps | +23.8 ps |
-| Setup at TT and FF | slack >= 0 | +95.3, +124.5 ps | +202.1, +268.6 ps | +202.3, +267.7 ps |
-| Hold at SS, TT, FF | slack >= 0 | +36.0, +22.6, +11.5 ps | +27.6, +15.4, +7.3 ps | +25.3, +12.6, +5.4 ps |
-| Flat setup at SS, TT, FF | slack >= 0 | | +21.7, +202.1, +268.6 ps | +23.8, +202.3, +267.7 ps |
-| Flat hold at SS, TT, FF | slack >= 0 | | +27.6, +15.4, +8.1 ps | +27.6, +14.5, +5.4 ps |
-| Hold at the lane inputs, flat at FF | slack >= 0 | | +8.05 ps | +8.05 ps |
-| Skew | 100 ps | 49.5 ps within the lane | flat 83.8, 65.3, 59.6 ps (SS, TT, FF) | flat 83.3, 65.0, 59.3 ps |
-| Insertion, flat at SS | 600 ps `vclk`, 710 ps `cfg_clk` | | 554.3 ps, 532.4 ps | 554.2 ps, 535.4 ps |
+| `vclk` setup at SS, 5% OCV | slack >= 0 | +26.8 ps | +26.1 ps | +29.3 ps |
+| Setup at TT and FF | slack >= 0 | +95.3, +124.5 ps | +205.5, +292.6 ps | +205.2, +271.3 ps |
+| Hold at SS, TT, FF | slack >= 0 | +36.0, +22.6, +11.5 ps | +28.6, +16.5, +10.1 ps | +24.2, +12.7, +5.2 ps |
+| Flat setup at SS, TT, FF | slack >= 0 | | +26.1, +205.5, +292.6 ps | +26.8, +205.2, +271.3 ps |
+| Flat hold at SS, TT, FF | slack >= 0 | | +28.6, +16.5, +10.1 ps | +24.2, +12.7, +5.2 ps |
+| Hold at the lane inputs, flat at FF | slack >= 0 | | +13.38 ps | +12.41 ps |
+| Skew | 100 ps | 49.5 ps within the lane | flat 76.8, 53.8, 50.0 ps (SS, TT, FF) | flat 76.8, 53.6, 50.0 ps |
+| Insertion, flat at SS | 600 ps `vclk`, 710 ps `cfg_clk` | | 536.2 ps, 503.8 ps | 536.2 ps, 503.7 ps |
 | Pin offset between `vclk` and `cfg_clk` | stated and timed | | 25 ps, timed | 25 ps, timed |
-| SLVT share | at most 25% of cells | 0.5% | 0.8% | 0.8% |
+| SLVT share | at most 25% of cells | 0.5% | 1.0% | 1.0% |
 | Outline | 2.2:1 rectangle | 55.08 x 172.8 um | 532.656 x 242.190 um, 2.199:1 | unchanged |
 | Partition utilization | 52% at start | 52.5% final | | |
-| Static IR drop | 3% (2.2% top, 0.8% lane) | 0.26% VDD, 0.20% VSS | 0.49% VDD, 0.50% VSS | 0.49% VDD, 0.50% VSS |
+| Static IR drop | 3% (2.2% top, 0.8% lane) | 0.26% VDD, 0.20% VSS | 0.51%, worse rail | 0.51%, worse rail |
 | Retire rate | 4 uops per cycle | | 4 | 4 |
 | Retire latency | at most 8 cycles | | 6 (7 at most in the bench) | 6 (7 at most in the bench) |
 | Restart latency | at most 13 cycles | | 12 | 12 |
-| Cells | about 24,000 a lane, 15,000 top at synthesis | 26,543 | 16,209 | 16,474 |
-| Padding rule | one site each side | pass (8,564 cells) | pass (5,724 cells) | pass (5,810 cells) |
-| Clock trunk layers | M5-M6 lane, M6-M7 top | pass (231 trunk nets) | pass (115 trunk nets) | pass (115 trunk nets) |
-| Reserved M7 tracks | no block shape | | pass (9,780 M7 shapes) | pass (9,893 M7 shapes) |
+| Cells | about 24,000 a lane, 15,000 top at synthesis | 26,543 | 16,273 | 16,443 |
+| Padding rule | one site each side | pass (8,564 cells) | pass (5,763 cells) | pass (5,854 cells) |
+| Clock trunk layers | M5-M6 lane, M6-M7 top | pass (231 trunk nets) | pass (118 trunk nets) | pass (118 trunk nets) |
+| Reserved M7 tracks | no block shape | | pass (9,809 M7 shapes) | pass (9,909 M7 shapes) |
 | Lane clock pin clearance to M7 straps and bands | 0.25 um | | 0.260 um | 0.260 um |
 | DRC, LVS | no error class beyond a stock block | 0, pass | 0, pass | 0, pass |
 | Scan shift | every chain | 4 chains | 36 chains | 36 chains |
-| Power at the workload (TT) | | 9.23 mW | 85.39 mW, the eight lanes included | 85.45 mW, the eight lanes included |
-| Delay cells (`make hold-buffers`, project target) | at most 10,000 over the block | 995 | 1,657; block 9,617 | 1,678; block 9,638 |
-| Setup at SS (project target) | at least +10 ps | +26.8 ps | +21.7 ps | +23.8 ps |
-| ECO goals | cells added at most 690, start cells moved 0, nets rerouted at most 902 | | | 472 added, 0 moved (66 swept cells removed), 803 rerouted |
+| Power at the workload (TT) | | 9.23 mW | 85.35 mW, the eight lanes included | 85.41 mW, the eight lanes included |
+| Delay cells (`make hold-buffers`, project target) | at most 10,000 over the block | 995 | 1,118; block 9,078 | 1,141; block 9,101 |
+| Setup at SS (project target) | at least +10 ps | +26.8 ps | +26.1 ps | +29.3 ps |
+| ECO goals | cells added at most 666, start cells moved 0, nets rerouted at most 864 | | | 455 added, 0 moved (63 swept cells removed), 772 rerouted |
 
 Each sign-off figure is a `report.json` figure of the level's sign-off
-folder (`build/signoff/vrob_lane/`, `build/signoff/vrob/`,
+folder (`build/signoff/vrob_lane/`, `build/signoff/vrob_s2/` for top run 48,
 `build/signoff/vrob_head_timer/`). Setup is `setup_slack_func_CORNER_ns`,
 hold is the lower of `hold_slack_func_CORNER_ns` and
 `hold_slack_shift_CORNER_ns`, cells are `synth_cells`, skew within the lane
@@ -80,7 +81,9 @@ is `clock_skew_ns`, port skew is the `clocks` check's
 `port_skew/func/CORNER/vclk` item, IR drop its `ir` items, and power
 `power_mw`. `scripts/readme_targets.py --lane DIR --top DIR` prints the
 setup, hold and cell rows from two folders. The flat rows come from
-`scripts/flat_timing.tcl` (`make top-flat`), and the SLVT, utilization,
+`scripts/flat_timing.tcl` (`make top-flat`; for top run 48, on the
+parasitics of its stopped first sign-off run, `build/signoff/vrob/`, from
+the same database), and the SLVT, utilization,
 padding, trunk and M7 rows from `make lane-rules lane-cells top-rules
 top-cells` and the same scripts on the ECO's database.
 
@@ -107,54 +110,57 @@ The repairs after release 1.4 are not yet a release (section Status).
 
 ## Status
 
-This commit's design has **SIGNOFF PASS at every level in one `make
-signoff` of `b67238e`**, on a build folder that already held lane run 26 and top
-run 45 up to its ECO stage (`runs/release_r11_signoff.rst`): SIGNOFF PASS
-with `lock` compared for the lane (28 checks), the version 1 top (29) and
-the head timer ECO (30), and every step of `scripts/signoff_all.sh`
-passed, the project's own checks, scan shift, flat timing, hold at the
-lane inputs and the hand-off included. It is not a release: release 1.4
-(`1c30c88`) is the last release. A `make signoff` of `548e132`, whose build
-inputs are those of `b67238e`, from an empty build folder on a new machine
-rebuilt all three configurations with the same figures and pictures
-(`runs/signoff.csv` unchanged): SIGNOFF PASS for the lane (28 checks) and
-the top (29) in the script, and for the head timer ECO (31, its `record`
-check included) in a sign-off run started beside the script on the rebuilt
-database, once the script's own ECO sign-off was seen to end too late for
-the session and was stopped; every other step passed but the hand-off,
-which began before that run's report existed and was run again after it
-(section 5 of that record). No `--release` run has been made.
+At commit `43d441d` (the build inputs of this commit) every configuration
+reads **SIGNOFF PASS** with `lock` compared and `--record`: the lane,
+lane run 26, 28 checks; the version 1 top, top run 48, 29
+checks; and the head timer ECO on it, top run 49, 30 checks
+(`runs/release_r12_reset_entry.rst`). Top runs 48 and 49 carry the reset
+entry repair: each reset synchroniser's second stage alone decides the edge
+at which its domain takes an assertion (`runs/rtl_r02_reset_entry.rst`).
+The figures come from one build folder, with the steps of
+`scripts/signoff_all.sh` after the lane's build run by hand in the
+script's order; no `make signoff` from an empty build folder and no
+`--release` run has been made of this design, so it is not a release:
+release 1.4 (`1c30c88`) is the last release.
 
-- Lane: **closed** in lane run 26. The clock trunk layer rule passes.
-- Top, version 1: **closed** in top run 45. The ECO stage's swap pass now
-  reads the functional SDC after the extracted parasitics, so that the port
-  budgets' reference register is the one that the extracted latencies
-  give; chosen without them it had stopped the stage on a hold miss of
-  -1.42 ps that the extracted choice reads as +10.80 ps. The clock trunk
-  layer rule passes (115 trunk nets, 0 wires off M6 and M7).
-- Head timer ECO, version 2: **closed** in top run 47 on top run 45. Its
-  repair put 31 hold buffers ahead of the ECO's endpoints, those at start
-  registers on the ECO's nets, and the 21.6 ps hold miss of its earlier
-  run on top run 45's first database is gone (+5.4 ps at FF).
-- CI (`.ci/run`, with an empty `HOME`) passed on `548e132` (8 passed, 0
+- Lane: **closed** in lane run 26 (layout unchanged since the earlier
+  rebuild; signed off again with this commit's testbench).
+- Top, version 1: **closed** in top run 48.
+- Head timer ECO, version 2: **closed** in top run 49 on top run 48.
+- Own checks: every step run passed: the yield rules, cell mix, delay
+  cells, scan shift over 36 chains and the layout pictures of both tops,
+  flat timing and hold at the lane inputs, the four-state runs, both
+  largest head timer limit runs, `make reset-reach` and
+  `make reset-reach-bad`. The hand-off of version 2 (`make
+  handoff-release`) was still running when this status was written.
+- CI (`.ci/run`, with an empty `HOME`) passed on `43d441d` (9 passed, 0
   failed); the commits after it change documents and run records only.
-- The function checks are unchanged since `4c9dfdd`: all twelve bench runs
-  pass, coverage is complete, and the mutant survivors are the top's
-  numbers 4, 21 (22 in the head timer ECO's numbering) and 104 and the
-  lane's 109 (`doc/verification.rst` section 7.2).
+- Function checks: all twelve bench runs pass, coverage is complete, and
+  the mutant survivors are the lane's 109, the top's 4, 21 and 104, and in the
+  head timer ECO's run 4, 22, 95 and 104 (`doc/verification.rst` section
+  7.2).
 
 Open, and weaknesses:
+
+- The measured tables of `doc/integration.rst` are still those of top
+  runs 45 and 47; they were not printed again from top runs 48 and 49.
 
 - The top's ECO stage (`flow/top/eco.tcl`) and the head timer ECO's repair
   (`flow/top/head_timer_place.tcl`) still read the functional SDC before
   the parasitics, so their repairs count port budgets from a reference
   register chosen without parasitics.
-- A `vrob_lane` and the dispatch port can each see a `vrst_n` assertion
-  close to a `vclk` edge at that edge or the next, since the spine's reset
-  registers and the dispatch ready register sample the synchroniser's
-  output (`runs/rtl_r01_reset_repairs.rst`).
 - `scripts/reset_reach.py` decides "forced" from 4,096 random values of
   each cone's inputs, not by proof.
+- Mutant 95 of the head timer ECO's run (a stuck-at-1 of one lane's
+  retire select term, `rtl/lane/vrob_lane_entries.sv` line 122) survives
+  there, while the version 1 run proves the same mutant, also number 95,
+  equivalent; the lane's RTL is the same in both. Sign-off's proof of it
+  in the head timer run did not conclude, and no test can catch an
+  equivalent mutant.
+- The reset synchroniser's second stage can itself go metastable on an
+  assertion close to a clock edge; it has the rest of the cycle to settle
+  before the registers behind it sample it, and no MTBF figure was
+  computed.
 - The head timer ECO reroutes nets that are not its own: sign-off counts
   803 rerouted nets in top run 47 (goal at most 902), while the ECO after
   repair has 578 nets of its own and its route stage routed 742. Which
@@ -213,7 +219,7 @@ KLayout and Python 3. `make model` also needs Debian's `rumur`.
 | Command | What it does |
 |---|---|
 | `make test` | the function checks of every landing: `signoff run signoff/vrob.toml --only lock,design,bench,coverage,mutants` |
-| `bash .ci/run` | the CI script: `make test`, `make test-head-timer` and then `make reset-reach`, the lane flow through global placement, `signoff run --early` on both levels, the floorplan check and the four-state reset simulation |
+| `bash .ci/run` | the CI script: `make test`, `make test-head-timer` and then `make reset-reach` and `make reset-reach-bad`, the lane flow through global placement, `signoff run --early` on both levels, the floorplan check and the four-state reset simulation |
 | `make lane`, `make lane-views` | the lane partition to GDS, then its abstract and timing views |
 | `make top` | the top level to GDS on the lane's views, with its clock trunks routed alone and held after the tree (`make top-trunks`) |
 | `make top-eco-vt` | the setup pass of threshold voltage swaps on the top ECO's kept result, with its wire comparison (a step of `make top`) |
@@ -221,7 +227,8 @@ KLayout and Python 3. `make model` also needs Debian's `rumur`.
 | `make signoff` | `scripts/signoff_all.sh`: both levels from committed files to GDS, `signoff run --record` at both levels (the lane's beside the top's build), the project's own checks, scan shift, the four-state run, the layout pictures and the hand-off views; each step's log and time and the wall time go to `build/signoff_all/` |
 | `make hold-buffers`, `make top-lane-hold` | every delay cell of both final databases by endpoint class, with the block's total against the target of 10,000, and hold at each lane input through the lane's timing view against flat timing |
 | `make model` | the Murphi models of the message protocol and the pipeline |
-| `make reset-reach` | `scripts/reset_reach.py` on both tops and on the lane alone: every flop whose next state depends on a reset synchroniser's output must be forced to a constant by the asserted reset |
+| `make reset-reach` | `scripts/reset_reach.py` on both tops and on the lane alone: every flop whose next state depends on a reset synchroniser's output must be forced to a constant by the asserted reset, and a synchroniser's output may reach the next state of one flop only |
+| `make reset-reach-bad` | the same check on a copy whose synchronisers set both stages asynchronously (`tests/reset_entry/async_output.patch`), which must fail |
 | `make test-head-timer` | the function checks of version 2 on the patched copy: `signoff run signoff/vrob_head_timer.toml --only lock,design,bench,coverage,mutants` (a CI step) |
 | `make head-timer` | the head timer ECO on the signed-off top: patched copy, its synthesis, cone copy, repair, placement, held-net route, fill, swap pass, final report and GDS |
 | `make head-timer-limit`, `make head-timer-limit-bad` | the directed run of the largest head timer limit, and the same run on a copy one count late, which must fail |
