@@ -98,6 +98,13 @@ top's run again on ``43d441d`` beside the head timer's:
    vrob (vrob_s2):   SIGNOFF PASS vrob: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    vrob_head_timer:  SIGNOFF PASS vrob_head_timer: 30 passed; not applicable: antenna, rebuilt, faults, record
 
+After the top's second sign-off, ``make top-flat`` and ``make
+top-lane-hold`` ran again with ``TOP_SIGNOFF=build/signoff/vrob_s2``
+(``LANE_HOLD=build/checks/lane_hold_s2``), both rc=0 with the same figures
+as on the stopped run's parasitics. The hand-off of version 2 (``make
+handoff-release``, rc=0 in 1,488 s) wrote 69 files, and every hand-off SDC
+agrees with the committed SDC's port slacks within 0.06 ps at both levels.
+
 CI (``.ci/run`` with an empty ``HOME``, on a fresh clone of ``43d441d``)
 passed with 9 steps in 1,807 s, ``make reset-reach-bad`` among them.
 
@@ -114,6 +121,10 @@ rail; DRC 0. Own checks: trunk layers pass (118 trunk nets, 5,643 um on M6
 and M7, 0 wires elsewhere), reserved M7 tracks (9,809 shapes), lane clock
 pin clearance 0.260 um, padding (5,763 cells), SLVT 1.0%, scan shift over
 36 chains, 1,118 delay cells (block 9,078 against the target of 10,000).
+Flat timing (``vrob_s2``): setup +26.1, +205.5, +292.6 ps, hold +28.6,
++16.5, +10.1 ps; flat skew of ``vclk`` 76.8, 53.8, 50.0 ps; flat insertion
+at SS 536.2 ps ``vclk``, 503.8 ps ``cfg_clk``; hold at the lane inputs,
+flat at FF, +13.38 ps (``g_lane[6].u_lane/wb_store_mask[25]``).
 
 Top run 49 (version 2, the head timer ECO on top run 48): the repair left
 hold misses on the ECO's endpoints (RSZ-0064) and the stage put 27 buffers

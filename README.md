@@ -81,9 +81,8 @@ is `clock_skew_ns`, port skew is the `clocks` check's
 `port_skew/func/CORNER/vclk` item, IR drop its `ir` items, and power
 `power_mw`. `scripts/readme_targets.py --lane DIR --top DIR` prints the
 setup, hold and cell rows from two folders. The flat rows come from
-`scripts/flat_timing.tcl` (`make top-flat`; for top run 48, on the
-parasitics of its stopped first sign-off run, `build/signoff/vrob/`, from
-the same database), and the SLVT, utilization,
+`scripts/flat_timing.tcl` (`make top-flat`, for top run 48 with
+`TOP_SIGNOFF=build/signoff/vrob_s2`), and the SLVT, utilization,
 padding, trunk and M7 rows from `make lane-rules lane-cells top-rules
 top-cells` and the same scripts on the ECO's database.
 
@@ -131,8 +130,9 @@ release 1.4 (`1c30c88`) is the last release.
   cells, scan shift over 36 chains and the layout pictures of both tops,
   flat timing and hold at the lane inputs, the four-state runs, both
   largest head timer limit runs, `make reset-reach` and
-  `make reset-reach-bad`. The hand-off of version 2 (`make
-  handoff-release`) was still running when this status was written.
+  `make reset-reach-bad`, and the hand-off of version 2 (`make
+  handoff-release`: 69 files, every hand-off SDC within 0.06 ps of the
+  committed SDC's port slacks at both levels).
 - CI (`.ci/run`, with an empty `HOME`) passed on `43d441d` (9 passed, 0
   failed); the commits after it change documents and run records only.
 - Function checks: all twelve bench runs pass, coverage is complete, and
