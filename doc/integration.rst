@@ -26,23 +26,17 @@ level. The reports and the constraints' clock arrivals are taken from each
 level's sign-off folder, which must have judged the GDS that is handed over,
 so ``make signoff`` comes first. A missing input stops the hand-off.
 
-The figures in this document come from one ``make signoff`` of commit
-``b67238e``, which gave lane run 26, the version 1 top of top run 45 and
-the head timer ECO on it, top run 47 (``runs/release_r11_signoff.rst``).
-They were not measured again on top runs 48 and 49, the tops that carry
-the reset entry repair and are signed off at this commit
-(``runs/release_r12_reset_entry.rst``); the README gives the sign-off
-figures of those runs, and the reset edges of section 4 are the repaired
-design's.
-Its build folder already held lane run 26 and top run 45 up to the top's
-ECO stage. All three read SIGNOFF PASS, flat timing over both levels passes
-at every corner, and the yield rules pass (section 11). Each table names
-its run. The tables of sections 3, 5, 6, 8, 9 and 10 are printed by
-``scripts/doc_tables.py`` from that run's sign-off folders and logs and
+The figures in this document come from lane run 26, the version 1 top of
+top run 48 and the head timer ECO on it, top run 49, signed off on commit
+``43d441d`` in one build folder (``runs/release_r12_reset_entry.rst``). All
+three read SIGNOFF PASS, flat timing over both levels passes at every
+corner, and the yield rules pass (section 11). Each table names its run.
+The tables of sections 3, 5, 6, 8, 9 and 10 are printed by
+``scripts/doc_tables.py`` from those sign-off folders and step logs and
 from a hand-off of version 1 written from them (``make handoff
 HANDOFF=build/handoff_v1``). The pin table of section 2 comes from top run
-20 and was not measured again. The version 1 top's setup at SS is +21.7 ps,
-and its hold at FF +7.3 ps.
+20 and was not measured again. The version 1 top's setup at SS is +26.1 ps,
+and its hold at FF +10.1 ps.
 
 The hand-off holds the following files for each level (``LEVEL`` is
 ``vrob`` or ``vrob_lane``).
@@ -157,22 +151,22 @@ budget. The skew allowed over the block is the specification's 100 ps.
 Sign-off holds the block's own port registers within 62.5 ps of the mean at
 SS (5% of the period), and the range column shows where they stand.
 
-.. table:: Register clock latency, top run 45 (sign-off parasitics)
+.. table:: Register clock latency, top run 48 (sign-off parasitics)
 
    ===========  ======  ==========  =================
    Clock        Corner  Mean (ps)   Port registers
                                     (ps)
    ===========  ======  ==========  =================
-   ``vclk``     SS      517.3       470.5 to 547.2
-   ``vclk``     TT      381.8       348.4 to 407.5
-   ``vclk``     FF      303.5       276.6 to 330.5
-   ``cfg_clk``  SS      531.1       529.8 to 532.4
-   ``cfg_clk``  TT      390.2       389.1 to 391.3
-   ``cfg_clk``  FF      306.0       305.0 to 307.1
+   ``vclk``     SS      502.9       468.9 to 535.4
+   ``vclk``     TT      371.7       347.8 to 396.9
+   ``vclk``     FF      295.8       276.5 to 321.1
+   ``cfg_clk``  SS      500.7       498.4 to 503.8
+   ``cfg_clk``  TT      369.1       367.0 to 372.0
+   ``cfg_clk``  FF      291.0       288.9 to 293.8
    ===========  ======  ==========  =================
 
 The means are sign-off's. The port register ranges come from the flat
-timing script. In run 45 the earliest ``vclk`` port register lies 46.8 ps
+timing script. In run 48 the earliest ``vclk`` port register lies 33.9 ps
 before the mean at SS, within sign-off's 62.5 ps. The ``cfg_clk`` registers
 are balanced to the ``vclk`` mean within 14 ps at every corner, so the two
 clocks' pins must be driven with the same latency, within the 25 ps above.
@@ -263,13 +257,13 @@ which writes each delay to 0.1 ps from arrivals written to 0.01 ps.
 ``reports/sdc_compare.tsv`` gives the worst slacks of each port group under
 both SDCs and the largest difference within the group.
 
-For lane run 26 and top run 45 the comparison passed at both levels in
-both modes at every corner, with a largest difference of 0.053 ps, and for
-the hand-off of top run 47 with 0.044 ps. The following table
+For lane run 26 and top run 48 the comparison passed at both levels in
+both modes at every corner, within 0.06 ps, and so did the hand-off of top
+run 49. The following table
 gives the worst input and output slacks of the functional mode at two of
 those points, the lane at FF and the top at SS.
 
-.. table:: Worst port slack, committed and stand-alone SDC, lane run 26 and top run 45
+.. table:: Worst port slack, committed and stand-alone SDC, lane run 26 and top run 48
 
    ============================  ==========  ==========  ==========  ==========
    Level and corner              Input       Input       Output      Output
@@ -277,8 +271,8 @@ those points, the lane at FF and the top at SS.
    ============================  ==========  ==========  ==========  ==========
    lane run 26, FF, committed    124.505 ps  11.493 ps   124.505 ps  41.997 ps
    lane run 26, FF, stand-alone  124.505 ps  11.503 ps   124.505 ps  41.987 ps
-   top run 45, SS, committed     23.598 ps   80.752 ps   111.495 ps  45.333 ps
-   top run 45, SS, stand-alone   23.629 ps   80.776 ps   111.464 ps  45.309 ps
+   top run 48, SS, committed     30.466 ps   65.013 ps   126.088 ps  56.285 ps
+   top run 48, SS, stand-alone   30.470 ps   65.038 ps   126.083 ps  56.260 ps
    ============================  ==========  ==========  ==========  ==========
 
 The lane's figures cover every port but the clock. The top's figures are
@@ -298,9 +292,9 @@ obstruction. ``flow/top/views.tcl`` cuts the obstruction, and
 ``scripts/handoff_reports.py`` fails the hand-off if any obstruction
 overlaps a band.
 
-The block's own M7 use is as follows (top run 45).
+The block's own M7 use is as follows (top run 48).
 
-.. table:: Block's own M7 use, top run 45
+.. table:: Block's own M7 use, top run 48
 
    ==============================  ==============================================
    Use                             Figure
@@ -309,9 +303,9 @@ The block's own M7 use is as follows (top run 45).
                                    tracks 26 to 34 of every second group
    clock pins                      ``vclk`` and ``cfg_clk`` at the middle of the
                                    north edge (266.32 and 267.34 um)
-   signal and clock routing        2,893 um of wire
-   global route demand             0.21% of M7's capacity (1,396 of 676,278)
-   shapes on reserved tracks       0 of 9,780 M7 shapes
+   signal and clock routing        2,765 um of wire
+   global route demand             0.18% of M7's capacity (1,248 of 676,278)
+   shapes on reserved tracks       0 of 9,809 M7 shapes
    ==============================  ==============================================
 
 7. Power
@@ -328,21 +322,21 @@ The power at the workload, at TT, and the static IR drop of each level are
 as follows. The static IR limit of 3% per rail is shared out as 2.2% for the
 top level and 0.8% for each lane, because the drops of the two levels add.
 
-.. table:: Power and static IR drop, top run 45 and lane run 26
+.. table:: Power and static IR drop, top run 48 and lane run 26
 
    =====================  ==================  ==================  ==================
    Figure                 Top level           One lane            Limit
    =====================  ==================  ==================  ==================
-   Power at the workload  85.39 mW, 122 mA    9.23 mW             none
+   Power at the workload  85.35 mW, 122 mA    9.23 mW             none
                           at 0.7 V
-   IR drop, VDD           0.49% (3.42 mV)     0.26% (1.79 mV)     2.2% top, 0.8% lane
-   IR drop, VSS           0.50% (3.52 mV)     0.20% (1.39 mV)     2.2% top, 0.8% lane
+   IR drop, VDD           0.50% (3.53 mV)     0.26% (1.79 mV)     2.2% top, 0.8% lane
+   IR drop, VSS           0.51% (3.59 mV)     0.20% (1.39 mV)     2.2% top, 0.8% lane
    =====================  ==================  ==================  ==================
 
 The top's power counts each lane with the 9.23 mW of the lane's own
 sign-off run. Activity comes from a zero-delay run, so glitch power is left
-out. The sum of the two levels' drops is 0.74% on VDD and 0.70% on VSS.
-The head timer ECO (top run 47) draws 85.45 mW at the top, with the same
+out. The sum of the two levels' drops is 0.76% on VDD and 0.71% on VSS.
+The head timer ECO (top run 49) draws 85.41 mW at the top, with the same
 drops.
 
 8. Scan
@@ -355,24 +349,23 @@ The chains never mix clock domains and do not include the first stages of
 the reset synchronisers, which have an asynchronous set; the second stages
 are scan flops like any other. The scan flops have only an inverted output, so a chain may
 invert its data. The chains are as follows, traced on the final netlists of
-top run 45 and lane run 26 by ``scripts/scan_chains.py``.
+top run 48 and lane run 26 by ``scripts/scan_chains.py``.
 
-.. table:: Scan chains, top run 45 and lane run 26
+.. table:: Scan chains, top run 48 and lane run 26
 
    ================  ============  ==================
    Chains            Length        Data at the output
    ================  ============  ==================
    4L to 4L + 2      932 each      not inverted
    4L + 3            931           inverted
-   32                66            not inverted
-   33, 34            1,051 each    inverted
-   35                1,050         not inverted
+   32                67            inverted
+   33 to 35          1,051 each    inverted
    ================  ============  ==================
 
-In the shift mode, sign-off of top run 45 gave +7.3 ps of hold at FF. Its
+In the shift mode, sign-off of top run 48 gave +10.1 ps of hold at FF. Its
 tightest late check at SS is the recovery check at
-``u_reset_control.u_cfg_sync.stage_q[0]$_DFF_PN1_/SETN`` (+1.24 ns), and the
-worst shift setup path keeps 4.90 ns.
+``u_reset_control.u_vclk_sync.stage0_q$_DFF_PN1_/SETN`` (+1.22 ns), and the
+worst shift setup path keeps 5.20 ns.
 
 9. Memories
 ===========
@@ -406,30 +399,30 @@ pending on the head, which keeps every memory under its budget.
 The specification names four risks. The following table gives how each was
 met and the figure that shows it.
 
-.. table:: Known risks, top run 45 and lane run 26
+.. table:: Known risks, top run 48 and lane run 26
 
    ====================  ========================================  ====================================
    Risk                  How it was met                            Figure
    ====================  ========================================  ====================================
-   Commit scan           head pointer, window of eight, find-      entry state update +32.8 ps, head
-                         first-not-ready and head update in one    update +36.1 ps, retire valid
-                         cycle, with the window's tags held in     +194.2 ps setup at SS (top run 45)
+   Commit scan           head pointer, window of eight, find-      entry state update +42.0 ps, head
+                         first-not-ready and head update in one    update +51.1 ps, retire valid
+                         cycle, with the window's tags held in     +236.8 ps setup at SS (top run 48)
                          registers
    Retire bound          six stages from the writeback handshake   6 to 7 cycles against 8 in the bench
-                         to ``retire_valid``                       runs, 4.00 uops a cycle (top run 45
+                         to ``retire_valid``                       runs, 4.00 uops a cycle (top run 48
                                                                    sign-off bench)
    Restart bound         eleven stages from the fault report to    11 to 12 cycles against 13 in the
-                         ``restart_valid``                         bench runs (top run 45 sign-off
+                         ``restart_valid``                         bench runs (top run 48 sign-off
                                                                    bench)
    Done and fault wires  chains along the strip carry 256 status   global route overflow 0 on every
-                         wires a cut instead of 2,048, and M7      layer, M7 at 0.21% of capacity, 0
+                         wires a cut instead of 2,048, and M7      layer, M7 at 0.18% of capacity, 0
                          keeps three quarters of its tracks        router violations, 0 shapes on
-                                                                   reserved tracks (top run 45)
+                                                                   reserved tracks (top run 48)
    Padding and SLVT      one site each side of every scan flop     padding clean on 8,564 lane and
-                         and four-input cell, LVT arrays, SLVT     5,724 top instances, SLVT 0.5% in
-                         left to repair                            the lane and 0.8% at the top, lane
+                         and four-input cell, LVT arrays, SLVT     5,763 top instances, SLVT 0.5% in
+                         left to repair                            the lane and 1.0% at the top, lane
                                                                    setup +26.8 ps at SS (lane run 26,
-                                                                   top run 45)
+                                                                   top run 48)
    ====================  ========================================  ====================================
 
 11. Yield rule set-up
@@ -467,9 +460,9 @@ database of the same levels.
 ``scripts/check_yield_rules.py`` measures the three rules on a final
 database (``make lane-rules``, ``make top-rules``), and the hand-off's
 ``reports/yield_rules.txt`` holds its result for each level. In lane run 26
-and top runs 45 and 47 every rule passes at each level. The lane's 231
-trunk nets lie on M5 and M6 (3,860 um), and the top's 115 trunk nets on M6
-and M7 (5,654 um), with no wire on another layer.
+and top runs 48 and 49 every rule passes at each level. The lane's 231
+trunk nets lie on M5 and M6 (3,860 um), and the top's 118 trunk nets on M6
+and M7 (5,643 um), with no wire on another layer.
 
 12. Version 2
 =============
@@ -480,7 +473,7 @@ Version 1 lacks all three. Ports, pins, port budgets, latencies and the
 retire rate are unchanged, and the lanes are version 1's. Version 2 is an
 ECO on version 1's routed top (design specification, section 10), and the
 hand-off of ``make signoff`` is of version 2. The other sections of this
-document give version 1's figures (top run 45), which the ECO keeps except
+document give version 1's figures (top run 48), which the ECO keeps except
 where this section says otherwise.
 
 A software driver that must work with both versions reads ID.VERSION
@@ -498,27 +491,27 @@ follows.
    ================  ============  ==================
    4L to 4L + 2      932 each      not inverted
    4L + 3            931           inverted
-   32                78            not inverted
+   32                79            inverted
    33, 34            1,051 each    inverted
-   35                1,084         not inverted
+   35                1,085         inverted
    ================  ============  ==================
 
-Sign-off of version 2 (top run 47) gave the following figures against
-version 1's top run 45, both from the same ``make signoff``. The chain
-lengths of version 2 are those of ``scripts/scan_shift.sh`` on top run 47.
+Sign-off of version 2 (top run 49) gave the following figures against
+version 1's top run 48, both signed off on the same commit. The chain
+lengths of version 2 are those of ``scripts/scan_shift.sh`` on top run 49.
 
 .. table:: Version 2 against version 1, top level
 
    ==============================  ====================  ====================
-   Figure                          Top run 45 (v1)       Top run 47 (v2)
+   Figure                          Top run 48 (v1)       Top run 49 (v2)
    ==============================  ====================  ====================
-   setup at SS, TT, FF (ps)        +21.7, +202.1,        +23.8, +202.3,
-                                   +268.6                +267.7
-   hold at SS, TT, FF (ps)         +27.6, +15.4, +7.3    +25.3, +12.6, +5.4
-   flat hold at FF (ps)            +8.1                  +5.4
-   port skew, ``vclk`` at SS (ps)  46.8                  46.0
-   IR drop, VDD and VSS            0.49%, 0.50%          0.49%, 0.50%
-   power at the workload (mW)      85.39                 85.45
+   setup at SS, TT, FF (ps)        +26.1, +205.5,        +29.3, +205.2,
+                                   +292.6                +271.3
+   hold at SS, TT, FF (ps)         +28.6, +16.5, +10.1   +24.2, +12.7, +5.2
+   flat hold at FF (ps)            +10.1                 +5.2
+   port skew, ``vclk`` at SS (ps)  33.9                  34.0
+   IR drop, VDD and VSS            0.50%, 0.51%          0.50%, 0.51%
+   power at the workload (mW)      85.35                 85.41
    ==============================  ====================  ====================
 
 The power counts each lane with the 9.23 mW of its own sign-off run.

@@ -105,6 +105,16 @@ as on the stopped run's parasitics. The hand-off of version 2 (``make
 handoff-release``, rc=0 in 1,488 s) wrote 69 files, and every hand-off SDC
 agrees with the committed SDC's port slacks within 0.06 ps at both levels.
 
+The measured tables of the integration notes were then printed by
+``scripts/doc_tables.py --lane build/signoff/vrob_lane --top
+build/signoff/vrob --lane-run 26 --top-run 48`` from a hand-off of version
+1 (``make handoff HANDOFF=build/handoff_v1
+HANDOFF_SLACKS=build/checks/handoff_sdc_v1``, rc=0, 69 files, SDCs within
+0.06 ps at both levels). The hand-off's SDC script takes only a sign-off
+folder named after its design, so the stopped run's ``build/signoff/vrob``
+was moved aside and ``vrob_s2`` copied in its place; the script read the
+step logs with the top's flat timing and lane-input hold of ``vrob_s2``.
+
 CI (``.ci/run`` with an empty ``HOME``, on a fresh clone of ``43d441d``)
 passed with 9 steps in 1,807 s, ``make reset-reach-bad`` among them.
 
@@ -151,5 +161,3 @@ The mutant survivors are in ``doc/verification.rst`` section 7.2.
 
 - No ``make signoff`` from an empty build folder and no ``--release`` run
   of this design.
-- The measured tables of the integration notes were not printed again from
-  these runs; they remain those of top runs 45 and 47.

@@ -39,7 +39,8 @@ lane run 26, top run 48 (version 1) and top run 49 (version 2, the head
 timer ECO on top run 48), all signed off on `43d441d`
 (`runs/release_r12_reset_entry.rst`), and with the project's own checks of
 the same build folder. Top run 48's sign-off folder is
-`build/signoff/vrob_s2/`. Figures that rest on the typical-only memory model are
+`build/signoff/vrob_s2/` (copied to `build/signoff/vrob/` for the
+hand-off of version 1). Figures that rest on the typical-only memory model are
 estimates.
 
 | Target | Specification | Lane run 26 | Top run 48 (version 1) | Top run 49 (version 2) |
@@ -142,8 +143,6 @@ release 1.4 (`1c30c88`) is the last release.
 
 Open, and weaknesses:
 
-- The measured tables of `doc/integration.rst` are still those of top
-  runs 45 and 47; they were not printed again from top runs 48 and 49.
 
 - The top's ECO stage (`flow/top/eco.tcl`) and the head timer ECO's repair
   (`flow/top/head_timer_place.tcl`) still read the functional SDC before
