@@ -161,8 +161,8 @@ Open, and weaknesses:
   before the registers behind it sample it, and no MTBF figure was
   computed.
 - The head timer ECO reroutes nets that are not its own: sign-off counts
-  803 rerouted nets in top run 47 (goal at most 902), while the ECO after
-  repair has 578 nets of its own and its route stage routed 742. Which
+  772 rerouted nets in top run 49 (goal at most 864), while the ECO after
+  repair has 554 nets of its own and its route stage routed 714. Which
   held nets make up the difference was not broken down for this run; in
   top run 44 they were held nets whose M1 or M2 wires cross a new cell.
   The change's rule that only the ECO's own nets are rerouted is not met,
@@ -170,8 +170,8 @@ Open, and weaknesses:
   (`runs/top_r36_head_timer_eco.rst`).
 - Carried from release 1.3: the top's M7 straps stand 0.272 um west of the
   positions that `flow/top/floorplan.py` intends (the clock pin clearance
-  rule passes at 0.260 um against 0.250 um), and the top has 16,209 cells
-  at synthesis against an estimate of 15,000.
+  rule passes at 0.260 um against 0.250 um), and the top has 16,273 cells
+  at synthesis (top run 48) against an estimate of 15,000.
 
 ## Hand-off views
 
